@@ -1,0 +1,498 @@
+.. ===========================================================================
+.. interface.rst  -  ports, registers and resets of icf
+.. ===========================================================================
+
+===============================
+PAREDES-ICF Interface Datasheet
+===============================
+
+1 Overview
+==========
+
+The ``icf`` block is an adaptive ingress canceller placed between the front
+end's channelizer and its FFT. It takes one stream of complex samples with
+three frame flags, subtracts a linear forecast of each sample and returns the
+prediction error as a stream of the same form. A register port in its own
+clock sets the training parameters and reads the status counters. Every
+figure that a testbench needs is given in this document, once.
+
+The parameter ``TAPS`` sets the number of predictor taps N. It is 12 unless
+the specification states otherwise, and takes only the values 8, 12 and 16.
+Symbols below use N for ``TAPS`` and L for the sample latency.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the following table. Every input is sampled on the
+rising edge of its clock, and every output comes from a register clocked by
+the rising edge of its clock.
+
+=================== ===== ======= ======== =============================================
+Port                Dir   Width   Clock    Function
+=================== ===== ======= ======== =============================================
+``clk``             in    1       --       Core clock, 113 MHz
+``rst_n``           in    1       async    Core reset, active low
+``in_valid``        in    1       clk      Input sample offered
+``in_ready``        out   1       clk      Input sample accepted at this edge if valid
+``in_data``         in    32      clk      Input sample, I in [15:0], Q in [31:16]
+``in_flag_sym``     in    1       clk      First sample of a symbol
+``in_flag_pfx``     in    1       clk      Sample lies in the cyclic prefix
+``in_flag_probe``   in    1       clk      Sample belongs to a quiet-probe symbol
+``out_valid``       out   1       clk      Output sample offered
+``out_ready``       in    1       clk      Output sample taken at this edge if valid
+``out_data``        out   32      clk      Output sample, I in [15:0], Q in [31:16]
+``out_flag_sym``    out   1       clk      ``in_flag_sym`` of the same sample
+``out_flag_pfx``    out   1       clk      ``in_flag_pfx`` of the same sample
+``out_flag_probe``  out   1       clk      ``in_flag_probe`` of the same sample
+``reg_clk``         in    1       --       Register port clock, 40 MHz, asynchronous to ``clk``
+``reg_rst_n``       in    1       async    Register port reset, active low
+``reg_req``         in    1       reg_clk  Access request, four-phase
+``reg_ack``         out   1       reg_clk  Access acknowledge, four-phase
+``reg_write``       in    1       reg_clk  1 for a write, 0 for a read
+``reg_addr``        in    5       reg_clk  Register address
+``reg_wdata``       in    16      reg_clk  Write data
+``reg_rdata``       out   16      reg_clk  Read data, valid while ``reg_ack`` is high
+``scan_mode``       in    1       --       Test mode, 0 in functional operation
+``scan_en``         in    1       --       Scan shift enable, 0 in functional operation
+``scan_in``         in    8       both     Scan chain inputs
+``scan_out``        out   8       both     Scan chain outputs
+=================== ===== ======= ======== =============================================
+
+I and Q are 16-bit two's complement integers. ``scan_mode`` and ``scan_en``
+must be held at 0 in functional operation. The scan ports are declared in the
+RTL with ``scan_out`` tied low; the chains are stitched in the layout
+(section 7).
+
+2.2 North pin order
+-------------------
+
+The sample ports and the core clock sit on the north edge in the front end's
+order, which interleaves input and output bits. The order is given below from
+west to east, one port bit per line, and the pin placement script reads it
+from this block.
+
+.. code-block:: text
+   :name: north-pin-order
+
+   in_valid
+   in_ready
+   in_flag_sym
+   in_flag_pfx
+   in_flag_probe
+   in_data[0]
+   out_data[0]
+   in_data[1]
+   out_data[1]
+   in_data[2]
+   out_data[2]
+   in_data[3]
+   out_data[3]
+   in_data[4]
+   out_data[4]
+   in_data[5]
+   out_data[5]
+   in_data[6]
+   out_data[6]
+   in_data[7]
+   out_data[7]
+   in_data[8]
+   out_data[8]
+   in_data[9]
+   out_data[9]
+   in_data[10]
+   out_data[10]
+   in_data[11]
+   out_data[11]
+   in_data[12]
+   out_data[12]
+   in_data[13]
+   out_data[13]
+   in_data[14]
+   out_data[14]
+   in_data[15]
+   out_data[15]
+   clk
+   rst_n
+   in_data[16]
+   out_data[16]
+   in_data[17]
+   out_data[17]
+   in_data[18]
+   out_data[18]
+   in_data[19]
+   out_data[19]
+   in_data[20]
+   out_data[20]
+   in_data[21]
+   out_data[21]
+   in_data[22]
+   out_data[22]
+   in_data[23]
+   out_data[23]
+   in_data[24]
+   out_data[24]
+   in_data[25]
+   out_data[25]
+   in_data[26]
+   out_data[26]
+   in_data[27]
+   out_data[27]
+   in_data[28]
+   out_data[28]
+   in_data[29]
+   out_data[29]
+   in_data[30]
+   out_data[30]
+   in_data[31]
+   out_data[31]
+   out_flag_sym
+   out_flag_pfx
+   out_flag_probe
+   out_valid
+   out_ready
+
+All other ports sit on the south edge, the register port west of the centre
+and the test ports east of it.
+
+3 Sample Streams
+================
+
+3.1 Acceptance
+--------------
+
+A sample is accepted at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` comes from a register. After an
+acceptance it stays low for at least three unstalled cycles, so that samples
+are accepted at most once every four unstalled cycles. With ``in_valid`` held
+high and no stall, samples are accepted at every fourth edge exactly. The
+sample and its flags are held in the input register until the path moves on,
+and ``in_ready`` stays low while that register is full or while a stall is in
+progress. No accepted sample is ever lost.
+
+A stalled cycle is a ``clk`` cycle at whose closing edge ``out_valid`` is high
+and ``out_ready`` is low. In a stalled cycle the whole sample path holds, and
+``out_data`` and the output flags keep their values.
+
+3.2 Output and latency
+----------------------
+
+The output of sample x[n] is e[n] = sat16(x[n] - f[n]) in each of I and Q,
+where f[n] is the forecast of section 3.3, or e[n] = x[n] when the active
+bypass bit is set. The output flags are the input flags of the same sample.
+
+The latency L is 6. A sample accepted at edge t is transferred at edge
+t + 6 + S, where S is the number of stalled cycles whose closing edge lies
+after t and at or before the transfer edge. ``out_valid`` is high only while
+an output sample waits, and every accepted sample produces exactly one output
+sample, in order.
+
+3.3 Forecast
+------------
+
+The forecast of sample x[n] uses the N samples accepted before it, whatever
+their flags, with x[n-k] = 0 for samples before the first one after reset:
+
+   acc = sum over k = 1..N of conj(w_k) * x[n-k]
+
+   f = (acc + 2^15) >> 16, taken separately for the real and imaginary parts
+
+The weights w_k are 18-bit two's complement numbers with 16 fractional bits,
+and conj(w) x = (wr*xr + wi*xi) + j(wr*xi - wi*xr). The sum is exact, and the
+shift is arithmetic, which rounds half up. e[n] = x[n] - f is formed at full
+width and then saturated to the 16-bit range in each part.
+
+3.4 Frame boundaries and the weight commit
+------------------------------------------
+
+A frame boundary is the first sample of a symbol, the accepted sample whose
+``in_flag_sym`` is set. The port carries no other frame marker, and the FFT
+takes one symbol per frame.
+
+The engine writes each new weight set into a shadow set, one tap per cycle.
+When a sample with ``in_flag_sym`` is accepted, the shadow set is copied to
+the active set together with the bypass bit of the ``CTRL`` register. If the
+shadow set is being written at that moment, the copy waits for its last tap,
+at most N cycles. A shadow set that was never completed is not copied, and
+the bypass bit is copied at every frame boundary. The copy takes effect
+between two forecasts, so every forecast uses one weight set and one bypass
+value. The first forecast to use the new set and bypass value is that of one
+of the frame's second to eighth samples, and every later forecast uses them.
+The active weights and bypass bit are therefore fixed from the eighth sample
+of every symbol to the end of its last sample, which keeps the FFT window
+clear of the change for every prefix of 8 samples or more.
+
+After reset the active and shadow weights are zero and the active bypass bit
+is 0, so the output equals the input until the first commit of a trained set.
+
+3.5 Symbol timing
+-----------------
+
+The prefix length P of a symbol is the number of its samples, counted from
+its first sample, whose ``in_flag_pfx`` is set; the prefix samples must come
+first. The symbol period T is the number of samples from its first sample to
+the next ``in_flag_sym``. The FFT length expected for a symbol is the
+previous symbol's T less that symbol's P. A probe symbol is one whose first
+sample has ``in_flag_probe`` set. Flags on samples other than those named
+here have no effect.
+
+4 Training Sources
+==================
+
+4.1 Prefix windows
+------------------
+
+During a symbol's prefix the prefix unit keeps the most recent 256 prefix
+samples. The window of a symbol is the Weff prefix samples that end E samples
+before the prefix ends, where E is ``WIN_END`` and Weff is the smaller of
+``WIN_LEN`` and P - E. The tail sample of the prefix sample at position j
+(counted from 0 at the symbol's first sample) is the sample at position
+j + F, where F is the expected FFT length of section 3.5. When the tail
+arrives, the difference
+
+   q = (x_prefix - x_tail) >> 1,   per part, arithmetic shift
+
+is written to the difference queue. The first symbol after reset, and any
+symbol whose previous symbol is unknown, has no expected F and gives no
+window.
+
+A window becomes visible to the engine when the next symbol starts at
+position P + F of its own symbol. If the next ``in_flag_sym`` comes earlier
+or later, the window is dropped. A window with Weff of N or fewer samples is
+dropped as soon as Weff is known. Every dropped window increments
+``CNT_DROP_WIN`` once.
+
+4.2 Difference queue
+--------------------
+
+The queue has two halves of 128 entries, and each half holds at most one
+window. A new window is written into a half that the engine has not locked.
+Its first write drops any other window that is not locked (filling, waiting
+for its next symbol, or visible), so at most one unlocked window exists at any
+time. The engine locks a visible window when it takes it, and frees the half
+after its last read.
+
+4.3 Probe capture
+-----------------
+
+Capture of a probe symbol starts at its first sample whose ``in_flag_pfx`` is
+clear, so the prefix, which still carries the previous symbol's energy spread
+by the channel, is never captured. It continues up to the next
+``in_flag_sym`` or 1,536 samples, whichever comes first, into one of the
+probe buffers A and B. A capture of N or fewer samples is discarded and
+counted in ``CNT_DROP_PROBE``. A complete capture is new until the engine
+takes it, and is then the retained probe. The retained probe stays in its
+buffer until a newer capture is complete.
+
+A capture goes into the buffer that holds neither the newest complete capture
+nor the engine's current source. If no buffer is free, the probe symbol is not
+captured and ``CNT_DROP_PROBE`` increments. A new capture that completes while
+an older new capture still waits replaces it, and the older one is counted in
+``CNT_DROP_PROBE``.
+
+4.4 Choice of source
+--------------------
+
+The engine chooses its next source whenever it has finished one, in this
+order of priority:
+
+1. Nothing while ``CTRL.TRAIN`` is 0.
+2. A new probe capture, when ``CTRL.PROBE_SRC`` is 1. Every unlocked window
+   is then dropped and counted.
+3. After a prefix window, and when ``CTRL.PROBE_SRC`` is 1, a stretch of the
+   retained probe. The stretch has the length of the window just trained and
+   starts where the previous stretch ended, or at the start of the probe when
+   the stretch would pass its end.
+4. A visible prefix window, when ``CTRL.PFX_SRC`` is 1.
+
+The stretches keep the information of the latest probe in P between prefix
+windows. Without them, an ingress tone that lies exactly on a subcarrier,
+which the prefix differences cancel, would fade from the weights within a few
+milliseconds of each probe.
+
+A source of M samples gives M - N updates. The first N samples form the first
+regressor and the next sample is its desired value. Sources are never joined.
+
+5 Registers
+===========
+
+5.1 Register access
+-------------------
+
+The register port uses a four-phase request and acknowledge handshake in
+``reg_clk``. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata``,
+raises ``reg_req`` and holds all four until ``reg_ack`` is high. For a read,
+``reg_rdata`` is valid from the first edge at which ``reg_ack`` is high until
+the next access's acknowledge. The host then lowers ``reg_req``, and
+``reg_ack`` falls after it. A new request may be raised once ``reg_ack`` is
+low. An access takes about 6 ``reg_clk`` cycles from request to acknowledge
+and the same again to return to idle, so a host can make one access about
+every 12 ``reg_clk`` cycles.
+
+The core takes an access in the first ``clk`` cycle in which it sees the
+synchronized request while it is not in reset. A read returns the register's
+value in that cycle, and a write takes effect in that cycle.
+
+5.2 Register map
+----------------
+
+The registers are listed in the following table. Addresses not listed read 0
+and ignore writes, and writes to read-only registers are ignored.
+
+======= ================ ===== ========= ==================================================
+Address Name             Type  Reset     Contents
+======= ================ ===== ========= ==================================================
+0x00    ``INFO``         RO    N         [4:0] number of taps N, [15:5] zero
+0x01    ``CTRL``         RW    0x0007    [0] TRAIN, [1] PFX_SRC, [2] PROBE_SRC, [3] BYPASS
+0x02    ``LAMBDA``       RW    0xFD71    Forgetting factor, lambda = LAMBDA / 65536
+0x03    ``WIN_LEN``      RW    0x0040    [7:0] prefix window length W in samples
+0x04    ``WIN_END``      RW    0x0008    [5:0] window end offset E within the prefix
+0x05    ``RESEED``       WO    --        Writing 1 to bit 0 requests a reseed of P
+0x06    ``STATUS``       RO    0x0000    [0] BUSY, [1] PROBE_HELD, [2] WIN_READY
+0x07    ``TEST``         RW    0x0000    [0] FORCE_ABORT
+0x08    ``CNT_UPDATE``   RO    0x0000    Completed weight updates
+0x09    ``CNT_RESEED``   RO    0x0000    Reseeds of P
+0x0A    ``CNT_DROP_WIN`` RO    0x0000    Dropped prefix windows
+0x0B    ``CNT_DROP_PROBE`` RO  0x0000    Dropped probe captures
+======= ================ ===== ========= ==================================================
+
+Unused bits read 0. The counters are 16 bits wide, wrap at 65,535 and are
+cleared only by ``rst_n``.
+
+5.3 Legal ranges
+----------------
+
+A written value outside its legal range is clamped to the nearest legal
+value, and reads return the clamped value. The ranges are listed in the
+following table.
+
+=========== ============================ ===================================
+Register    Legal range                  Applies from
+=========== ============================ ===================================
+``LAMBDA``  0xF000 to 0xFFF0             The next update that starts
+``WIN_LEN`` 1 to 128                     The next symbol's window
+``WIN_END`` 0 to 63                      The next symbol's window
+``CTRL``    Any                          See below
+=========== ============================ ===================================
+
+Clearing ``CTRL.TRAIN`` lets the running update finish and starts no other.
+The source enables apply at the next choice of source. ``CTRL.BYPASS`` is
+copied to the predictor at the next frame boundary (section 3.4).
+
+5.4 Status and test bits
+------------------------
+
+``STATUS.BUSY`` is 1 while the engine has a source. ``STATUS.PROBE_HELD``
+is 1 while a retained probe exists. ``STATUS.WIN_READY`` is 1 while a
+visible window waits.
+
+Writing 1 to ``TEST.FORCE_ABORT`` makes the denominator test of the next
+update that starts fail once. The update is then aborted and rerun from the
+identity as for a real failure (section 6.2), and the bit clears when the
+abort is taken. The bit serves production test and the testbench.
+
+6 Engine Behaviour Seen at the Ports
+====================================
+
+6.1 Update interval
+-------------------
+
+While training data waits, a weight update completes at least once every 450
+``clk`` cycles at N = 12, scaled by (N/12)^2 for other tap counts, the first
+update of each source and an abort with its rerun included. Each completed
+update increments ``CNT_UPDATE`` and streams a new weight set to the shadow
+set.
+
+6.2 Reseed and abort
+--------------------
+
+P is reseeded to delta times the identity after ``rst_n``, when ``RESEED`` is
+written, when the denominator test of an update fails, and when a diagonal
+entry written by an update lies below the floor or above the ceiling, or an
+entry saturates. A reseed takes effect at the next update that starts, and
+keeps the weights. A reseed request and a reseed taken at an abort in the same
+cycle, or a request that is still pending when an abort reseeds, count once.
+Every other reseed increments ``CNT_RESEED`` once.
+
+An aborted update writes no weight, streams nothing and does not increment
+``CNT_UPDATE``. The same update then runs again at once from the identity.
+
+7 Resets
+========
+
+7.1 Core reset ``rst_n``
+------------------------
+
+``rst_n`` clears the ``clk`` domain: the sample path, the predictor's weights,
+the engine, P, the training sources and every register of section 5. It is
+asserted asynchronously and released through a two-stage synchronizer. While
+it is low, ``in_ready`` and ``out_valid`` are low, and a register request that
+the core has not taken is not taken. The register port keeps working.
+
+The core's request synchronizer, its record that an access was taken, its
+acknowledge and its read data register are not cleared by ``rst_n``. They
+return to idle when the request falls. A transfer that the core has taken
+before ``rst_n`` falls therefore completes whole: its acknowledge reaches
+``reg_ack`` within two ``reg_clk`` cycles, a read returns the value read
+before the reset, and a write takes effect and is then cleared by the reset.
+A request that the core has not taken waits until the core leaves reset.
+
+The minimum length of ``rst_n`` is 100 ns, four ``reg_clk`` periods and eleven
+``clk`` periods, with both clocks running. The first access after ``rst_n``
+rises may be raised at once, and it is taken within four ``clk`` cycles of the
+release. The first sample is accepted from the fourth ``clk`` edge after
+``rst_n`` rises.
+
+7.2 Register port reset ``reg_rst_n``
+-------------------------------------
+
+``reg_rst_n`` clears only the port side in ``reg_clk``: the request register,
+the acknowledge synchronizer and ``reg_rdata``. While it is low, ``reg_ack``
+is low and ``reg_rdata`` is 0, and requests are ignored. The core keeps
+processing samples. An access in flight either completes whole in the core or
+never reaches it, and never gives a partial write, because the address, write
+bit and write data are held in ``reg_clk`` registers that have no reset and
+load only when a new request starts.
+
+The minimum length of ``reg_rst_n`` is 100 ns, four ``reg_clk`` periods, with
+both clocks running. That covers the core's view of the request falling and
+the return of its acknowledge, so that a request raised at once after the
+release is a new access.
+
+7.3 Both resets
+---------------
+
+The two resets may be asserted in any order and at any time relative to each
+other and to the clocks. At power-up both must be asserted together for at
+least 100 ns with both clocks running.
+
+8 Meeting Requests
+==================
+
+The outcome wherever two requests meet on one register or resource is listed
+in the following table.
+
+============================================== ==================================================
+Requests that meet                             Outcome
+============================================== ==================================================
+Register write while an update runs            ``LAMBDA`` applies from the next update. The
+                                               window registers apply from the next symbol.
+Reseed written while an update runs            Taken at the next update that starts.
+Reseed written during an abort                 Merged with the abort's reseed, counted once.
+Reseed and ``FORCE_ABORT`` pending together    The update starts from the identity, is aborted,
+                                               and reruns from the identity. Counted as one
+                                               reseed for the command and one for the abort.
+``CTRL.BYPASS`` written mid-symbol             Applies from the next frame boundary.
+Probe symbol starts while a window is trained  Capture runs. The probe is taken when the window
+                                               ends, and unlocked windows are then dropped.
+Probe while both probe buffers are busy        Not captured, ``CNT_DROP_PROBE`` increments.
+New window while a window waits                The waiting window is dropped at the new
+                                               window's first write.
+Frame boundary while the shadow set is written The copy waits for the last tap.
+Register access in a cycle of ``rst_n``        Taken before the reset falls: completes whole.
+                                               Otherwise waits for the release.
+Register access in a cycle of ``reg_rst_n``    Completes whole in the core or never reaches it.
+Counter read while it increments               Returns the value before or after the increment.
+============================================== ==================================================
