@@ -312,6 +312,13 @@ windows. Without them, an ingress tone that lies exactly on a subcarrier,
 which the prefix differences cancel, would fade from the weights within a few
 milliseconds of each probe.
 
+A new probe resets the stretch position to the start of that probe, and a
+stretch is the smaller of the window length and the probe length. A probe
+capture that completes at the same sample at which a window becomes visible is
+taken first when the engine is idle, and the window is then dropped. Clearing
+``CTRL.TRAIN`` while a source is trained drops the rest of that source once
+the running update ends.
+
 A source of M samples gives M - N updates. The first N samples form the first
 regressor and the next sample is its desired value. Sources are never joined.
 
@@ -341,22 +348,22 @@ value in that cycle, and a write takes effect in that cycle.
 The registers are listed in the following table. Addresses not listed read 0
 and ignore writes, and writes to read-only registers are ignored.
 
-======= ================ ===== ========= ==================================================
-Address Name             Type  Reset     Contents
-======= ================ ===== ========= ==================================================
-0x00    ``INFO``         RO    N         [4:0] number of taps N, [15:5] zero
-0x01    ``CTRL``         RW    0x0007    [0] TRAIN, [1] PFX_SRC, [2] PROBE_SRC, [3] BYPASS
-0x02    ``LAMBDA``       RW    0xFD71    Forgetting factor, lambda = LAMBDA / 65536
-0x03    ``WIN_LEN``      RW    0x0040    [7:0] prefix window length W in samples
-0x04    ``WIN_END``      RW    0x0008    [5:0] window end offset E within the prefix
-0x05    ``RESEED``       WO    --        Writing 1 to bit 0 requests a reseed of P
-0x06    ``STATUS``       RO    0x0000    [0] BUSY, [1] PROBE_HELD, [2] WIN_READY
-0x07    ``TEST``         RW    0x0000    [0] FORCE_ABORT
-0x08    ``CNT_UPDATE``   RO    0x0000    Completed weight updates
-0x09    ``CNT_RESEED``   RO    0x0000    Reseeds of P
-0x0A    ``CNT_DROP_WIN`` RO    0x0000    Dropped prefix windows
-0x0B    ``CNT_DROP_PROBE`` RO  0x0000    Dropped probe captures
-======= ================ ===== ========= ==================================================
+======= ================== ===== ========= ==================================================
+Address Name               Type  Reset     Contents
+======= ================== ===== ========= ==================================================
+0x00    ``INFO``           RO    N         [4:0] number of taps N, [15:5] zero
+0x01    ``CTRL``           RW    0x0007    [0] TRAIN, [1] PFX_SRC, [2] PROBE_SRC, [3] BYPASS
+0x02    ``LAMBDA``         RW    0xFD71    Forgetting factor, lambda = LAMBDA / 65536
+0x03    ``WIN_LEN``        RW    0x0040    [7:0] prefix window length W in samples
+0x04    ``WIN_END``        RW    0x0008    [5:0] window end offset E within the prefix
+0x05    ``RESEED``         WO    --        Writing 1 to bit 0 requests a reseed of P
+0x06    ``STATUS``         RO    0x0000    [0] BUSY, [1] PROBE_HELD, [2] WIN_READY
+0x07    ``TEST``           RW    0x0000    [0] FORCE_ABORT
+0x08    ``CNT_UPDATE``     RO    0x0000    Completed weight updates
+0x09    ``CNT_RESEED``     RO    0x0000    Reseeds of P
+0x0A    ``CNT_DROP_WIN``   RO    0x0000    Dropped prefix windows
+0x0B    ``CNT_DROP_PROBE`` RO    0x0000    Dropped probe captures
+======= ================== ===== ========= ==================================================
 
 Unused bits read 0. The counters are 16 bits wide, wrap at 65,535 and are
 cleared only by ``rst_n``.
@@ -371,7 +378,7 @@ following table.
 =========== ============================ ===================================
 Register    Legal range                  Applies from
 =========== ============================ ===================================
-``LAMBDA``  0xF000 to 0xFFF0             The next update that starts
+``LAMBDA``  0xF000 to 0xFF00             The next update that starts
 ``WIN_LEN`` 1 to 128                     The next symbol's window
 ``WIN_END`` 0 to 63                      The next symbol's window
 ``CTRL``    Any                          See below
@@ -414,7 +421,8 @@ entry written by an update lies below the floor or above the ceiling, or an
 entry saturates. A reseed takes effect at the next update that starts, and
 keeps the weights. A reseed request and a reseed taken at an abort in the same
 cycle, or a request that is still pending when an abort reseeds, count once.
-Every other reseed increments ``CNT_RESEED`` once.
+Every other reseed increments ``CNT_RESEED`` once. A reseed requested while the
+engine is idle is counted when the next update takes it.
 
 An aborted update writes no weight, streams nothing and does not increment
 ``CNT_UPDATE``. The same update then runs again at once from the identity.
