@@ -1,0 +1,226 @@
+.. ===========================================================================
+.. design_review.rst  -  review findings, fixes and coverage
+.. ===========================================================================
+
+#########################
+PAREDES-ICF Design Review
+#########################
+
+********
+1 Review
+********
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. The plan was then fixed. A
+second reading of the fixed plan found four more cases, and those are fixed in
+the design as well.
+
+Severity is high for the findings that the review grouped as serious and for
+the cases of the second reading, each of which lets wrong weights, samples or
+register data through or breaks a stated bound. It is medium for the other
+findings that needed a change, and low for those that needed none.
+
+Section numbers refer to the PAREDES-ICF Block Specification, or to the
+PAREDES-ICF Interface Datasheet where it is named. The runs named below are
+the testbench runs, and the model cases are those of the reference model's
+report.
+
+**********
+2 Findings
+**********
+
+The findings of the review and of the second reading are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Rounding makes P indefinite and the denominator of step 2 is not
+       positive, yet steps 3, 5 and 6 run. Saturated weights are streamed and
+       committed at the next symbol, and the reseed that follows keeps them.
+     - High
+     - The denominator is tested when step 2 ends. The update aborts before
+       step 3 with no weight write, no stream and no bank swap, keeps its
+       regressor, reseeds and reruns (4.2).
+     - Model's abort case, ``abort``
+   * - DR-2
+     - At N = 12 an abort (166 cycles), a written identity (78) and a full
+       update (300) take 544 cycles against 450. At N = 8 a commanded
+       reseed can overrun 200, and the plan's totals at N = 8 and 16 were
+       low.
+     - High
+     - A reseed sets an identity flag instead of writing the bank, and the
+       rerun reads no SRAM (329 cycles at N = 12). The budget is recounted
+       at N = 8, 12 and 16 (4.3).
+     - ``abort`` and ``reseed`` print ``update_cycles``, held by the locked
+       goal
+   * - DR-3
+     - A clean tone leaves 11 directions unexcited. Step 6 scales them by
+       1/lambda at every update, the diagonal saturates within one probe,
+       and nothing reseeds.
+     - High
+     - 1/lambda is skipped while the largest diagonal exceeds GROWTH, and a
+       diagonal at CEIL or any saturation reseeds. The model fixes the
+       constants (3).
+     - Model's clean tone and 50 dB tone cases, ``clean_tone``
+   * - DR-4
+     - ``reg_rst_n`` clears the port-side address and data while the core is
+       copying them, and a torn write lands in a core that was not reset.
+     - High
+     - Address, write bit and data sit in ``reg_clk`` holding registers
+       without reset that load only when a new request starts. The core
+       copies them over paths bounded below one ``clk`` period (6.1).
+     - ``reg_reset``
+   * - DR-5
+     - ``rst_n`` asserts while a read's acknowledge is in flight.
+       ``reg_ack`` still rises, with ``reg_rdata`` cleared or changing in the
+       host's sampling window.
+     - High
+     - ``reg_rdata`` comes from a ``reg_clk`` register loaded when the
+       synchronized acknowledge rises and cleared only by ``reg_rst_n``. The
+       true outcome is stated (PAREDES-ICF Interface Datasheet 7.1).
+     - ``core_reset``
+   * - DR-6
+     - ``out_ready`` falls in the cycle in which a sample is accepted. The
+       stall holds the input register, the sample is lost and the symbol
+       reaches the FFT one sample short.
+     - High
+     - The input register loads on every handshake and serves as a one-entry
+       skid buffer. ``in_ready`` is low while it is full or a stall has been
+       sampled (2.1).
+     - ``stalls``
+   * - DR-7
+     - An update interval that divides the symbol period places every symbol
+       start inside a shadow write, so nothing is committed for a whole
+       probe.
+     - Medium
+     - A commit that meets a shadow write waits for its last tap, at most N
+       cycles (2.2).
+     - ``windows``, symbol period a multiple of the update interval
+   * - DR-8
+     - A bypass write in mid-symbol changes the filter inside an FFT window.
+     - Medium
+     - The bypass bit is copied with the weights at the frame boundary.
+     - ``windows``, bypass write in mid-symbol
+   * - DR-9
+     - Read as a multi-symbol OFDMA frame, a frame boundary at every symbol
+       start changes the filter inside the frame.
+     - Low
+     - None. The port has no frame marker besides the three flags and the FFT
+       takes one symbol per frame, so a frame boundary is the first sample of
+       a symbol. A multi-symbol frame would need a marker at the port (2.2).
+     - Weight check of every run, one weight set per symbol from its eighth
+       sample
+   * - DR-10
+     - A window longer than the prefix pairs samples that are not copies. At
+       the shortest prefix and N = 16 no update is possible and an unsigned
+       count wraps.
+     - Medium
+     - The effective window is the smaller of W and the prefix less the end
+       offset. Windows of N samples or fewer are dropped and counted, and the
+       register map gives legal ranges (PAREDES-ICF Interface Datasheet
+       4.1, 5.3).
+     - ``windows``, prefix 128 to 96 with W = 100 and E = 8, shortest prefix
+   * - DR-11
+     - Windows queued before a probe are trained after it, on data about 67
+       symbols old.
+     - Medium
+     - The queue keeps only the freshest unlocked window, and unlocked
+       windows are dropped and counted when a probe is taken.
+     - ``probes``, dropped-window counter and weights against the model
+   * - DR-12
+     - The first regressor of a probe takes samples from its prefix, which
+       still carries the previous symbol spread by the channel.
+     - Medium
+     - Capture starts at the first sample after the prefix (5.3).
+     - ``probes``, with channel delay spread from the model
+   * - DR-13
+     - ``B_DLY`` is left free on the two-port macros, against the macro
+       datasheet.
+     - Medium
+     - Every ``A_DLY`` and ``B_DLY`` is tied high, and both ports' BIST inputs
+       and byte masks are tied (8.3).
+     - Flow check of tied macro pins on the synthesized netlist, in CI
+   * - DR-14
+     - The paced workload has acceptance gaps of 4 and 5 cycles and would
+       fail a compliant block, and one latency figure a run hides a latency
+       that varies.
+     - Medium
+     - Acceptance is printed only at full rate and latency only with a sink
+       that always accepts. Every run fails on a latency other than L plus
+       its stalled cycles.
+     - ``full_rate``, ``stalls``, latency check of every run, locked goals
+   * - DR-15
+     - About 450 hold cells at the SRAM pins, with their registers and ties,
+       fill 85% of a 60 um probe channel.
+     - Medium
+     - The probe channels are 80 um wide and the delay cells are budgeted
+       (8.3).
+     - Fast-corner hold at the macro pins and channel density in the record
+       of each routed run
+   * - DR-16
+     - Repair at 8.850 ns stops at zero slack, and every path with less than
+       0.339 ns then fails at 8.511 ns, far more than one ECO round can mend.
+     - Medium
+     - Revision A is repaired with a setup margin chosen from its timing at
+       8.511 ns, and signed off at 8.850 ns (10).
+     - Runs table, with the margin and the endpoints failing at 8.511 ns of
+       every routed run
+   * - DR-17
+     - The locked ceiling of 64,000 cells lets the synthesized netlist grow to
+       three times the estimate without a failure.
+     - Low
+     - None. The ceiling guards against synthesis settings alone. The size is
+       held by the cell count of every synthesis against the estimate and by
+       the outline fixed at RTL freeze.
+     - Cell count of every synthesis in the runs table
+   * - DR-18
+     - Revision B keeps the locked 0.2655 ns of uncertainty, which is 3.1% of
+       8.511 ns rather than 3%.
+     - Low
+     - None. It is 10 ps stricter than the requirement, and the specification
+       states it (10).
+     - Revision B sign-off
+   * - R2-1
+     - A tone exactly on a subcarrier cancels in the prefix differences. After
+       a probe the windows carry noise only, and at lambda = 0.99 the probe's
+       information fades from P within a few milliseconds.
+     - High
+     - The latest complete probe is retained until a newer one is complete,
+       and a stretch of it is trained after every prefix window
+       (PAREDES-ICF Interface Datasheet 4.3, 4.4).
+     - ``subcarrier``
+   * - R2-2
+     - Under a strong tone a slightly indefinite P gives u^H pi = -0.98 with
+       lambda = 0.99. The denominator of 0.01 passes a test for a value that
+       is not positive, and the gain is near 100.
+     - High
+     - The update aborts when u^H pi is below minus its rounding tolerance
+       TOL, not only when the denominator is not positive (4.2).
+     - Model's abort case, ``abort``
+   * - R2-3
+     - One 256-entry queue that replaces the waiting window cannot hold an
+       unread, a waiting and an arriving window at W = 128. A dropped arrival
+       can destroy a good waiting window, and the prefetch can read a mix.
+     - High
+     - Two 128-entry halves with W at most 128. A newer window's first write
+       drops the waiting one, and the engine locks its own half (5.2).
+     - ``windows``
+   * - R2-4
+     - ``rst_n`` clears the core's acknowledge and read data of a transfer
+       already taken. A read returns the reset value, or a write survives
+       the reset, against the promise that a taken transfer completes whole.
+     - High
+     - The core's request synchronizer, taken flag, acknowledge and read-data
+       register are exempt from ``rst_n`` and return to idle when the request
+       falls (6.2).
+     - ``core_reset``, ``resets``

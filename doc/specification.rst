@@ -1,0 +1,622 @@
+.. ===========================================================================
+.. specification.rst  -  design, floorplan and clocking of icf
+.. ===========================================================================
+
+###############################
+PAREDES-ICF Block Specification
+###############################
+
+********
+1 Design
+********
+
+============
+1.1 Function
+============
+
+The ``icf`` block is an adaptive time-domain ingress canceller for one
+upstream OFDMA channel of a cable headend receiver. It sits between the front
+end's channelizer and its FFT. Narrowband ingress can be predicted from past
+samples and the OFDM signal cannot, so the block subtracts a linear forecast
+of each sample and passes the prediction error on to the FFT. A
+recursive-least-squares (RLS) engine trains the forecast weights on data in
+which the OFDM signal is absent: the difference between the late samples of
+each cyclic prefix and the symbol tail that they copy, and quiet-probe
+symbols.
+
+What is seen at the ports and registers is specified in the PAREDES-ICF
+Interface Datasheet, whose port and register tables are not repeated here.
+
+The main figures are listed in the following table.
+
+========================== =====================================================
+Item                       Value
+========================== =====================================================
+Technology                 IHP SG13G2, slow corner 1.08 V 125 C, fast corner
+                           1.32 V -40 C (macros characterized at -55 C)
+Core clock ``clk``         113 MHz (8.850 ns) in revision A, 117.5 MHz
+                           (8.511 ns) in revision B
+Register clock ``reg_clk`` 40 MHz (25 ns), asynchronous to ``clk``
+Scan shift                 25 MHz (40 ns) on both clock ports
+Sample rate                25.6 Msps, at most one sample every 4 ``clk`` cycles
+Taps N                     12 (parameter ``TAPS``), 8 and 16 also supported
+Sample latency L           6 ``clk`` cycles, fixed
+Update interval            at most 450 cycles at N = 12, scaled by (N/12)^2
+Size                       about 32,000 cells (plan estimate) and ten SRAM macros
+========================== =====================================================
+
+The block is hardened as one level with top module ``icf``. It is not
+partitioned, because 32,000 cells place and route quickly as one level, and a
+partition would only add budgets between the engine and its memories.
+
+=========
+1.2 Units
+=========
+
+The units are listed in the following table. Every SRAM, clock gate and
+synchronizer is instantiated through a wrapper.
+
+================= ===================================== ===================================================
+Unit              Modules                               Function
+================= ===================================== ===================================================
+Ingress           ``icf_ingress``                       Input register, frame flags, one-in-four acceptance
+Predictor         ``icf_predictor``, ``icf_pred_lane``  Delay line, N/4 lanes, forecast, subtraction,
+                                                        output register, active and shadow weights
+Prefix            ``icf_prefix``                        Symbol timing from the flags, window capture, tail
+                                                        matching, differences
+Difference queue  ``icf_diff_queue``                    Two window halves on one two-port macro
+Probe capture     ``icf_probe``                         Capture of quiet-probe symbols into buffers A and B
+Engine            ``icf_rls``, ``icf_rls_seq``,         RLS update with one complex lane, matrix banks
+                  ``icf_cmac``, ``icf_recip``
+Registers         ``icf_regs``, ``icf_reg_port``        Register file in ``clk``, request and acknowledge
+                                                        port between ``reg_clk`` and ``clk``
+Wrappers          ``icf_sram_1p_256x48``,               Macros with registered pins, clock gates with
+                  ``icf_sram_1p_512x32``,               test enable, two-stage synchronizers, reset
+                  ``icf_sram_2p_256x32``,               synchronizers with scan bypass
+                  ``icf_clock_gate``, ``icf_sync``,
+                  ``icf_reset_sync``
+================= ===================================== ===================================================
+
+=============
+1.3 Data Flow
+=============
+
+An accepted sample goes to the predictor, the prefix unit and the probe
+capture in the same cycle. The predictor returns the cleaned sample to the
+north edge after the fixed latency L.
+
+The prefix unit writes the late prefix samples of each symbol into the prefix
+buffer and reads each one back when its tail arrives, one FFT length later. It
+writes half of each difference into the difference queue. A window becomes
+visible to the engine only when the next symbol starts where the previous
+symbol's period predicts, and is dropped otherwise.
+
+The probe capture writes the body of each quiet-probe symbol into one of the
+probe buffers A and B. The engine takes whole sources, one prefix window or
+one probe body at a time, and after each update streams the new weights into
+the predictor's shadow set. The shadow set becomes active at the next frame
+boundary.
+
+*************
+2 Sample Path
+*************
+
+==========================
+2.1 Acceptance and Latency
+==========================
+
+The ingress unit accepts at most one sample every four unstalled cycles, and
+exactly every fourth cycle when the source always offers and the sink always
+accepts. The edge-by-edge rules are those of the PAREDES-ICF Interface
+Datasheet (section 3). The capacity at 113 MHz is 113 / 4 = 28.25 Msps, which
+is 10.4% above the 25.6 Msps of the channel. A paced source offers one sample
+every 113 / 25.6 = 4.414 cycles on average, so it sees gaps of 4 and 5 cycles.
+In revision B the capacity rises to 29.375 Msps.
+
+The four cycles between acceptances set the predictor's shape. Each lane holds
+four taps (lane l holds taps 4l+1 to 4l+4) and forms one complex 16x18 product
+a cycle, so the N/4 lanes form all the products of the forecast of x[n] in the
+four cycles after x[n-1] is accepted. The latency L = 6 covers the lane sum,
+the rounding, the subtraction with saturation and the output register after
+the forecast is ready. L is fixed because the FFT's symbol timing assumes it.
+Backpressure stalls the whole sample path, and a stalled cycle adds one cycle
+to the latency of the samples inside.
+
+The input register loads on every handshake and serves as a one-entry skid
+buffer when ``out_ready`` falls, and ``in_ready`` comes from a register that
+is low while the input register is full or a stall has been sampled. No
+accepted sample can be lost to a stall.
+
+====================================
+2.2 Frame Boundary and Weight Commit
+====================================
+
+The requirements allow the weights to change only at frame boundaries. A frame
+boundary is read as the first sample of a symbol (``in_flag_sym``), because
+the port carries no frame marker other than the three frame flags, and the FFT
+takes one symbol per frame. A multi-symbol frame, such as a DOCSIS OFDMA frame
+of 6 to 36 symbols, would need its own marker at the port.
+
+The engine writes each new weight set into the shadow registers over a 36-bit
+bus, one tap a cycle. When a sample with ``in_flag_sym`` is accepted, the
+shadow set is copied to the active set in one cycle, together with the bypass
+bit. A copy that meets a shadow write waits for its last tap, at most N
+cycles. The copy therefore lands between the frame's second and eighth
+forecasts (PAREDES-ICF Interface Datasheet, section 3.4), and the filter is
+fixed from the eighth sample to the end of the symbol. This is well inside the
+shortest cyclic prefix of 24 samples at 25.6 Msps, so each FFT window sees one
+fixed filter.
+
+****************
+3 Number Formats
+****************
+
+The number formats, constants and update steps of the following document are
+part of this specification. The RTL and the reference model follow them bit
+for bit.
+
+.. include:: fixed_point.rst
+
+************
+4 RLS Engine
+************
+
+=============
+4.1 Structure
+=============
+
+The engine runs the update steps of section 3 on one complex lane. The lane
+multiplies a 24-bit P entry by an 18-bit value in two product stages and
+accumulates in a third. A reciprocal unit forms 1/lambda and g, and a separate
+real-by-complex multiplier applies 1/lambda to each new P entry. The lane runs
+the steps in the order 1, 2, 4, 3, 5, 6, so that xi is formed while the
+reciprocal unit forms g.
+
+P is Hermitian, so only its upper triangle is stored, N(N+1)/2 entries (36, 78
+and 136 at N = 8, 12 and 16). The two matrix banks are used ping-pong, so each
+update reads one bank and writes the other, and the roles swap when the update
+completes. Step 1 uses each stored off-diagonal entry twice, for pi_i and for
+conj(P_ij) in pi_j. The product order keeps two products for the same pi entry
+out of the accumulator pipeline at once.
+
+A reseed sets an identity flag on the bank that the next update reads. With
+the flag set, step 1 is pi = DELTA u scaled by SPI and step 6 forms the new
+entries from DELTA times the identity, with no SRAM read. A reseed therefore
+writes nothing and costs no cycle. P is reseeded after ``rst_n``, when the
+``RESEED`` register is written, when an update aborts, and when step 6 writes
+a diagonal entry below FLOOR or at CEIL, or saturates any entry. The weights
+are kept across a reseed.
+
+In directions that the input does not excite, step 6 divides P by lambda at
+every update. At lambda = 0.99 the diagonal would grow from DELTA (2^16) to
+the 24-bit limit in 7 ln 2 / ln(1/0.99) = 483 updates, fewer than the 1,012
+updates of a 1,024-sample probe. The 1/lambda scaling is therefore skipped
+while the largest diagonal entry read exceeds GROWTH, and a diagonal at CEIL
+reseeds. The ingress-to-noise range that 24-bit entries support is given by
+the reference model's tone cases, which include a tone 50 dB above the noise
+and a clean tone over a whole probe.
+
+====================
+4.2 Denominator Test
+====================
+
+The denominator lambda + u^H pi is tested as soon as step 2 ends. The update
+is aborted when u^H pi, in the scale of den, is below -TOL, when den is 0, or
+when ``TEST.FORCE_ABORT`` is set. An aborted update writes no weight, streams
+nothing, does not swap the banks and keeps its regressor. P is reseeded and
+the same update runs again at once from the identity, whose denominator is at
+least lambda, so the rerun cannot abort.
+
+A test for a denominator that is not positive is not enough. Under a strong
+tone a slightly indefinite P can give u^H pi = -0.98 with lambda = 0.99, a
+denominator of 0.01 and a gain near 100, which would corrupt the weights. With
+the abort at -TOL, the smallest denominator that passes is lambda_min - TOL =
+0.9375 - 2^10 / 2^16 = 0.922, so g is at most 1.085. The tolerance accepts
+only the rounding of step 1 along a strong tone.
+
+=======================
+4.3 Update Cycle Budget
+=======================
+
+The budget counts lane cycles in the order in which the lane runs them. Each
+load of a regressor sample takes 2 cycles, step 1 takes one cycle per product
+(N^2), steps 2 to 5 take N cycles each, and step 6 takes one cycle per stored
+entry. The pipeline drains between dependent steps are about 25 cycles in all,
+8 of them before the denominator test. The counts per step are listed in the
+following table.
+
+========================================= ================= ======= ======= =======
+Step                                      Lane cycles       N = 8   N = 12  N = 16
+========================================= ================= ======= ======= =======
+Load one new regressor sample             2                 2       2       2
+1, pi = P u                               N^2               64      144     256
+2, u^H pi                                 N                 8       12      16
+4, xi, while the reciprocal forms g       N                 8       12      16
+3, k                                      N                 8       12      16
+5, w                                      N                 8       12      16
+6, new P                                  N(N+1)/2          36      78      136
+Pipeline drains                           25                25      25      25
+Normal update                                               159     297     483
+========================================= ================= ======= ======= =======
+
+An aborted update runs up to the denominator test, 2 + N^2 + N + 8 cycles, and
+its rerun from the identity needs N cycles for step 1 and no SRAM read, 5N +
+N(N+1)/2 + 25 cycles in all. The first update of a source loads N + 1 samples
+instead of one, which adds 2N cycles. These loads may be fetched during the
+last update of the previous source, but the budget counts them in full. The
+cases are compared with the bound in the following table.
+
+========================================= ======= ======= =======
+Case                                      N = 8   N = 12  N = 16
+========================================= ======= ======= =======
+Bound, 450 (N/12)^2                       200     450     800
+Normal update                             159     297     483
+First update of a source                  175     321     515
+Abort with rerun                          183     329     523
+First update of a source, abort and rerun 199     353     555
+Smallest margin                           1       97      245
+========================================= ======= ======= =======
+
+The margin at N = 12 is 97 cycles in the worst case. A pipeline stage added
+between a P read and the next dependent step costs one cycle per dependent
+step, so the lane keeps two product stages and one accumulation stage. At N =
+8 the first update of a source that aborts leaves a single cycle, so at N = 8
+the drains must not exceed the count above. The ``abort`` and ``reseed`` runs
+measure the update interval at each tap count, and the locked goal holds it to
+450 cycles scaled to N = 12.
+
+******************
+5 Training Sources
+******************
+
+==================
+5.1 Prefix Windows
+==================
+
+A cyclic prefix copies the tail of its symbol, so the difference between a
+late prefix sample and its tail sample cancels the OFDM signal. An ingress
+tone at angular frequency w gives the difference a e^(jwn) (1 - e^(jwF)),
+where F is the FFT length, which is the same tone scaled and can be predicted
+with the same weights. The difference is halved to stay in 16 bits. Scaling
+the regressor and the desired sample together leaves the weights unchanged.
+
+The window of a symbol, its effective length and the drop rules are given in
+the PAREDES-ICF Interface Datasheet (section 4.1). A window of W samples gives
+W - N updates, since the first N samples form the first regressor. At W = 128
+and N = 12 a window takes 116 x 297 = 34,452 cycles. A symbol of 1,024 samples
+with a 128-sample prefix lasts 1,152 x 4.414 = 5,085 cycles, so a window
+occupies the engine for about 6.8 symbol periods.
+
+====================
+5.2 Difference Queue
+====================
+
+The queue macro holds 256 entries, divided into two halves of 128, and each
+half holds at most one window. W is therefore limited to 128. A new window is
+written into the half that the engine has not locked, and its first write
+drops any other unlocked window. The engine locks a visible window's half when
+it takes the window and frees it after its last read.
+
+A single 256-entry queue in which a newer window replaces the waiting one
+fails at W = 128. It must then hold the window being read, a waiting window
+and an arriving one, which is 384 entries. An arrival that is later dropped
+can overwrite a good waiting window, and the engine's prefetch can read a mix
+of two windows. The two locked halves rule out both cases.
+
+========================
+5.3 Probes and Stretches
+========================
+
+Capture of a probe symbol starts at its first sample after the prefix, because
+the prefix still carries the previous symbol's energy spread by the channel. A
+body of 1,024 samples fits one buffer of 1,536 (three banks of 512 per
+buffer). At N = 12 it gives 1,012 updates, about 300,600 cycles or 2.66 ms,
+which is about 59 symbol periods. Capture and training use different buffers,
+so a new probe can be captured while the previous one is trained.
+
+A tone that lies exactly on a subcarrier has wF equal to a multiple of 2 pi,
+and the prefix difference cancels it together with the OFDM signal. After a
+probe, the prefix windows then carry noise only. With lambda = 0.99 the memory
+of P is 1 / (1 - lambda) = 100 updates (about 0.26 ms), and the probe's share
+falls to 10^-3 after 690 updates (about 1.8 ms). The tone would return to the
+output within a few milliseconds of each probe. To avoid this, the latest
+complete probe is retained until a newer one is complete, and after every
+prefix window the engine trains a stretch of the retained probe of the same
+length. The order of choice of the engine's sources is given in the
+PAREDES-ICF Interface Datasheet (section 4.4). With stretches, a window and
+its stretch take about 13.6 symbol periods at W = 128 and N = 12.
+
+***************
+6 Register Port
+***************
+
+=============
+6.1 Handshake
+=============
+
+The register port is a four-phase request and acknowledge handshake in
+``reg_clk``, and an access is taken by the core in ``clk``. A level handshake
+is used because either side can be reset alone, and the other side then sees a
+clean return to idle. The host's side of the handshake is specified in the
+PAREDES-ICF Interface Datasheet (section 5.1).
+
+The port side in ``reg_clk`` holds the request register, the holding registers
+for the address, write bit and write data, the acknowledge synchronizer and
+the ``reg_rdata`` register. The core side in ``clk`` holds the request
+synchronizer, a flag that records a taken access, the acknowledge register and
+a read-data register. The holding registers load only when a new request
+starts and have no reset, so ``reg_rst_n`` cannot change them under a
+transfer. The core copies them in the first cycle in which it sees the
+synchronized request while it is out of reset. ``reg_rdata`` is loaded when
+the synchronized acknowledge rises and is cleared only by ``reg_rst_n``, so it
+never changes while an acknowledge is in flight or high.
+
+The signals that cross between the clocks are listed in the following table.
+
+======================== =============== ==========================================================
+Signal                   Direction       Crossing
+======================== =============== ==========================================================
+Request level            reg_clk to clk  Two-stage synchronizer
+Address, write bit, data reg_clk to clk  Held stable for the transfer, maximum delay below one
+                                         ``clk`` period (8.511 ns)
+Acknowledge level        clk to reg_clk  Two-stage synchronizer
+Read data                clk to reg_clk  Held stable while the acknowledge is high, maximum delay
+                                         below one ``reg_clk`` period (25 ns)
+``rst_n``                into clk        Asserted asynchronously, released through a
+                                         two-stage reset synchronizer
+``reg_rst_n``            into reg_clk    Asserted asynchronously, released through a
+                                         two-stage reset synchronizer
+======================== =============== ==========================================================
+
+===================
+6.2 Reset Exemption
+===================
+
+The core's request synchronizer, taken flag, acknowledge register and
+read-data register are not cleared by ``rst_n``. They return to idle when the
+request falls. If they were cleared, a read already taken could return the
+reset value, and a write already taken could survive the reset, which breaks
+the rule that a taken transfer completes whole. With the exemption, a taken
+transfer's acknowledge reaches ``reg_ack`` within two ``reg_clk`` cycles of a
+core reset, a read returns the value read before the reset, and a write is
+then cleared by it. A request that the core has not taken waits until the core
+leaves reset. The outcomes and the minimum reset lengths are given in the
+PAREDES-ICF Interface Datasheet (section 7).
+
+The minimum length of 100 ns is four ``reg_clk`` periods and eleven ``clk``
+periods (97.4 ns at 8.850 ns). It covers the two ``reg_clk`` cycles in which a
+taken transfer completes, and both two-stage synchronizers of the other side's
+handshake.
+
+*************************
+7 Clocks, Resets and Test
+*************************
+
+=========
+7.1 Modes
+=========
+
+The block has two clocks and two modes. The mode names are those of the timing
+constraints and the sign-off configuration. The modes are listed in the
+following table.
+
+======== ====================================== ====================================
+Mode     Clocks                                 Held by case analysis
+======== ====================================== ====================================
+func     ``clk`` 8.850 ns (8.511 ns in          ``scan_mode`` = 0, ``scan_en`` = 0
+         revision B), ``reg_clk`` 25 ns
+shift    ``clk`` and ``reg_clk`` 40 ns          ``scan_mode`` = 1, ``scan_en`` = 1
+======== ====================================== ====================================
+
+``clk`` and ``reg_clk`` are asynchronous in ``func``. Each drives one clock
+tree. In ``shift`` the reset synchronizers are bypassed by ``scan_mode``, so
+the resets reach their registers directly from the pins.
+
+===============
+7.2 Clock Gates
+===============
+
+Clock gates sit on the engine's registers and on the probe buffers' macros and
+control registers. Each gate is the kit's latch-based gate with a test enable
+(``sg13g2_slgcp_1``) behind the ``icf_clock_gate`` wrapper. The test enable is
+driven by ``scan_en``, so the gated registers shift in ``shift``, and the
+functional enable decides in capture cycles.
+
+===============
+7.3 Scan Chains
+===============
+
+Every flip-flop is scanned, and the chains are stitched in the layout by
+location. There are K = 8 chains with the ports ``scan_in[7:0]`` and
+``scan_out[7:0]``. The chains are listed in the following table.
+
+======== ========== =====================================================
+Chain    Clock      Contents
+======== ========== =====================================================
+0        reg_clk    All registers clocked by ``reg_clk``
+1 to 7   clk        All registers clocked by ``clk``, balanced to within one register
+======== ========== =====================================================
+
+No chain mixes the two clocks, so no lock-up latch is needed. No chain ends on
+the first stage of a synchronizer. The shift time per pattern is set by chains
+1 to 7, each about one seventh of the core's registers, at 40 ns a bit.
+
+***********
+8 Floorplan
+***********
+
+========================
+8.1 Macros and Core Area
+========================
+
+The ten macros and their areas from the LEF sizes are listed in the following
+table.
+
+============================== ====== =================== =========== ===========
+Use                            Count  Size (um)           Area (um2)  Total (um2)
+============================== ====== =================== =========== ===========
+Matrix banks 0 and 1, 256x48   2      596.48 x 118.78     70,850      141,700
+Probe buffers A and B, 512x32  6      416.64 x 191.34     79,720      478,319
+Prefix buffer, two-port 256x32 1      702.83 x 136.97     96,267      96,267
+Difference queue, two-port     1      702.83 x 136.97     96,267      96,267
+Macros                         10                                     812,552
+============================== ====== =================== =========== ===========
+
+Utilization is the area of the standard cells (fill, decap and tap cells
+excluded) and the macros over the core area. The core area and the outline for
+53% utilization in a rectangle twice as wide as tall are:
+
+.. code-block:: text
+
+   A_core = (812,552 um2 + A_cells) / 0.53
+   width  = sqrt(2 A_core)
+   height = width / 2
+
+The plan's estimate of A_cells is about 700,000 um2 after scan, clock tree and
+repair. With that estimate A_core = 1,512,552 / 0.53 = 2.854 mm2, and the
+outline is 2,390 um by 1,195 um. The outline is fixed at RTL freeze from the
+cell area measured by synthesis, which the runs table records.
+
+===================
+8.2 Macro Placement
+===================
+
+Macro pins face the channels from which their nets leave. R0 puts a macro's
+pins on its south edge and MX on its north edge. Only Metal5 crosses a macro,
+and it runs east to west, so every net that runs north to south passes between
+macros. The placement is listed in the following table, with the origin at the
+core's south-west corner.
+
+========================== ============================= =========== ================================
+Macros                     Place                         Orientation Reason
+========================== ============================= =========== ================================
+Matrix banks 0 and 1       South edge, centred, side     MX          The engine sits directly above
+                           by side with a 40 um gap
+Probe buffer A, 3 banks    West edge, stacked from the   MX          Registers, hold cells and ties
+                           south with 80 um channels                 in the channels
+Probe buffer B, 3 banks    East edge, mirrored           MX          As for buffer A
+Prefix buffer              North-west corner             R0          Next to the ingress register
+Difference queue           North-east corner             R0          Between prefix unit and engine
+========================== ============================= =========== ================================
+
+At the plan's outline the sizes work out as follows. The matrix banks are 2 x
+596.48 + 40 = 1,233 um wide, and centred they leave (2,390 - 2 x 416.64 -
+1,233) / 2 = 162 um to each probe column. The register port enters from the
+south through the gap on the west side. A probe column is 3 x 191.34 + 2 x 80
+= 734 um tall, and 324 um remain between it and the corner macro above. The
+north pin field between the corner macros spans 2,390 - 2 x 702.83 = 984 um,
+which gives the 76 north pins a pitch of about 13 um. The predictor and
+ingress sit under that field, and the engine fills the centre above the matrix
+banks.
+
+Each macro keeps a 20 um halo. The channels between macros get partial
+placement blockages, so that the placer leaves routing room at their mouths.
+
+==============
+8.3 Hold Cells
+==============
+
+Address, data and enables come from registers placed at the macro, and read
+data is captured in a register at the macro pins with no logic in front of it.
+At the fast corner the macros need 0.34 to 0.64 ns of hold on address and data
+against about 0.17 ns of register clock-to-output, so about one delay cell is
+needed on each of these pins. The registered address and data pins number 2 x
+(8 + 48) + 6 x (9 + 32) + 2 x (8 + 32 + 8) = 454, which gives a budget of
+about 450 delay cells. With their registers and ties they would fill 85% of a
+60 um channel, so the probe channels are 80 um wide. Fast-corner hold at the
+macro pins and the channel density are recorded with each placed and routed
+run.
+
+All ``A_DLY`` and ``B_DLY`` pins are tied high as the macro datasheets
+require. The BIST inputs of both ports are tied inactive and the byte masks
+are tied to all ones.
+
+==============
+8.4 Power Grid
+==============
+
+The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, and the TopMetal1 straps are the block's supply pins. The macros'
+Metal4 supply pins are crossed by Metal5 straps of a macro grid, and
+``VDDARRAY!`` is joined to ``VDD``. Signals use Metal1 to Metal5, and
+TopMetal2 is left to the top level. The static drop within the block is held
+to 2% of the supply, because the top level's TopMetal2 grid adds its own drop
+and keeps 1% of the 3% rail budget.
+
+****************
+9 Timing Budgets
+****************
+
+The paths that set the clock are listed in the following table at the slow
+corner. All budgets use the setup uncertainty of 0.2655 ns, which is 3% of
+8.850 ns and is kept for 8.511 ns. The 5% OCV is applied as a late derate of
+1.05 on data paths, so the SRAM access times are multiplied by 1.05, and the
+nominal delay that a logic path may have is its budget divided by 1.05. The
+SRAM figures are what is left for wire and the capturing register's setup.
+
+=========================================== ================================ ========== ==========
+Path                                        Budget                           8.850 ns   8.511 ns
+=========================================== ================================ ========== ==========
+512x32 read to its register                 T - 0.2655 - 1.05 x 6.7          1.55       1.21
+256x48 and two-port read to its register    T - 0.2655 - 1.05 x 5.6          2.70       2.37
+Sample input to first register              T - 3.4 - 0.2655                 5.18       4.85
+  nominal delay                             budget / 1.05                    4.94       4.61
+Frame flag to first register                T - 4.2 - 0.2655                 4.38       4.05
+  nominal delay                             budget / 1.05                    4.18       3.85
+Register to sample output                   T - 3.4 - 0.2655                 5.18       4.85
+  nominal delay                             budget / 1.05                    4.94       4.61
+Register to register (each product stage)   T - 0.2655                       8.58       8.25
+  nominal delay                             budget / 1.05                    8.18       7.85
+=========================================== ================================ ========== ==========
+
+The register port and the shift mode do not depend on the core clock. Their
+budgets are listed in the following table.
+
+=========================================== ================================ ==========
+Path                                        Budget                           ns
+=========================================== ================================ ==========
+Register port in and out of ``reg_clk``     25 - 11 - 0.75                   13.25
+  nominal delay                             budget / 1.05                    12.62
+Any port in ``shift``                       40 - 12 - 1.2                    26.80
+=========================================== ================================ ==========
+
+The input budgets gain the clock tree's insertion delay at the capturing
+register, and the output budgets lose it at the launching register, so the
+output registers are placed next to their pins and are given a short clock
+path. The 512x32 read path is the tightest. Its 1.21 ns at 8.511 ns is the
+reason why read data is registered at the macro pins and bank selection
+follows that register.
+
+Hold is checked at the fast corner with 50 ps of uncertainty. The hold figures
+at the SRAM pins are given in section 8.3.
+
+*************
+10 Revision B
+*************
+
+After netlist freeze the core clock rises to 117.5 MHz (8.511 ns). The change
+belongs to the next stepping's clock plan, which awaits the customer's
+approval, so both revisions ship. Revision B is reached by timing ECO rounds
+on the routed revision A database. The RTL, function, floorplan, macros, pins,
+power grid and clock tree structure stay frozen, and the I/O delays keep their
+values in ns. The setup uncertainty keeps the locked 0.2655 ns, which is 3.1%
+of 8.511 ns, 10 ps more than 3% asks for.
+
+Each round is a script that resizes, adds or moves standard-cell instances, at
+most 2% of them in a round and 5% over all rounds. With N_inst standard-cell
+instances in the routed revision A database, a round may touch 0.02 N_inst
+instances and all rounds 0.05 N_inst. The plan's estimate is about 700 a
+round, which corresponds to about 35,000 instances after hold cells, clock
+tree and repair, and about 1,750 over all rounds. Each round is proved
+equivalent to the frozen RTL and signed off with its own configuration, which
+holds the same limits, a frozen table and the new period as its goal.
+
+The period falls by 0.339 ns, and the uncertainty and the I/O delays stay as
+they are, so each path loses 0.339 ns of slack. A path that meets
+8.850 ns with less than 0.339 ns of slack fails at 8.511 ns. Repair that
+stops at zero slack could leave far more such endpoints than one round can
+reach. Revision A is therefore placed and repaired with a setup
+margin chosen from its placed timing at 8.511 ns, and signed off at
+8.850 ns. Each routed run records the margin and the number of endpoints
+that would fail at 8.511 ns. The RTL is pipelined for 8.511 ns from the
+start, so the ECO rounds size and buffer, rather than restructure.
