@@ -443,14 +443,14 @@ The core's request synchronizer, its record that an access was taken, its
 acknowledge and its read data register are not cleared by ``rst_n``. They
 return to idle when the request falls. A transfer that the core has taken
 before ``rst_n`` falls therefore completes whole: its acknowledge reaches
-``reg_ack`` within two ``reg_clk`` cycles, a read returns the value read
+``reg_ack`` within three ``reg_clk`` cycles, a read returns the value read
 before the reset, and a write takes effect and is then cleared by the reset.
 A request that the core has not taken waits until the core leaves reset.
 
 The minimum length of ``rst_n`` is 100 ns, four ``reg_clk`` periods and eleven
-``clk`` periods, with both clocks running. The first access after ``rst_n``
-rises may be raised at once, and it is taken within four ``clk`` cycles of the
-release. The first sample is accepted from the fourth ``clk`` edge after
+``clk`` periods, with both clocks running. A request that waits while
+``rst_n`` is low is taken within three ``clk`` edges of the release, and a
+request raised at the release within five. The first sample is accepted from the fourth ``clk`` edge after
 ``rst_n`` rises.
 
 7.2 Register port reset ``reg_rst_n``
