@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.85, "target_ns": 8.511},
+    {"port": "clk", "period_ns": 8.85, "target_ns": 8.85},
     {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,0 +1,147 @@
+# ===========================================================================
+# Makefile  -  synthesis, layout through placement, and checks of icf
+# ===========================================================================
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+
+FLOW      = build/flow
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMP     = scripts/stamp.sh
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early \
+        check-floorplan check-floorplan-test signoff-ci ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+flow: timing check-floorplan
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(FLOW)/synth/$(DESIGN_NAME).v
+
+$(FLOW)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) flow/config.mk -- taps=$(SYNTH_TAPS)
+
+$(FLOW)/synth/$(DESIGN_NAME).v: $(FLOW)/synth/inputs.sha
+	$(call synthesize,$(FLOW)/synth,$(SYNTH_TAPS))
+	$(call reference,$(FLOW)/synth)
+
+# The tap count is chosen from the cell counts of all three.
+taps: $(FLOW)/synth_taps8/$(DESIGN_NAME).v $(FLOW)/synth_taps16/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v
+
+$(FLOW)/synth_taps%/inputs.sha: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) flow/config.mk -- taps=$*
+
+$(FLOW)/synth_taps%/$(DESIGN_NAME).v: $(FLOW)/synth_taps%/inputs.sha
+	$(call synthesize,$(FLOW)/synth_taps$*,$*)
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own, with
+# a DEF beside it.
+floorplan: $(FLOW)/floorplan/$(DESIGN_NAME).odb
+scan:      $(FLOW)/scan/$(DESIGN_NAME).odb
+pdn:       $(FLOW)/pdn/$(DESIGN_NAME).odb
+place:     $(FLOW)/place/$(DESIGN_NAME).odb
+stitch:    $(FLOW)/stitch/$(DESIGN_NAME).odb
+
+$(FLOW)/floorplan/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW)/synth/$(DESIGN_NAME).v flow/open.tcl flow/floorplan.tcl flow/config.mk tools/tools.mk \
+	    constraints/icf_func.sdc doc/interface.rst
+
+$(FLOW)/floorplan/$(DESIGN_NAME).odb: $(FLOW)/floorplan/inputs.sha $(FLOW)/synth/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) SYNTH_NETLIST=$(FLOW)/synth/$(DESIGN_NAME).v FLOW_SDC=constraints/icf_func.sdc \
+	    $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+$(FLOW)/scan/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW)/floorplan/$(DESIGN_NAME).odb flow/open.tcl flow/scan_swap.tcl flow/config.mk tools/tools.mk
+
+$(FLOW)/scan/$(DESIGN_NAME).odb: $(FLOW)/scan/inputs.sha $(FLOW)/floorplan/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/floorplan/$(DESIGN_NAME).odb \
+	    $(call layout,flow/scan_swap.tcl,$(@D)/scan.log)
+
+$(FLOW)/pdn/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW)/scan/$(DESIGN_NAME).odb flow/open.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
+
+$(FLOW)/pdn/$(DESIGN_NAME).odb: $(FLOW)/pdn/inputs.sha $(FLOW)/scan/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/scan/$(DESIGN_NAME).odb \
+	    $(call layout,flow/pdn.tcl,$(@D)/pdn.log)
+
+$(FLOW)/place/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW)/pdn/$(DESIGN_NAME).odb flow/open.tcl flow/place.tcl flow/config.mk tools/tools.mk \
+	    constraints/icf_func.sdc
+
+$(FLOW)/place/$(DESIGN_NAME).odb: $(FLOW)/place/inputs.sha $(FLOW)/pdn/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/pdn/$(DESIGN_NAME).odb FLOW_SDC=constraints/icf_func.sdc \
+	    $(call layout,flow/place.tcl,$(@D)/place.log)
+
+$(FLOW)/stitch/inputs.sha: FORCE
+	@$(STAMP) $@ $(FLOW)/place/$(DESIGN_NAME).odb flow/open.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk tools/hooks/timing_reported.tcl \
+	    constraints/icf_func.sdc
+
+$(FLOW)/stitch/$(DESIGN_NAME).odb $(FLOW)/stitch/$(DESIGN_NAME).def $(FLOW)/stitch/$(DESIGN_NAME).v &: \
+        $(FLOW)/stitch/inputs.sha $(FLOW)/place/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/place/$(DESIGN_NAME).odb FLOW_SDC=constraints/icf_func.sdc \
+	    $(call layout_reporting,flow/scan_stitch.tcl,$(@D)/stitch.log)
+
+# ---------------------------------------------------------------------------
+# Placed timing
+# ---------------------------------------------------------------------------
+
+# Revision A at 8.850 ns and revision B at 8.511 ns, from the same
+# constraints and the same placed database.
+PERIODS = 8.850 $(REVISION_B_PERIOD)
+
+timing: $(foreach period,$(PERIODS),$(FLOW)/timing/summary_$(period).txt)
+
+$(FLOW)/timing/summary_%.txt: $(FLOW)/stitch/$(DESIGN_NAME).odb flow/open.tcl flow/report_timing.tcl constraints/icf_func.sdc
+	@mkdir -p $(@D)
+	STAGE_INPUT_DB=$(FLOW)/stitch/$(DESIGN_NAME).odb FLOW_SDC=constraints/icf_func.sdc \
+	    REPORT_DIR=$(@D) CLK_PERIOD=$* \
+	    $(call layout_reporting,flow/report_timing.tcl,$(@D)/timing_$*.log)
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+equiv: $(EQUIV_DIR)/result.txt
+
+early: $(FLOW)/stitch/$(DESIGN_NAME).def
+	signoff run signoff/icf.toml --early $(FLOW)/stitch/$(DESIGN_NAME).def --out $(FLOW)/early
+
+check-floorplan: $(FLOW)/stitch/$(DESIGN_NAME).def
+	python3 scripts/check_floorplan.py --def $(FLOW)/stitch/$(DESIGN_NAME).def \
+	    --netlist $(FLOW)/synth/$(DESIGN_NAME).v --config flow/config.mk
+
+# The check must refuse a floorplan with a macro turned the wrong way.
+check-floorplan-test:
+	python3 scripts/check_floorplan.py --expect-fail --checks macros --def tests/cases/floorplan/rotated_macro.def \
+	    --config flow/config.mk
+
+signoff-ci:
+	signoff run signoff/icf.toml --only lock,design,bench --out build/signoff/ci
+
+ci: signoff-ci flow equiv check-floorplan-test early
+
+clean:
+	rm -rf $(foreach stage,synth synth_taps8 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage))
+
+FORCE:

@@ -1,0 +1,90 @@
+# ===========================================================================
+# config.mk  -  layout settings of the icf block
+# ===========================================================================
+
+export DESIGN_NAME      = icf
+export PLATFORM         = ihp-sg13g2
+export KIT_DIR          = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR     = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist \
+         RM_IHPSG13_1P_512x32_c2_bm_bist \
+         RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The platform's views come first, as sign-off reads them. Its technology
+# LEF has the via rules that the grid's TopMetal1 vias are written with.
+# Macros that the platform lacks come from the kit.
+platform_or_kit = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT_DIR)/$(2))
+
+export TECH_LEF         = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS       = $(foreach m,$(MACROS),$(call platform_or_kit,lef/$(m).lef,sg13g2_sram/lef/$(m).lef))
+export SLOW_LIB         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_SLOW_LIBS  = $(foreach m,$(MACROS),$(call platform_or_kit,lib/$(m)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib))
+export RC_SCRIPT        = $(PLATFORM_DIR)/setRC.tcl
+
+# Kit cells kept out of synthesis and repair: the clock gate without a test
+# enable, the bus keeper and the flip-flop that the platform bars.
+export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_TAPS       ?= 12
+export SYNTH_SDC        = constraints/icf_func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Standard cells after scan swap, with 20% for the clock tree and repair,
+# plus the macros, fill 53% of the core. The die is twice as wide as tall.
+export CORE_UTILIZATION = 53
+export CELL_GROWTH      = 1.20
+export DIE_ASPECT       = 2
+export CORE_MARGIN      = 11.34
+
+export MACRO_HALO       = 20
+export PROBE_CHANNEL    = 80
+export MATRIX_GAP       = 40
+export MOUTH_DEPTH      = 60
+export MOUTH_DENSITY    = 50
+
+export PIN_LAYER        = Metal4
+export PIN_ORDER_DOC    = doc/interface.rst
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+export RAIL_WIDTH       = 0.44
+export TOP1_WIDTH       = 3.2
+export TOP1_PITCH       = 75.6
+export MACRO_STRAP_WIDTH = 3.0
+export MACRO_STRAP_PITCH = 20.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+export SCAN_CHAINS      = 8
+export SCAN_FANOUT      = 8
+export SCAN_BUFFER      = sg13g2_buf_4
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY     = 0.60
+export PLACE_SEED        = 1
+
+# Setup repair aims at the revision B period, 8.850 - 8.511 ns.
+export SETUP_MARGIN      = 0.339
+export REVISION_B_PERIOD = 8.511

@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_floorplan.py  -  placed design against the floorplan and scan plan
+# ===========================================================================
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+
+MATRIX = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+PROBE = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# DEF names MX as FS and R0 as N.
+ORIENTATION = {MATRIX: "FS", PROBE: "FS", TWO_PORT: "N"}
+
+REGISTER_PORTS = ("reg_",)
+TEST_PORTS = ("scan_",)
+SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
+FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+# ---------------------------------------------------------------------------
+# Readers
+# ---------------------------------------------------------------------------
+
+def read_config(path):
+    """Settings as make sees them, with every variable expanded."""
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(?:export\s+)?(\w+)\s*[:?]?=", line)
+            if match:
+                names.add(match.group(1))
+    rule = "print:\n" + "".join("\t@echo '%s=$(%s)'\n" % (name, name) for name in sorted(names))
+    result = subprocess.run(["make", "-s", "-f", path, "-f", "-", "print"], input=rule,
+                            capture_output=True, text=True, check=True)
+    return dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    directions = {}
+    macro = None
+    pin = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[(macro, pin)] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, directions
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Def:
+    def __init__(self, path):
+        self.die = None
+        self.units = 1000.0
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.blockages = []
+        self.rows = []
+        self.special_layers = set()
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        if match:
+            self.units = float(match.group(1))
+        match = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = tuple(int(value) / self.units for value in match.groups())
+
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)", text, re.M):
+            x, y, count, _, step = (int(value) for value in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units, y / self.units + ROW_HEIGHT))
+
+        for statement in self.section(text, "COMPONENTS"):
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+            if match:
+                name, master, x, y, orientation = match.groups()
+                self.components[unescape(name)] = (master, int(x) / self.units, int(y) / self.units, orientation)
+
+        for statement in self.section(text, "PINS"):
+            name = unescape(statement.split()[1])
+            net = re.search(r"\+\s+NET\s+(\S+)", statement)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            self.pins[name] = {
+                "net": unescape(net.group(1)) if net else name,
+                "layer": layer.group(1) if layer else None,
+                "at": (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None,
+            }
+
+        for statement in self.section(text, "NETS"):
+            name = unescape(statement.split()[1])
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+            self.nets[name] = [(unescape(component), pin) for component, pin in members]
+
+        for statement in self.section(text, "BLOCKAGES"):
+            match = re.search(r"PLACEMENT.*?PARTIAL\s+([\d.]+).*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+            if match:
+                density = float(match.group(1))
+                box = tuple(int(value) / self.units for value in match.groups()[1:])
+                self.blockages.append((density, box))
+
+        for statement in self.section(text, "SPECIALNETS"):
+            self.special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+
+    @staticmethod
+    def section(text, keyword):
+        match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (keyword, keyword), text, re.S | re.M)
+        if not match:
+            return []
+        return [statement.strip() for statement in match.group(1).split(";") if statement.strip().startswith("-")]
+
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+
+def box_of(component, sizes):
+    master, x, y, orientation = component
+    width, height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def core_of(die, margin):
+    margin_x = math.ceil(margin / SITE_WIDTH - 1e-9) * SITE_WIDTH
+    margin_y = math.ceil(margin / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+    height = die[3] - die[1] - 2 * margin_y
+    width = math.floor((die[2] - die[0] - 2 * margin_x) / SITE_WIDTH + 1e-9) * SITE_WIDTH
+    return (die[0] + margin_x, die[1] + margin_y, die[0] + margin_x + width, die[1] + margin_y + height)
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = {}
+
+    def check(self, group, condition, text):
+        if not condition:
+            self.failures.setdefault(group, []).append(text)
+
+    def print(self, groups):
+        for group in groups:
+            faults = self.failures.get(group, [])
+            print("%-12s %s" % (group, "fail" if faults else "pass"))
+            for fault in faults[:10]:
+                print("    " + fault)
+            if len(faults) > 10:
+                print("    and %d more" % (len(faults) - 10))
+
+
+def macros_of(design, master):
+    return sorted((name for name, component in design.components.items() if component[0] == master))
+
+
+def check_macros(design, sizes, settings, report):
+    halo = float(settings["MACRO_HALO"])
+    channel = float(settings["PROBE_CHANNEL"])
+    core = core_of(design.die, float(settings["CORE_MARGIN"]))
+    counts = {MATRIX: 2, PROBE: 6, TWO_PORT: 2}
+
+    boxes = {}
+    for master, count in counts.items():
+        names = macros_of(design, master)
+        report.check("macros", len(names) == count, "%d of %s, expected %d" % (len(names), master, count))
+        for name in names:
+            component = design.components[name]
+            report.check("macros", component[3] == ORIENTATION[master],
+                         "%s is %s, expected %s" % (name, component[3], ORIENTATION[master]))
+            box = box_of(component, sizes)
+            report.check("macros", box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6
+                         and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6, "%s lies outside the core" % name)
+            boxes[name] = box
+
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            report.check("macros", not overlaps(grown(boxes[name], halo), boxes[other]),
+                         "%s is within the halo of %s" % (other, name))
+
+    # Matrix banks on the south edge, probe buffers A west and B east, the
+    # two-port macros in the north corners.
+    for name in macros_of(design, MATRIX):
+        report.check("macros", abs(boxes[name][1] - core[1]) < ROW_HEIGHT, "%s is off the south edge" % name)
+    probes = macros_of(design, PROBE)
+    for side, bank_names in (("west", probes[:3]), ("east", probes[3:])):
+        bank_names = sorted(bank_names, key=lambda bank: boxes[bank][1])
+        for name in bank_names:
+            edge = boxes[name][0] - core[0] if side == "west" else core[2] - boxes[name][2]
+            report.check("macros", edge < SITE_WIDTH + 1e-6, "%s is off the %s edge" % (name, side))
+        for lower, upper in zip(bank_names, bank_names[1:]):
+            gap = boxes[upper][1] - boxes[lower][3]
+            report.check("macros", gap >= channel - 1e-6, "channel above %s is %.2f um" % (lower, gap))
+            mouth_x = boxes[lower][2] + halo if side == "west" else boxes[lower][0] - halo
+            found = [box for _, box in design.blockages
+                     if box[1] <= boxes[lower][3] + 1e-6 and box[3] >= boxes[upper][1] - 1e-6
+                     and (abs(box[0] - mouth_x) < 1 or abs(box[2] - mouth_x) < 1)]
+            report.check("keepouts", bool(found), "no partial blockage at the mouth of the channel above %s" % lower)
+    for name in macros_of(design, TWO_PORT):
+        report.check("macros", core[3] - boxes[name][3] < ROW_HEIGHT, "%s is off the north edge" % name)
+    return boxes
+
+
+def check_keepouts(design, sizes, settings, boxes, report):
+    halo = float(settings["MACRO_HALO"])
+    zones = [grown(box, halo - 0.01) for box in boxes.values()]
+    for name, component in design.components.items():
+        if name in boxes:
+            continue
+        box = box_of(component, sizes)
+        for zone in zones:
+            if overlaps(box, zone):
+                report.check("keepouts", False, "%s lies within a macro halo" % name)
+                break
+    for row in design.rows:
+        for zone in zones:
+            if overlaps(row, zone):
+                report.check("keepouts", False, "row at y %.2f enters a macro halo" % row[1])
+                break
+
+
+def check_outline(design, sizes, settings, netlist_cells, report):
+    die = design.die
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = float(settings["DIE_ASPECT"])
+    report.check("outline", abs(width / height - aspect) < 1e-3, "die is %.2f x %.2f um, not %g:1" % (width, height, aspect))
+
+    core = core_of(die, float(settings["CORE_MARGIN"]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design.components.values():
+        master = component[0]
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("RM_"):
+            macro_area += area
+        else:
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    print("utilization  %.1f%% placed, %.0f um2 cells, %.0f um2 macros, core %.2f x %.2f um"
+          % (utilization, cell_area, macro_area, core[2] - core[0], core[3] - core[1]))
+    report.check("outline", utilization <= target + 0.5, "placed utilization %.1f%% is over %g%%" % (utilization, target))
+
+    # The core must follow from the synthesized area by the sizing rule.
+    if netlist_cells is not None:
+        synth_area = 0.0
+        for master, count in netlist_cells.items():
+            scan = re.sub(r"^sg13g2_dfrbp(q?)_", r"sg13g2_sdfrbp\1_", master)
+            if scan in sizes and not master.startswith("RM_"):
+                synth_area += count * sizes[scan][0] * sizes[scan][1]
+        expected = (synth_area * float(settings["CELL_GROWTH"]) + macro_area) / (target / 100.0)
+        report.check("outline", abs(core_area / expected - 1.0) < 0.02,
+                     "core %.0f um2 against %.0f um2 from the synthesized area" % (core_area, expected))
+
+
+def check_pins(design, settings, order, report):
+    top = design.die[3]
+    middle = (design.die[0] + design.die[2]) / 2
+    north = []
+    for name, pin in design.pins.items():
+        if pin["net"] in ("VDD", "VSS"):
+            report.check("layers", pin["layer"] == "TopMetal1", "supply pin %s on %s" % (name, pin["layer"]))
+            continue
+        if pin["at"] is None:
+            report.check("pins", False, "%s is not placed" % name)
+            continue
+        x, y = pin["at"]
+        report.check("layers", pin["layer"] in SIGNAL_LAYERS, "%s on %s" % (name, pin["layer"]))
+        if name in order:
+            report.check("pins", y > top - 2.0, "%s is not on the north edge" % name)
+            north.append((x, name))
+        else:
+            report.check("pins", y < design.die[1] + 2.0, "%s is not on the south edge" % name)
+            if name.startswith(REGISTER_PORTS):
+                report.check("pins", x < middle, "%s is east of the centre" % name)
+            if name.startswith(TEST_PORTS):
+                report.check("pins", x > middle, "%s is west of the centre" % name)
+    placed = [name for _, name in sorted(north)]
+    report.check("pins", placed == order, "north pins are not in the order of the interface datasheet")
+
+
+def check_layers(design, settings, report):
+    report.check("layers", settings.get("MIN_ROUTING_LAYER") == "Metal2", "lowest signal layer %s" % settings.get("MIN_ROUTING_LAYER"))
+    report.check("layers", settings.get("MAX_ROUTING_LAYER") == "Metal5", "highest signal layer %s" % settings.get("MAX_ROUTING_LAYER"))
+    report.check("layers", "TopMetal2" not in design.special_layers, "the grid uses TopMetal2")
+
+
+def check_chains(design, directions, settings, report):
+    pins_of = {}
+    for net, members in design.nets.items():
+        for component, pin in members:
+            pins_of[(component, pin)] = net
+
+    def master(component):
+        return design.components[component][0]
+
+    def output(component):
+        for (name, pin), net in ((key, value) for key, value in pins_of.items() if key[0] == component):
+            if directions.get((master(name), pin)) == "OUTPUT":
+                return net
+        return None
+
+    def readers(net, seen):
+        found = []
+        for component, pin in design.nets.get(net, []):
+            if component == "PIN":
+                found.append(("PIN", pin))
+            elif directions.get((master(component), pin)) == "INPUT":
+                if PASS_THROUGH.match(master(component)) and component not in seen:
+                    seen.add(component)
+                    following = output_net.get(component)
+                    if following:
+                        found.extend(readers(following, seen))
+                else:
+                    found.append((component, pin))
+        return found
+
+    output_net = {}
+    driver = {}
+    for (component, pin), net in pins_of.items():
+        if component != "PIN" and directions.get((master(component), pin)) == "OUTPUT":
+            output_net[component] = net
+            driver[net] = (component, pin)
+
+    def clock_port(component):
+        net = pins_of.get((component, "CLK"))
+        for _ in range(40):
+            if net is None:
+                return None
+            ports = [pin for name, pin in design.nets[net] if name == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            source = driver[net][0]
+            net = pins_of.get((source, "CLK")) or pins_of.get((source, "A"))
+        return None
+
+    flops = {name for name, component in design.components.items() if component[0].startswith("sg13g2_sdf")}
+    report.check("chains", bool(flops), "no scan flip-flops")
+    visited = set()
+    count = int(settings["SCAN_CHAINS"])
+    lengths = []
+    for chain in range(count):
+        port_net = design.pins.get("scan_in[%d]" % chain, {}).get("net")
+        net = port_net
+        length = 0
+        previous = None
+        domain = "reg_clk" if chain == 0 else "clk"
+        while True:
+            targets = readers(net, set()) if net else []
+            following = [component for component, pin in targets if pin == "SCD" and component in flops]
+            ends = [pin for component, pin in targets if component == "PIN" and pin == "scan_out[%d]" % chain]
+            if ends and not following:
+                break
+            if len(following) != 1:
+                report.check("chains", False, "chain %d breaks after %s" % (chain, previous or "its input"))
+                break
+            current = following[0]
+            if current in visited:
+                report.check("chains", False, "chain %d loops at %s" % (chain, current))
+                break
+            visited.add(current)
+            report.check("chains", clock_port(current) == domain,
+                         "%s in chain %d is clocked from %s" % (current, chain, clock_port(current)))
+            if previous and FIRST_STAGE.search(previous):
+                data = [component for component, pin in readers(output_net[previous], set()) if pin == "D"]
+                report.check("chains", data == [current], "first stage %s is not followed by its second stage" % previous)
+            previous = current
+            net = output_net.get(current)
+            length += 1
+        if previous:
+            report.check("chains", not FIRST_STAGE.search(previous), "chain %d ends on first stage %s" % (chain, previous))
+        lengths.append(length)
+    print("chains       %s" % " ".join(str(length) for length in lengths))
+    missed = flops - visited
+    report.check("chains", not missed, "%d scan flip-flops are in no chain" % len(missed))
+
+
+def read_netlist_cells(path):
+    counts = {}
+    ties = {}
+    macros = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        counts[master] = counts.get(master, 0) + 1
+        if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+            net = re.search(r"\.L_(?:HI|LO)\((.*?)\)", body)
+            if net:
+                ties[net.group(1).strip()] = "1" if master == "sg13g2_tiehi" else "0"
+        if master.startswith("RM_IHPSG13"):
+            macros[name] = dict(re.findall(r"\.(\w+)\((.*?)\)(?=\s*,|\s*$)", body, re.S))
+    return counts, ties, macros
+
+
+def check_ties(ties, macros, report):
+    def values(text):
+        text = text.strip()
+        bits = [bit.strip() for bit in text.strip("{}").split(",")] if text.startswith("{") else [text]
+        result = []
+        for bit in bits:
+            literal = re.match(r"(\d+)'b([01]+)$", bit)
+            if literal:
+                result.extend(literal.group(2))
+            else:
+                result.append(ties.get(bit, "?"))
+        return set(result)
+
+    report.check("ties", len(macros) == 10, "%d macros in the netlist" % len(macros))
+    for name, pins in macros.items():
+        for pin, text in pins.items():
+            if pin.endswith("_DLY") or pin.endswith("_BM") and "BIST" not in pin:
+                report.check("ties", values(text) == {"1"}, "%s/%s is not tied high" % (name, pin))
+            elif "_BIST_" in pin:
+                report.check("ties", values(text) == {"0"}, "%s/%s is not tied low" % (name, pin))
+        for port in ("A", "B"):
+            if any(pin.startswith(port + "_") for pin in pins):
+                report.check("ties", port + "_DLY" in pins, "%s/%s_DLY is not connected" % (name, port))
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def north_pin_order(path):
+    order = []
+    state = "idle"
+    with open(path) as handle:
+        for line in handle:
+            if state == "idle" and "code-block::" in line:
+                state = "options"
+            elif state == "options":
+                if ":name: north-pin-order" in line:
+                    state = "body"
+                elif not re.match(r"^\s+:\w", line):
+                    state = "idle"
+            elif state == "body":
+                if not line.strip():
+                    if order:
+                        break
+                elif line.startswith("  "):
+                    order.append(line.strip())
+                else:
+                    break
+    return order
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--checks", default="outline,macros,keepouts,pins,layers,chains,ties")
+    parser.add_argument("--expect-fail", action="store_true")
+    arguments = parser.parse_args()
+
+    os.environ.setdefault("PDK_ROOT", "/opt/pdk")
+    os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    settings = read_config(arguments.config)
+    lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["MACRO_LEFS"].split()
+    sizes, directions = read_lef_sizes(lefs)
+    design = Def(arguments.def_path)
+    groups = arguments.checks.split(",")
+    report = Report()
+
+    netlist_cells = None
+    if arguments.netlist:
+        netlist_cells, ties, macros = read_netlist_cells(arguments.netlist)
+        if "ties" in groups:
+            check_ties(ties, macros, report)
+    elif "ties" in groups:
+        groups.remove("ties")
+
+    if "outline" in groups:
+        check_outline(design, sizes, settings, netlist_cells, report)
+    boxes = {}
+    if "macros" in groups or "keepouts" in groups:
+        boxes = check_macros(design, sizes, settings, report)
+    if "keepouts" in groups:
+        check_keepouts(design, sizes, settings, boxes, report)
+    if "pins" in groups:
+        order = north_pin_order(settings["PIN_ORDER_DOC"])
+        report.check("pins", bool(order), "no north pin order in %s" % settings["PIN_ORDER_DOC"])
+        check_pins(design, settings, order, report)
+    if "layers" in groups:
+        check_layers(design, settings, report)
+    if "chains" in groups:
+        check_chains(design, directions, settings, report)
+
+    report.print(groups)
+    failed = any(report.failures.get(group) for group in groups)
+    if arguments.expect_fail:
+        print("expected a failure: %s" % ("seen" if failed else "not seen"))
+        return 0 if failed else 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
