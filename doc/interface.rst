@@ -449,8 +449,12 @@ A request that the core has not taken waits until the core leaves reset.
 
 The minimum length of ``rst_n`` is 100 ns, four ``reg_clk`` periods and eleven
 ``clk`` periods, with both clocks running. A request that waits while
-``rst_n`` is low is taken within three ``clk`` edges of the release, and a
-request raised at the release within five. The first sample is accepted from the fourth ``clk`` edge after
+``rst_n`` is low is taken within three ``clk`` edges of the release.
+
+Outside reset, a request is taken within one ``reg_clk`` period and three
+``clk`` edges of the ``reg_clk`` edge that first samples ``reg_req`` high,
+and the acknowledge of a taken access reaches ``reg_ack`` within three
+``reg_clk`` cycles of the take. The first sample is accepted from the fourth ``clk`` edge after
 ``rst_n`` rises.
 
 7.2 Register port reset ``reg_rst_n``
