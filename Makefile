@@ -12,6 +12,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 STAMP     = scripts/stamp.sh
 
 include tools/tools.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -139,7 +140,7 @@ check-floorplan-test:
 signoff-ci:
 	signoff run signoff/icf.toml --only lock,design,bench --out build/signoff/ci
 
-ci: signoff-ci flow equiv check-floorplan-test early
+ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps8 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage))

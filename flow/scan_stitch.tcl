@@ -125,6 +125,54 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
     dict set chains $chain [snake [lrange $core_units $first $last] $band]
 }
 
+# A chain ends on a flip-flop that a reset clears, so that scan_out is known
+# after reset in func, as the tie-low of the RTL promises. The holding and
+# handshake registers of the register port have no reset.
+proc has_reset {inst} {
+    set net [net_of $inst RESET_B]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {tiehi|tielo} $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc end_on_reset {ordered} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        set members [lindex $ordered $index 2]
+        if {[llength $members] == 1 && [has_reset [lindex $members 0]]} {
+            set unit [lindex $ordered $index]
+            return [concat [lreplace $ordered $index $index] [list $unit]]
+        }
+    }
+    error "scan: no flip-flop with a reset to end a chain on"
+}
+
+dict for {chain ordered} $chains {
+    dict set chains $chain [end_on_reset $ordered]
+}
+
 foreach domain [dict keys $units] {
     if {$domain ni {clk reg_clk}} {
         error "scan: flip-flops on clock port $domain"

@@ -1,0 +1,109 @@
+# ===========================================================================
+# checks.mk  -  scan shift and reset simulations of the netlists
+# ===========================================================================
+
+include tools/sim.mk
+
+CHECKS           = build/checks
+STITCHED_NETLIST = $(FLOW)/stitch/$(DESIGN_NAME).v
+ROUTED_NETLIST   = $(FLOW)/final/$(DESIGN_NAME).v
+STITCH_LOG       = $(FLOW)/stitch/stitch.log
+
+# Faults of the negative runs: chain 3 opened or shortened at its 500th
+# flip-flop, and the reset pin of the core reset synchronizer's second
+# stage left open.
+FAULT_CHAIN    = 3
+FAULT_POSITION = 500
+FAULT_RESET    = ^\\u_core_reset\.stable
+
+.PHONY: checks scan-shift scan-shift-routed scan-shift-negative xprop xprop-routed xprop-negative
+
+checks: scan-shift scan-shift-negative xprop xprop-negative
+
+# The netlists are made by the flow and are not rebuilt here, so these
+# targets have no prerequisites. A missing netlist fails the check.
+need_netlist = @test -s $(1) || (echo "$@: no netlist $(1)"; exit 1)
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# The chains are traced in the netlist and must have the lengths that the
+# stitch log gives. A pattern is then shifted through all of them at once.
+# $(call scan_shift,NETLIST,FOLDER)
+define scan_shift
+	$(call need_netlist,$(1))
+	rm -rf $(2)
+	mkdir -p $(2)
+	python3 scripts/scan_chains.py $(1) --log $(STITCH_LOG) --include $(2)/chains.svh
+	$(call simulate_netlist,$(2),scan_shift_tb,$(1),tests/scan/scan_shift_tb.sv,$(2)/sim.log); \
+	    status=$$?; grep -E '^(chain|scan shift)' $(2)/sim.log || tail -20 $(2)/sim.log; \
+	    cat $(2)/time.txt; \
+	    test $$status -eq 0 && grep -q '^scan shift: PASS' $(2)/sim.log
+endef
+
+scan-shift:
+	$(call scan_shift,$(STITCHED_NETLIST),$(CHECKS)/scan)
+
+scan-shift-routed:
+	$(call scan_shift,$(ROUTED_NETLIST),$(CHECKS)/scan_routed)
+
+# Each faulty copy keeps the lengths of the intact netlist and must fail on
+# the faulty chain, in a run that reaches the bench's report. A time-out or
+# a simulator error fails this target too.
+scan-shift-negative:
+	$(call need_netlist,$(STITCHED_NETLIST))
+	rm -rf $(CHECKS)/scan_negative
+	mkdir -p $(CHECKS)/scan_negative
+	python3 scripts/scan_chains.py $(STITCHED_NETLIST) --include $(CHECKS)/scan_negative/chains.svh > /dev/null
+	@set -e; for fault in chain-open chain-skip; do \
+	    folder=$(CHECKS)/scan_negative/$$fault; mkdir -p $$folder; cp $(CHECKS)/scan_negative/chains.svh $$folder/; \
+	    python3 scripts/sim_fault.py $(STITCHED_NETLIST) $$folder/icf.v --fault $$fault \
+	        --chain $(FAULT_CHAIN) --position $(FAULT_POSITION); \
+	    $(call simulate_netlist,$$folder,scan_shift_tb,$$folder/icf.v,tests/scan/scan_shift_tb.sv,$$folder/sim.log) \
+	        && status=0 || status=$$?; \
+	    grep -E '^chain $(FAULT_CHAIN) ' $$folder/sim.log || tail -20 $$folder/sim.log; \
+	    if [ $$status -eq 1 ] && grep -q 'scan shift: FAIL' $$folder/sim.log \
+	            && grep -qE '^chain $(FAULT_CHAIN) .* wrong' $$folder/sim.log; then \
+	        echo "$$fault: the check failed as it must"; \
+	    else \
+	        echo "$$fault: the check did not fail on chain $(FAULT_CHAIN) (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+# ---------------------------------------------------------------------------
+# Reset from an unknown state
+# ---------------------------------------------------------------------------
+
+# $(call xprop,NETLIST,FOLDER)
+define xprop
+	$(call need_netlist,$(1))
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call simulate_netlist,$(2),xprop_tb,$(1),tests/xprop/xprop_tb.sv,$(2)/sim.log); \
+	    status=$$?; tail -16 $(2)/sim.log; cat $(2)/time.txt; \
+	    test $$status -eq 0 && grep -q '^xprop: PASS' $(2)/sim.log
+endef
+
+xprop:
+	$(call xprop,$(STITCHED_NETLIST),$(CHECKS)/xprop)
+
+xprop-routed:
+	$(call xprop,$(ROUTED_NETLIST),$(CHECKS)/xprop_routed)
+
+# With the synchronizer's second stage never cleared, the core stays
+# unknown after reset, so in_ready must be reported unknown.
+xprop-negative:
+	$(call need_netlist,$(STITCHED_NETLIST))
+	rm -rf $(CHECKS)/xprop_negative
+	mkdir -p $(CHECKS)/xprop_negative
+	python3 scripts/sim_fault.py $(STITCHED_NETLIST) $(CHECKS)/xprop_negative/icf.v --fault reset-open \
+	    --instance '$(FAULT_RESET)'
+	$(call simulate_netlist,$(CHECKS)/xprop_negative,xprop_tb,$(CHECKS)/xprop_negative/icf.v,tests/xprop/xprop_tb.sv,$(CHECKS)/xprop_negative/sim.log) \
+	    && status=0 || status=$$?; tail -16 $(CHECKS)/xprop_negative/sim.log; \
+	    if [ $$status -eq 1 ] && grep -q 'xprop: FAIL' $(CHECKS)/xprop_negative/sim.log \
+	            && grep -qE '^in_ready +unknown' $(CHECKS)/xprop_negative/sim.log; then \
+	        echo "reset-open: the check failed as it must"; \
+	    else \
+	        echo "reset-open: the check did not report in_ready unknown (exit $$status)"; exit 1; \
+	    fi
