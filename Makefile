@@ -38,7 +38,7 @@ $(FLOW)/synth/$(DESIGN_NAME).v: $(FLOW)/synth/inputs.sha
 	$(call reference,$(FLOW)/synth)
 
 # The tap count is chosen from the cell counts of all three.
-taps: $(FLOW)/synth_taps8/$(DESIGN_NAME).v $(FLOW)/synth_taps16/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v
+taps: $(FLOW)/synth_taps12/$(DESIGN_NAME).v $(FLOW)/synth_taps16/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v
 
 $(FLOW)/synth_taps%/inputs.sha: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) flow/config.mk -- taps=$*
@@ -143,6 +143,6 @@ signoff-ci:
 ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 
 clean:
-	rm -rf $(foreach stage,synth synth_taps8 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage))
+	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage))
 
 FORCE:

@@ -16,8 +16,9 @@ prediction error as a stream of the same form. A register port in its own
 clock sets the training parameters and reads the status counters. Every
 figure that a testbench needs is given in this document, once.
 
-The parameter ``TAPS`` sets the number of predictor taps N. It is 12 unless
-the specification states otherwise, and takes only the values 8, 12 and 16.
+The parameter ``TAPS`` sets the number of predictor taps N. It is 8, the
+value that the Block Specification chooses from the cell counts, and takes
+only the values 8, 12 and 16.
 Symbols below use N for ``TAPS`` and L for the sample latency.
 
 2 Ports

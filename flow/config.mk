@@ -35,7 +35,7 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Synthesis
 # ---------------------------------------------------------------------------
 
-export SYNTH_TAPS       ?= 12
+export SYNTH_TAPS       ?= 8
 export SYNTH_SDC        = constraints/icf_func.sdc
 
 # ---------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module icf #(
-    parameter TAPS = 12
+    parameter TAPS = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
