@@ -452,10 +452,8 @@ The minimum length of ``rst_n`` is 100 ns, four ``reg_clk`` periods and eleven
 ``clk`` periods, with both clocks running. A request that waits while
 ``rst_n`` is low is taken within three ``clk`` edges of the release.
 
-Outside reset, a request is taken within one ``reg_clk`` period and three
-``clk`` edges of the ``reg_clk`` edge that first samples ``reg_req`` high,
-and the acknowledge of a taken access reaches ``reg_ack`` within three
-``reg_clk`` cycles of the take. The first sample is accepted from the fourth ``clk`` edge after
+A request that ``reg_clk`` first samples at the release edge of ``rst_n``,
+or later, is acknowledged within six ``reg_clk`` cycles of that edge. The first sample is accepted from the fourth ``clk`` edge after
 ``rst_n`` rises.
 
 7.2 Register port reset ``reg_rst_n``

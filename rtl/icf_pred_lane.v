@@ -36,7 +36,12 @@ module icf_pred_lane #(
         if (!rst_n) begin
             shadow <= 144'd0;
         end else if (wr_en) begin
-            shadow[36*wr_tap +: 36] <= wr_data;
+            case (wr_tap)
+                2'd0: shadow[35:0] <= wr_data;
+                2'd1: shadow[71:36] <= wr_data;
+                2'd2: shadow[107:72] <= wr_data;
+                default: shadow[143:108] <= wr_data;
+            endcase
         end
     end
 
