@@ -58,7 +58,7 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/icf_func.sdc", "constraints/icf_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/icf_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
