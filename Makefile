@@ -138,7 +138,7 @@ check-floorplan-test:
 	    --config flow/config.mk
 
 signoff-ci:
-	signoff run signoff/icf.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/icf.toml --only lock,design,bench,mutants --out build/signoff/ci
 
 ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 
