@@ -28,7 +28,8 @@ Core outline                 Fixed at RTL freeze from the measured cell area,
                              2:1 and 53% utilization (plan estimate 2,390 um by
                              1,195 um)
 Signal layers                Metal1 to Metal5
-Supply layers                Metal1 rails, Metal5 and TopMetal1 straps
+Supply layers                Metal1 rails and TopMetal1 straps, Metal5 over
+                             the SRAMs
 Layer left to the top        TopMetal2, free over the whole block
 Supply pins                  ``VDD`` and ``VSS`` on TopMetal1 vertical straps
 Signal pins                  76 on the north edge, 60 on the south edge
@@ -125,9 +126,11 @@ The block's supply pins are its TopMetal1 vertical straps. The top runs its
 TopMetal2 horizontal straps across the block, and every crossing of a
 TopMetal2 strap with a TopMetal1 strap of the same net is a feed point, to be
 joined by a via array. The block's own drop is analysed with the supply
-applied at these feed points, for TopMetal2 straps at the pitch stated with
-the hand-off views. The top's straps must cross the block at that pitch or
-closer.
+applied at these feed points, for TopMetal2 straps of each net at a pitch of
+150 um, ``VDD`` from 50 um and ``VSS`` from 125 um above the block's south
+edge. The top's straps must cross the block at that pitch or closer.
+``scripts/feed_points.py`` writes the feed points from the routed DEF for the
+drop analysis of the sign-off run.
 
 The static IR budget of 3% per rail is divided between the levels, because
 their drops add on the way from the chip's supply to a cell inside the block.
