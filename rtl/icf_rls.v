@@ -305,7 +305,9 @@ module icf_rls #(
     wire [3:0]  product_index;
 
     // pi from the step 1 sums
-    wire [91:0]        vector_pi  = vector[vector_read_index];
+    // Indices run to 15 at every tap count, so every access checks its
+    // range, and an index past the last tap reads zero and writes nothing.
+    wire [91:0]        vector_pi  = (vector_read_index < TAPS) ? vector[vector_read_index] : 92'd0;
     wire signed [45:0] sum_re      = vector_pi[45:0];
     wire signed [45:0] sum_im      = vector_pi[91:46];
     wire signed [45:0] pi_round_re = (sum_re + (46'sd1 <<< (SPI - 1))) >>> SPI;
@@ -322,18 +324,18 @@ module icf_rls #(
     // serves k only from step 5 on.
     wire        sum_write      = product_valid & product_vector;
     wire [3:0]  vector_a_index = sum_write ? product_index : lane_a_index;
-    wire [91:0] vector_a       = vector[vector_a_index];
-    wire [91:0] vector_b       = vector[lane_b_index];
+    wire [91:0] vector_a       = (vector_a_index < TAPS) ? vector[vector_a_index] : 92'd0;
+    wire [91:0] vector_b       = (lane_b_index < TAPS) ? vector[lane_b_index] : 92'd0;
     wire [47:0] k_a          = vector_a[47:0];
     wire [35:0] pt_b           = vector_b[83:48];
 
     // Step 4 reads the weights as operand A, and step 5 reads them again
     // for its update, so both share one port.
     wire [3:0]  weight_index   = w_update ? w_update_index : lane_a_index;
-    wire [35:0] weight_read    = weight[weight_index];
+    wire [35:0] weight_read    = (weight_index < TAPS) ? weight[weight_index] : 36'd0;
 
     wire [4:0]  sample_b_index = {1'b0, lane_b_index} + 5'd1;
-    wire [31:0] sample_b       = sample[sample_b_index];
+    wire [31:0] sample_b       = (sample_b_index <= TAPS) ? sample[sample_b_index] : 32'd0;
 
     always @(*) begin
         case (lane_a_sel)
@@ -551,7 +553,7 @@ module icf_rls #(
             for (n = 0; n < TAPS; n = n + 1) begin
                 weight[n] <= 36'd0;
             end
-        end else if (w_update) begin
+        end else if (w_update && w_update_index < TAPS) begin
             weight[w_update_index] <= weight_new;
         end
     end
@@ -587,13 +589,13 @@ module icf_rls #(
                 vector[n] <= 92'd0;
             end
         end else begin
-            if (sum_write) begin
+            if (sum_write && product_index < TAPS) begin
                 vector[product_index] <= {sum_next_im, sum_next_re};
             end
-            if (pi_pending) begin
+            if (pi_pending && pi_index < TAPS) begin
                 vector[pi_index] <= {8'd0, pt_im, pt_re, pi_value};
             end
-            if (k_write) begin
+            if (k_write && k_write_index < TAPS) begin
                 vector[k_write_index][47:0] <= {scaled_im, scaled_re};
             end
         end

@@ -53,3 +53,37 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_held", "u_reg_port.taken"]
+reason = "the request level into clk and the acknowledge level back into reg_clk, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.meta", "u_port_reset.stable"]
+modes  = ["func"]
+reason = "the register port reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.stable"]
+modes  = ["func"]
+reason = "the core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_wdata", "u_reg_port.hold_write", "u_reg_port.hold_addr"]
+reason = "held in reg_clk for the whole request and copied in clk only when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_rdata"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held in clk until the request falls and loaded in reg_clk only when the synchronized acknowledge rises"
