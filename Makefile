@@ -12,11 +12,12 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 STAMP     = scripts/stamp.sh
 
 include tools/tools.mk
+include flow/backend.mk
 include flow/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early \
+.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed signoff-run signoff \
         check-floorplan check-floorplan-test signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -139,6 +140,32 @@ check-floorplan-test:
 
 signoff-ci:
 	signoff run signoff/icf.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Feed points of the top's straps, from the TopMetal1 straps of the placed
+# block. The committed copy in signoff/ must equal this one.
+$(FLOW)/feeds.toml: $(FLOW)/stitch/$(DESIGN_NAME).def scripts/feed_points.py
+	python3 scripts/feed_points.py $< --pitch 150 --offset VDD=50 --offset VSS=125 --output $@
+
+feeds: $(FLOW)/feeds.toml
+	cmp -s $< signoff/icf.feeds.toml || cp $< signoff/icf.feeds.toml
+
+# The routed block held to its outline: utilization within one point of 53%
+# and a 2:1 die, macros, keep-outs, pins and layers as placed.
+check-routed: $(FLOW)/final/$(DESIGN_NAME).def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	    --checks outline,macros,keepouts,pins,layers --utilization-band 1.0
+
+# Every check of the command in both modes, then the project's own scripts.
+# A failure stops nothing, so that every miss is seen.
+signoff-run: final $(FLOW)/feeds.toml
+	signoff run signoff/icf.toml --out build/signoff/icf
+
+signoff:
+	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed
 
 ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 

@@ -218,52 +218,53 @@ only the rounding of step 1 along a strong tone.
 4.3 Update Cycle Budget
 =======================
 
-The budget counts lane cycles in the order in which the lane runs them. Each
-load of a regressor sample takes 2 cycles, step 1 takes one cycle per product
-(N^2), steps 2 to 5 take N cycles each, and step 6 takes one cycle per stored
-entry. The pipeline drains between dependent steps are about 25 cycles in all,
-8 of them before the denominator test. The counts per step are listed in the
+The lane issues one product a cycle. Step 1 reads every stored entry of P once
+and uses each off-diagonal entry for pi_i and pi_j, so it takes N^2 lane
+cycles and three more for the read latency, or N cycles from the identity.
+Steps 2 and 4 take N cycles each. Step 3 runs on the real-by-complex scaler,
+because g reaches 2^18 - 1 unsigned and does not fit the lane's signed input,
+so it overlaps step 5 on the lane and the weight stream. Step 6 writes one
+entry a cycle into the other bank, and the next sample of the source is read
+during step 6, so a load costs no lane cycle. The next source is chosen only
+when the last update of the current one ends, as the order of choice of the
+PAREDES-ICF Interface Datasheet (section 4.4) requires, and its N + 1 samples
+are then loaded before its first step 1.
+
+The schedule was measured by the engine's unit bench (``tests/engine``) at
+commit feea159. The cycles per step are listed in the following table.
+
+============================================ ======= ======= =======
+Item                                         N = 8   N = 12  N = 16
+============================================ ======= ======= =======
+Step 1 from stored P, with read latency      67      147     259
+Step 1 from the identity                     8       12      16
+Step 2                                       8       12      16
+Step 4                                       8       12      16
+Wait for g, step 3, step 5 and weight stream 20      20      20
+Step 6                                       36      78      136
+Drain to the last bank write                 8       8       8
+Normal update, start to last write           146     276     454
+============================================ ======= ======= =======
+
+The intervals between completed updates are compared with the bound in the
 following table.
 
-========================================= ================= ======= ======= =======
-Step                                      Lane cycles       N = 8   N = 12  N = 16
-========================================= ================= ======= ======= =======
-Load one new regressor sample             2                 2       2       2
-1, pi = P u                               N^2               64      144     256
-2, u^H pi                                 N                 8       12      16
-4, xi, while the reciprocal forms g       N                 8       12      16
-3, k                                      N                 8       12      16
-5, w                                      N                 8       12      16
-6, new P                                  N(N+1)/2          36      78      136
-Pipeline drains                           25                25      25      25
-Normal update                                               159     297     483
-========================================= ================= ======= ======= =======
+============================================ ======= ======= =======
+Case                                         N = 8   N = 12  N = 16
+============================================ ======= ======= =======
+Bound, 450 (N/12)^2                          200     450     800
+Within a source                              147     277     455
+First update of a source                     162     296     478
+Abort and rerun within a source              169     307     493
+Abort and rerun on a source's first update   184     326     516
+Smallest margin                              16      124     284
+============================================ ======= ======= =======
 
-An aborted update runs up to the denominator test, 2 + N^2 + N + 8 cycles, and
-its rerun from the identity needs N cycles for step 1 and no SRAM read, 5N +
-N(N+1)/2 + 25 cycles in all. The first update of a source loads N + 1 samples
-instead of one, which adds 2N cycles. These loads may be fetched during the
-last update of the previous source, but the budget counts them in full. The
-cases are compared with the bound in the following table.
-
-========================================= ======= ======= =======
-Case                                      N = 8   N = 12  N = 16
-========================================= ======= ======= =======
-Bound, 450 (N/12)^2                       200     450     800
-Normal update                             159     297     483
-First update of a source                  175     321     515
-Abort with rerun                          183     329     523
-First update of a source, abort and rerun 199     353     555
-Smallest margin                           1       97      245
-========================================= ======= ======= =======
-
-The margin at N = 12 is 97 cycles in the worst case. A pipeline stage added
+At the chosen N = 8 the worst case leaves 16 cycles. A pipeline stage added
 between a P read and the next dependent step costs one cycle per dependent
-step, so the lane keeps two product stages and one accumulation stage. At N =
-8 the first update of a source that aborts leaves a single cycle, so at N = 8
-the drains must not exceed the count above. The ``abort`` and ``reseed`` runs
-measure the update interval at each tap count, and the locked goal holds it to
-450 cycles scaled to N = 12.
+step, so the lane keeps two product stages and one accumulation stage.
+Choosing the next source during the last update of the current one would win
+another N + 5 cycles, but would make the choice depend on the update time.
 
 ******************
 5 Training Sources
@@ -283,9 +284,9 @@ the regressor and the desired sample together leaves the weights unchanged.
 The window of a symbol, its effective length and the drop rules are given in
 the PAREDES-ICF Interface Datasheet (section 4.1). A window of W samples gives
 W - N updates, since the first N samples form the first regressor. At W = 128
-and N = 12 a window takes 116 x 297 = 34,452 cycles. A symbol of 1,024 samples
+and N = 8 a window takes 120 x 147 = 17,640 cycles. A symbol of 1,024 samples
 with a 128-sample prefix lasts 1,152 x 4.414 = 5,085 cycles, so a window
-occupies the engine for about 6.8 symbol periods.
+occupies the engine for about 3.5 symbol periods.
 
 ====================
 5.2 Difference Queue
@@ -310,8 +311,8 @@ of two windows. The two locked halves rule out both cases.
 Capture of a probe symbol starts at its first sample after the prefix, because
 the prefix still carries the previous symbol's energy spread by the channel. A
 body of 1,024 samples fits one buffer of 1,536 (three banks of 512 per
-buffer). At N = 12 it gives 1,012 updates, about 300,600 cycles or 2.66 ms,
-which is about 59 symbol periods. Capture and training use different buffers,
+buffer). At N = 8 it gives 1,016 updates, about 149,400 cycles or 1.32 ms,
+which is about 29 symbol periods. Capture and training use different buffers,
 so a new probe can be captured while the previous one is trained.
 
 A tone that lies exactly on a subcarrier has wF equal to a multiple of 2 pi,
@@ -324,7 +325,7 @@ complete probe is retained until a newer one is complete, and after every
 prefix window the engine trains a stretch of the retained probe of the same
 length. The order of choice of the engine's sources is given in the
 PAREDES-ICF Interface Datasheet (section 4.4). With stretches, a window and
-its stretch take about 13.6 symbol periods at W = 128 and N = 12.
+its stretch take about 6.9 symbol periods at W = 128 and N = 8.
 
 ***************
 6 Register Port

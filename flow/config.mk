@@ -42,10 +42,12 @@ export SYNTH_SDC        = constraints/icf_func.sdc
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Standard cells after scan swap, with 20% for the clock tree and repair,
-# plus the macros, fill 53% of the core. The die is twice as wide as tall.
+# Standard cells after scan swap, with 9% for the clock tree, port buffers,
+# hold cells and repair, plus the macros, fill 53% of the core. The trial
+# route at 8 taps grew the scan-swapped area by 8.8%. The die is twice as
+# wide as tall.
 export CORE_UTILIZATION = 53
-export CELL_GROWTH      = 1.20
+export CELL_GROWTH      = 1.09
 export DIE_ASPECT       = 2
 export CORE_MARGIN      = 11.34
 

@@ -283,6 +283,10 @@ def check_outline(design, sizes, settings, netlist_cells, report):
     print("utilization  %.1f%% placed, %.0f um2 cells, %.0f um2 macros, core %.2f x %.2f um"
           % (utilization, cell_area, macro_area, core[2] - core[0], core[3] - core[1]))
     report.check("outline", utilization <= target + 0.5, "placed utilization %.1f%% is over %g%%" % (utilization, target))
+    if settings.get("UTILIZATION_BAND") is not None:
+        band = float(settings["UTILIZATION_BAND"])
+        report.check("outline", abs(utilization - target) <= band,
+                     "utilization %.1f%% is more than %g points from %g%%" % (utilization, band, target))
 
     # The core must follow from the synthesized area by the sizing rule.
     if netlist_cells is not None:
@@ -499,11 +503,14 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--checks", default="outline,macros,keepouts,pins,layers,chains,ties")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--utilization-band", help="points that the utilization may lie from its target")
     arguments = parser.parse_args()
 
     os.environ.setdefault("PDK_ROOT", "/opt/pdk")
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
     settings = read_config(arguments.config)
+    if arguments.utilization_band is not None:
+        settings["UTILIZATION_BAND"] = arguments.utilization_band
     lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["MACRO_LEFS"].split()
     sizes, directions = read_lef_sizes(lefs)
     design = Def(arguments.def_path)

@@ -2,12 +2,12 @@
 # icf.toml  -  sign-off configuration of the icf block
 # ===========================================================================
 
-include = "signoff/icf.limits.toml"
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/flow/synth/icf.v"
-odb   = "build/flow/route/icf.def"
+def   = "build/flow/final/icf.def"
 gds   = "build/flow/final/icf.gds"
 
 # ---------------------------------------------------------------------------
@@ -40,6 +40,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after the floorplan and global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The feed points of signoff/icf.feeds.toml are where the top's TopMetal2
+# straps cross the block's TopMetal1 supply pins.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+[[rebuilt]]
+committed = "signoff/icf.feeds.toml"
+built     = "build/flow/feeds.toml"
 
 # ---------------------------------------------------------------------------
 # Macros
