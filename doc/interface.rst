@@ -225,6 +225,15 @@ The active weights and bypass bit are therefore fixed from the eighth sample
 of every symbol to the end of its last sample, which keeps the FFT window
 clear of the change for every prefix of 8 samples or more.
 
+The copy keeps the same timing when the samples that follow a frame boundary
+are frame boundaries themselves. While every sample is a frame boundary and
+samples are accepted four cycles apart, the first sample to use a new set is
+the first one accepted at least D cycles after the last tap of that set is
+written. D is the same for every set that is first used after the eighth
+such sample. An update is counted in ``CNT_UPDATE`` a fixed number of cycles
+from the writing of its last tap. The interval between two updates can
+therefore be measured at the output to within 3 cycles.
+
 After reset the active and shadow weights are zero and the active bypass bit
 is 0, so the output equals the input until the first commit of a trained set.
 
@@ -412,6 +421,12 @@ While training data waits, a weight update completes at least once every 450
 update of each source and an abort with its rerun included. Each completed
 update increments ``CNT_UPDATE`` and streams a new weight set to the shadow
 set.
+
+An update starts when its step 1 begins, once its regressor is loaded. The
+first update of a source loads N + 1 samples after the source is taken, so a
+command that arrives during those loads applies to that first update. The
+forgetting factor, a reseed request and ``TEST.FORCE_ABORT`` are all sampled
+when an update starts.
 
 6.2 Reseed and abort
 --------------------

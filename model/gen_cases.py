@@ -214,6 +214,38 @@ def max_update(taps):
     return 450.0 * taps * taps / 144.0
 
 
+def measurement_length(taps):
+    """Phase samples that cover, at the slowest update time, the one update
+    of the first probe and every update of the second, the first of them
+    aborted, with the margins of the model."""
+    update = max_update(taps)
+    first = update + 2 * (taps + 1) + 40
+    cycles = (2 * first + 0.6 * update + (PHASE_UPDATES - 1) * update +
+              icf_model.PHASE_TAIL + 2 * taps + 200)
+    return int(np.ceil(cycles / 4.0))
+
+
+PHASE_UPDATES = 8
+
+
+def update_phase(stim, taps, after, command):
+    """Two quiet probes ahead of a measurement phase. The idle engine takes
+    the first, of one update, when the second starts, and the second waits
+    until that update ends. The command is written during that one update,
+    so it meets the first update of the second probe."""
+    stim.wait(after)
+    stim.write(after, icf_model.CTRL, 0x5)
+    stim.symbol(64, 0, quiet=True, body=taps + 1)
+    second = stim.symbol(64, 0, quiet=True, body=taps + PHASE_UPDATES)
+
+    # A command that lands while the engine loads the first T + 1 samples
+    # is taken by that same update, so the write is issued T / 2 + 4
+    # samples after the take.
+    if command is not None:
+        stim.write(second + taps // 2 + 4, command, 1)
+    return stim.measurement(measurement_length(taps))
+
+
 def short_window(taps):
     """Window length whose updates, and a stretch of the same length, end
     well inside one symbol at the slowest update time."""
@@ -293,7 +325,10 @@ def run_abort(taps):
     s3 = stim.symbol(fft, prefix)
     stim.write(s3 + 800, icf_model.RESEED, 1)
     stim.write(s3 + 800, icf_model.TEST, 1)
-    stim.symbol(fft, prefix)
+    s4 = stim.symbol(fft, prefix)
+
+    # a forced abort of a probe's first update, met back to back
+    update_phase(stim, taps, s4 + 800, icf_model.TEST)
     stim.symbol(fft, prefix, keep=40)
     stim.final_reads()
     return stim, True
@@ -314,7 +349,10 @@ def run_reseed(taps):
     stim.write(s2 + lead, icf_model.RESEED, 1)
     s3 = stim.symbol(fft, prefix)
     stim.write(s3 + lead, icf_model.RESEED, 1)
-    stim.symbol(fft, prefix)
+    s4 = stim.symbol(fft, prefix)
+
+    # a reseed command that meets a probe's first update, back to back
+    update_phase(stim, taps, s4 + 800, icf_model.RESEED)
     stim.symbol(fft, prefix, keep=40)
     stim.final_reads()
     return stim, True
@@ -426,10 +464,34 @@ def run_probes(taps):
 
     # two captures while a long window is trained, the newer replaces the older
     stim.symbol(fft, 32, quiet=True)
-    stim.symbol(fft, 32, quiet=True)
+    s9 = stim.symbol(fft, 32, quiet=True)
+    stim.write(s9 + 100, icf_model.WIN_LEN, 1)
+    s10 = stim.symbol(fft, 32)
+    stim.wait(s10 + 10)
+
+    # a capture of 1,100 samples into buffer B, which reaches its third bank
+    stim.symbol(fft, 32, quiet=True, body=LONG_PROBE)
+    s12 = stim.symbol(fft, 32)
+    stim.wait(s12 + 10)
+
+    # A probe of two and a half windows, then three windows each followed by
+    # a stretch. The third stretch would pass the end of the probe and starts
+    # again at its first sample.
+    window = taps + 6
+    stim.write(s12 + 20, icf_model.WIN_LEN, window)
+    stim.symbol(fft, 32, quiet=True, body=window * 5 // 2)
+    s14 = stim.symbol(fft, 32)
+    stim.wait(s14)
+    stim.symbol(fft, 32)
+    for _ in range(3):
+        start = stim.symbol(fft, 32)
+        stim.wait(start)
     stim.symbol(fft, 32, keep=40)
     stim.final_reads()
     return stim, False
+
+
+LONG_PROBE = 1100
 
 
 RUNS = (
@@ -466,15 +528,25 @@ def write_run(job):
         stim, paced = builder(taps)
     stream = stim.build()
     block, robust, failures = icf_model.simulate(taps, stream, stim.ops, paced)
+    # A worker that raises SystemExit stalls the pool, so errors go back as
+    # results.
     if block.errors:
-        raise SystemExit('%s at %d taps: %s' % (name, taps, block.errors[0]))
+        return dict(error='%s at %d taps: %s' % (name, taps, block.errors[0]))
     if block.ties:
         print('%s at %d taps: a probe and a window become available to the idle engine '
               'in sample %d' % (name, taps, block.ties[0]))
 
+    phase = bool(np.any(stream['measure']))
+    set_flags = block.robust_set_flags
+    if phase and robust:
+        wanted = icf_model.SET_FIRST | icf_model.SET_CHAINED | icf_model.SET_MEASURED
+        if not any(f & wanted == wanted for f in set_flags):
+            return dict(error='%s at %d taps: no first update of a source is measured in '
+                              'every sweep point' % (name, taps))
+
     folder = os.path.join(ROOT, 'tests', 'cases', 'n%d' % taps, name)
     os.makedirs(folder, exist_ok=True)
-    flags = (int(robust) | int(robust) << 1 | int(paced) << 2)
+    flags = (int(robust) | int(robust) << 1 | int(paced) << 2 | int(phase and robust) << 3)
     counters = block.counters
     info = [len(stream['real']), len(block.weight_sets), len(stim.ops),
             counters[icf_model.CNT_UPDATE], counters[icf_model.CNT_RESEED],
@@ -483,7 +555,8 @@ def write_run(job):
     write_hex(os.path.join(folder, 'info.hex'), [word(v, 32) for v in info])
     samples = []
     for n in range(len(stream['real'])):
-        value = (int(stream['probe'][n]) << 34 | int(stream['pfx'][n]) << 33 |
+        value = (int(stream['measure'][n]) << 35 |
+                 int(stream['probe'][n]) << 34 | int(stream['pfx'][n]) << 33 |
                  int(stream['sym'][n]) << 32 |
                  sample_word(stream['real'][n], stream['imag'][n]))
         samples.append(word(value, 36))
@@ -492,6 +565,7 @@ def write_run(job):
               [weight_line(wr, wi) for wr, wi in block.weight_sets])
     write_hex(os.path.join(folder, 'regs.hex'),
               [op_line(op, block, number) for number, op in enumerate(stim.ops)])
+    write_hex(os.path.join(folder, 'sets.hex'), [word(f, 32) for f in set_flags])
     # output power against input power over the last whole symbol
     out_real, out_imag = icf_model.predictor_output(stream, block.weight_sets,
                                                     block.set_at_symbol,
@@ -535,11 +609,12 @@ File            Bits   Contents
 ``info.hex``    32     Word 0 samples S, 1 weight sets K+1, 2 register operations M,
                        3 to 6 the final ``CNT_UPDATE``, ``CNT_RESEED``,
                        ``CNT_DROP_WIN`` and ``CNT_DROP_PROBE``, 7 flags, 8 T
-``samples.hex`` 36     One sample a line in offering order: [34] probe, [33] prefix,
-                       [32] symbol, [31:16] Q, [15:0] I
+``samples.hex`` 36     One sample a line in offering order: [35] measurement phase,
+                       [34] probe, [33] prefix, [32] symbol, [31:16] Q, [15:0] I
 ``weights.hex`` 576    Line k the weights after the k-th completed update, line 0 all
                        zero. Tap k in bits [36k-1:36k-36] as {imag[17:0], real[17:0]}
 ``regs.hex``    64     One register operation a line, in order (see below)
+``sets.hex``    32     Line k the flags of weight set k (see below)
 =============== ====== ==============================================================
 
 A register operation is issued once sample [63:32] has been accepted, or
@@ -550,7 +625,24 @@ equal [15:0]. Bit 29 holds the sample stream until ``STATUS`` reads ``BUSY``
 sample. The flags are: bit 0, the counters are checked exactly; bit 1, the
 outputs are checked against the weight sets; bit 2, samples are offered at
 25.6 Msps (sample i no earlier than cycle floor(i * 113 / 25.6) from the
-first sample), else as fast as they are accepted.
+first sample), else as fast as they are accepted; bit 3, the run holds a
+measurement phase and prints the update interval.
+
+A sample of a measurement phase is offered as soon as the one before it is
+accepted, whatever the pacing, and pacing starts again from the first sample
+after the phase. The flags of a weight set are listed in the following table.
+
+===== ==================================================================
+Bit   Meaning
+===== ==================================================================
+0     Its update began as the previous update ended, at every sweep point
+1     First update of a source
+2     Aborted once and rerun from the identity
+3     Started from a reseed command
+4     Both its update and the one before end inside the measurement
+      phase, with margins, at every sweep point, so the testbench must
+      measure the interval between them
+===== ==================================================================
 
 2 Timing and Flags
 ==================
@@ -585,8 +677,10 @@ Run            Contents
 ``full_rate``  Symbols of 1,024 with prefixes of 64, every window trained
 ``stalls``     Symbols of 512 with prefixes of 64 for random ``out_ready`` stalls
 ``abort``      A forced abort while idle, with a new ``LAMBDA``, then a reseed and a
-               forced abort together
-``reseed``     ``RESEED`` written during the first update of two windows
+               forced abort together, then a measurement phase (below) with a
+               forced abort of the second probe's first update
+``reseed``     ``RESEED`` written during the first update of two windows, then a
+               measurement phase with a reseed of the second probe's first update
 ``clean_tone`` A clean tone, one probe of 1,024 samples trained whole, then
                tone-only symbols
 ``subcarrier`` A tone on subcarrier 37, 30 dB above the noise, one probe, then
@@ -598,9 +692,20 @@ Run            Contents
                for the interval given to the generator at 12 taps (300 by
                default) scaled by (T/12)^2
 ``probes``     A channel of four taps, probes captured after their prefix, a
-               probe that drops the waiting window, both buffers busy, and a
-               new capture replaced by a newer one
+               probe that drops the waiting window, both buffers busy, a new
+               capture replaced by a newer one, a capture of 1,100 samples into
+               buffer B trained whole, and a probe of two and a half windows
+               whose third stretch starts again at its first sample
 ============== ===================================================================
+
+The measurement phase of ``abort`` and ``reseed`` follows a wait, with
+``CTRL.PFX_SRC`` cleared. A quiet probe of T + 1 samples and one of T + 8
+samples have no prefix. The idle engine takes the first, which gives one
+update, when the second starts. The command is written T / 2 + 4 samples
+later, after that update has loaded its samples, so it meets the first update
+of the second probe. The first sample of the phase completes the second capture. The phase
+holds one-sample symbols of random samples, long enough for both probes at
+the slowest update time of the sweep.
 
 The results of the model are listed in the following table, for the update
 time of 300 cycles at 12 taps.
@@ -664,6 +769,9 @@ def main():
     with multiprocessing.Pool(max(1, min(args.jobs, 4))) as pool:
         results = pool.map(write_run, jobs)
 
+    errors = [item['error'] for item in results if 'error' in item]
+    if errors:
+        raise SystemExit('\n'.join(errors))
     for item in results:
         state = 'timing-robust'
         if not item['robust']:

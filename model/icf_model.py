@@ -35,6 +35,13 @@ PROBE_DEPTH = 1536
 CLK_MHZ = 113.0
 SAMPLE_MSPS = 25.6
 
+# Flags of a weight set in sets.hex
+SET_CHAINED = 1      # its update began as the previous one ended
+SET_FIRST = 2        # first update of a source
+SET_ABORTED = 4      # aborted once and rerun from the identity
+SET_RESEEDED = 8     # started from a reseed command
+SET_MEASURED = 16    # the interval that ends with it lies inside a measurement phase
+
 # Nominal timing of the engine and the testbench, in clk cycles. The sweep
 # of the robustness check moves every entry over the range given beside it.
 NOMINAL = dict(
@@ -148,6 +155,11 @@ class Block:
 
         self.trace = []
         self.weight_sets = [(np.zeros(taps, dtype=np.int64), np.zeros(taps, dtype=np.int64))]
+        self.set_flags = [0]
+        self.completion_times = [None]
+        self.update_flags = 0
+        self.chaining = False
+        self.phase_times = []
         self.read_results = {}
         self.set_at_symbol = []
         self.bypass_at_symbol = []
@@ -280,6 +292,8 @@ class Block:
 
         forced = bool(self.regs[TEST] & 1)
         reseed = self.reseed_pending
+        self.update_flags = ((SET_CHAINED if self.chaining else 0) |
+                             (SET_FIRST if m == 0 else 0) | (SET_RESEEDED if reseed else 0))
         self.reseed_pending = False
         if reseed:
             self.count(CNT_RESEED, ('command', key))
@@ -306,6 +320,7 @@ class Block:
         aborted = forced or natural
         self.abort_until = None
         if aborted:
+            self.update_flags |= SET_ABORTED
             abort_cycles = int(round(self.timing['abort'] * self.update_cycles))
             self.abort_until = self.now + abort_cycles
             duration += abort_cycles
@@ -319,11 +334,15 @@ class Block:
         source = self.source
         self.counters[CNT_UPDATE] = (self.counters[CNT_UPDATE] + 1) & 0xFFFF
         self.completed += 1
+        self.set_flags.append(self.update_flags)
+        self.completion_times.append(self.now)
         self.abort_until = None
         source['next'] += 1
         more = source['next'] < source['length'] - self.taps
+        self.chaining = True
         if more and self.regs[CTRL] & 1:
             self.start_update()
+            self.chaining = False
             return
         self.trace.append(('done', source['kind'], source['ident']))
         if source['kind'] == 'win':
@@ -333,6 +352,7 @@ class Block:
         self.source = None
         self.busy_until = None
         self.choose_source()
+        self.chaining = False
 
     def advance(self, time):
         while self.busy_until is not None and self.busy_until <= time:
@@ -404,10 +424,22 @@ class Block:
         last_accept = -4
         reg_free = 0
 
+        measuring = False
         for i in range(count):
-            offered = origin_time + (pacing_offset(i - origin_index) if self.paced else 0)
+            # Samples of a measurement phase are offered as fast as they are
+            # accepted, and pacing starts again after the phase.
+            if stream['measure'][i]:
+                measuring = True
+                offered = 0
+            else:
+                if measuring:
+                    measuring = False
+                    origin_time, origin_index = last_accept + 4, i
+                offered = origin_time + (pacing_offset(i - origin_index) if self.paced else 0)
             accept = max(offered, last_accept + 4 + self.timing['stall'])
             last_accept = accept
+            if measuring:
+                self.phase_times.append(accept)
 
             # register accesses due before this sample
             while events and events[0][0] <= accept:
@@ -501,7 +533,8 @@ class Block:
         if self.capture is not None:
             self.complete_capture(i)
             # the choice between the two rests on priority alone here
-            if self.source is None and any(w.state == 'visible' for w in self.windows):
+            if self.source is None and self.regs[CTRL] & 2 and \
+                    any(w.state == 'visible' for w in self.windows):
                 self.ties.append(i)
 
         fft = None
@@ -589,6 +622,7 @@ class Stimulus:
         self.sym = []
         self.pfx = []
         self.probe = []
+        self.measure = []
         self.ops = []
         self.ofdm_rms = ofdm_rms
         self.tones = []
@@ -624,7 +658,21 @@ class Stimulus:
         self.sym.extend([True] + [False] * (length - 1))
         self.pfx.extend([True] * min(prefix, length) + [False] * max(0, length - prefix))
         self.probe.extend([probe] * length)
+        self.measure.extend([False] * length)
         return self.symbol_starts[-1]
+
+    def measurement(self, count, rms=3000.0):
+        """A measurement phase of one-sample symbols with random values and
+        no prefix or probe flag. Returns the index of its first sample."""
+        first = self.count
+        values = rms * (self.rng.standard_normal(count) +
+                        1j * self.rng.standard_normal(count)) / np.sqrt(2)
+        self.ofdm.extend(values)
+        self.sym.extend([True] * count)
+        self.pfx.extend([False] * count)
+        self.probe.extend([False] * count)
+        self.measure.extend([True] * count)
+        return first
 
     def write(self, index, address, data):
         self.ops.append(dict(index=index, kind='write', addr=address, data=data))
@@ -654,7 +702,7 @@ class Stimulus:
                               1j * self.rng.standard_normal(count)) / np.sqrt(2)
         real, imag = quantize(ofdm + ingress + noise)
         return dict(real=real, imag=imag, sym=np.array(self.sym), pfx=np.array(self.pfx),
-                    probe=np.array(self.probe))
+                    probe=np.array(self.probe), measure=np.array(self.measure))
 
 
 # ---------------------------------------------------------------------------
@@ -677,19 +725,48 @@ def decision_trace(block):
              'capture', 'visible', 'fill', 'wait')
     trace = {kind: [] for kind in kinds}
     for entry in block.trace:
-        if entry[0] in trace:
+        if entry[0] == 'count':
+            # counters are read back by value, so only the order of each
+            # counter's own increments matters
+            trace.setdefault(('count', entry[1]), []).append(entry[2])
+        elif entry[0] in trace:
             trace[entry[0]].append(entry[1:])
     trace['final'] = sorted(block.counters.items())
     return trace
 
 
+# Margins of a measured interval inside its phase, in cycles. The lead
+# covers the eight phase samples that the testbench skips and the tail a
+# late commit.
+PHASE_LEAD = 8 * 4 + 16
+PHASE_TAIL = 64
+
+
+def measured_sets(block):
+    """Flags of every weight set, with SET_MEASURED where the update before
+    it and its own update both end well inside a measurement phase."""
+    flags = list(block.set_flags)
+    if not block.phase_times:
+        return flags
+    start, end = block.phase_times[0], block.phase_times[-1]
+    for k in range(2, len(flags)):
+        if not flags[k] & SET_CHAINED:
+            continue
+        if (block.completion_times[k - 1] >= start + PHASE_LEAD and
+                block.completion_times[k] + PHASE_TAIL + 2 * block.taps <= end):
+            flags[k] |= SET_MEASURED
+    return flags
+
+
 def simulate(taps, stream, ops, paced):
     """Arithmetic run at nominal timing, then the timing sweep. Returns the
-    block and whether every sweep point made the same decisions."""
+    block, whether every sweep point made the same decisions, and the set
+    flags that hold at every point."""
     block = Block(taps, stream, ops, paced).run()
     reference = decision_trace(block)
     robust = True
     failures = []
+    flags = measured_sets(block)
     for update in SWEEP_UPDATE:
         for corner in SWEEP_CORNERS:
             timing = dict(corner, update=update)
@@ -699,6 +776,12 @@ def simulate(taps, stream, ops, paced):
             if trace != reference:
                 robust = False
                 failures.append((timing, first_difference(reference, trace)))
+            trial_flags = measured_sets(trial)
+            if len(trial_flags) == len(flags):
+                flags = [a & b for a, b in zip(flags, trial_flags)]
+            else:
+                flags = [a & ~(SET_CHAINED | SET_MEASURED) for a in flags]
+    block.robust_set_flags = flags
     return block, robust, failures
 
 

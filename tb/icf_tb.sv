@@ -138,7 +138,7 @@ module icf_tb;
   int    latency_min;
   int    latency_max;
   int    accept_interval_max;
-  real   update_longest_ns;
+  int    update_longest;
   bit    update_measured;
 
   task automatic finish_run();
@@ -152,7 +152,7 @@ module icf_tb;
       if (print_accept && accept_interval_max > 0)
         $display("FIGURE accept_cycles %0d", accept_interval_max);
       if (print_update && update_measured)
-        $display("FIGURE update_cycles %0d", $rtoi($ceil(update_longest_ns / clk_period)));
+        $display("FIGURE update_cycles %0d", update_longest);
       $display("%0d samples accepted and checked, %0d symbols, last weight set %0d, %0d register accesses",
                accept_total, symbols_checked, lowest_set(candidates), register_accesses);
       $display("BENCH PASS");
@@ -338,9 +338,13 @@ module icf_tb;
         // acceptance spacing over 4 to 8 cycles, so that a stall often
         // begins on the edge that accepts a sample while the output of the
         // one before waits.
+        // A measurement sample is offered as soon as the one before is
+        // accepted, and pacing starts again after the phase.
+        if (sample_words[drive_index][35])
+          pace_started = 1'b0;
         if (hold_left > 0) begin
           hold_left--;
-        end else if (!source_paced
+        end else if (!source_paced || sample_words[drive_index][35]
                      || drive_edge - pace_origin_edge >= ((longint'(drive_index - pace_origin_index) * 1130) >> 8)) begin
           word = sample_words[drive_index];
           offering = 1'b1;
@@ -693,6 +697,8 @@ module icf_tb;
             fail($sformatf("sample %0d: output flags %b, expected %b", entry.index,
                            {out_flag_probe, out_flag_pfx, out_flag_sym}, entry.flags));
           check_output(entry, out_data);
+          if (print_update && data_check && sample_words[entry.index][35])
+            note_phase_sample(entry);
           transfer_total++;
           progress_time = $realtime;
         end
@@ -825,15 +831,38 @@ module icf_tb;
   // Update interval
   // =========================================================================
 
-  // The core takes a read somewhere between the raise of reg_req and the
-  // rise of reg_ack. An increment seen first by one poll therefore happened
-  // after the request of the last poll that read the old value and before
-  // the acknowledge of the first poll that reads the new one. The interval
-  // between two successive increments is bounded by the acknowledge time of
-  // the poll that sees the later one less the request time of the last poll
-  // that missed the earlier one. Each bound counts only when the STATUS
-  // read that follows the earlier increment shows BUSY or WIN_READY, so the
-  // engine had data waiting and was not idle in between.
+  // During a measurement phase every sample is a one-sample symbol, offered
+  // as soon as the one before is accepted, and the sink is always ready, so
+  // a frame boundary is accepted every four cycles. Under that condition the
+  // commit rule of the datasheet (Frame boundaries and the weight commit)
+  // makes the first sample to use a set the first one accepted at least D
+  // cycles after the set's last tap is written, with the same D for every
+  // set that is first used after the phase's eighth sample. With c(k) the
+  // edge of the last tap of set k and a(k) the acceptance edge of its first
+  // sample,
+  //
+  //   a(k) - 3 <= c(k) + D <= a(k),   so   c(k) - c(k-1) <= a(k) - a(k-1) + 3
+  //
+  // and the figure exceeds the true interval by 0 to 6 cycles. An output can
+  // match more than one set. Sets are used in order, so the running maximum
+  // of the lowest matching set (L) and the running minimum, from the end of
+  // the phase, of the highest (U) bound the set in use. a(k) then lies
+  // between the first sample with U >= k and the first with L >= k, and the
+  // bound takes the far ends. Only intervals whose two updates ran back to
+  // back, as the model marks them, are measured.
+  //
+  // Polls of CNT_UPDATE place increment k after the request of the last
+  // poll that read less and before the acknowledge of the first that read
+  // k or more. The datasheet keeps the count a fixed number of cycles from
+  // the last tap, so the gap from the window of k-1 to that of k is a lower
+  // bound of the same interval and must not exceed the measured bound.
+  localparam int PHASE_LEAD = 8;
+  localparam int SET_CHAINED  = 1;
+  localparam int SET_FIRST    = 2;
+  localparam int SET_ABORTED  = 4;
+  localparam int SET_RESEEDED = 8;
+  localparam int SET_MEASURED = 16;
+
   bit          track_updates;
   int          update_limit;
   logic [15:0] last_count_read;
@@ -841,12 +870,16 @@ module icf_tb;
   bit          tracker_started;
   logic [15:0] tracker_value;
   real         tracker_last_req;
-  real         increment_lower;
-  bit          increment_seen;
-  bit          increment_eligible;
+  real         increment_after [int];
+  real         increment_before [int];
   bit          status_due;
   bit          status_read;
   logic [15:0] last_status;
+  int          phase_index [$];
+  longint      phase_edge [$];
+  int          phase_low [$];
+  int          phase_high [$];
+  int          set_flags [MAX_SETS];
 
   task automatic note_update_count(input logic [15:0] value, input real req_time, input real ack_time);
     if (!tracker_started) begin
@@ -859,14 +892,10 @@ module icf_tb;
       tracker_last_req = req_time;
       return;
     end
-    if (increment_seen && increment_eligible) begin
-      update_measured = 1'b1;
-      if (ack_time - increment_lower > update_longest_ns)
-        update_longest_ns = ack_time - increment_lower;
+    for (int count = int'(tracker_value) + 1; count <= int'(value); count++) begin
+      increment_after[count] = tracker_last_req;
+      increment_before[count] = ack_time;
     end
-    increment_lower = tracker_last_req;
-    increment_seen = 1'b1;
-    increment_eligible = 1'b0;
     status_due = 1'b1;
     tracker_value = value;
     tracker_last_req = req_time;
@@ -877,11 +906,115 @@ module icf_tb;
     read_register(ADDR_CNT_UPDATE, value);
     if (status_due) begin
       read_register(ADDR_STATUS, value);
-      increment_eligible = value[0] || value[2];
       status_due = 1'b0;
       status_read = 1'b1;
       last_status = value;
     end
+  endtask
+
+  function automatic int highest_set(ref int list [$]);
+    int highest;
+    highest = -1;
+    foreach (list[i])
+      if ((list[i] >> 1) > highest)
+        highest = list[i] >> 1;
+    return highest;
+  endfunction
+
+  // A candidate with the bypass bit set explains nothing about the sets.
+  task automatic note_phase_sample(input flight_t entry);
+    int low;
+    int high;
+    low = lowest_set(candidates);
+    high = highest_set(candidates);
+    foreach (candidates[i])
+      if (candidates[i][0]) begin
+        low = 0;
+        high = set_count - 1;
+      end
+    phase_index.push_back(entry.index);
+    phase_edge.push_back(entry.edge_number);
+    phase_low.push_back(low);
+    phase_high.push_back(high);
+  endtask
+
+  task automatic measure_update_interval();
+    int     count;
+    int     start;
+    int     stop;
+    int     low_envelope [$];
+    int     high_envelope [$];
+    int     earliest;
+    int     latest;
+    int     bound;
+    int     polled;
+    int     polled_longest;
+    bit     measured [int];
+    string  kind;
+
+    count = phase_index.size();
+    low_envelope = phase_low;
+    high_envelope = phase_high;
+    polled_longest = 0;
+
+    // segments of consecutive samples accepted four cycles apart
+    start = 0;
+    while (start < count) begin
+      stop = start;
+      while (stop + 1 < count && phase_index[stop + 1] == phase_index[stop] + 1
+             && phase_edge[stop + 1] == phase_edge[stop] + 4)
+        stop++;
+      for (int p = start + 1; p <= stop; p++)
+        if (low_envelope[p - 1] > low_envelope[p])
+          low_envelope[p] = low_envelope[p - 1];
+      for (int p = stop - 1; p >= start; p--)
+        if (high_envelope[p + 1] < high_envelope[p])
+          high_envelope[p] = high_envelope[p + 1];
+
+      for (int k = 2; k < set_count; k++) begin
+        if ((set_flags[k] & SET_CHAINED) == 0)
+          continue;
+        earliest = -1;
+        latest = -1;
+        for (int p = start; p <= stop && earliest < 0; p++)
+          if (high_envelope[p] >= k - 1)
+            earliest = p;
+        for (int p = start; p <= stop && latest < 0; p++)
+          if (low_envelope[p] >= k)
+            latest = p;
+        if (earliest < start + PHASE_LEAD || latest < 0)
+          continue;
+        bound = int'(phase_edge[latest] - phase_edge[earliest]) + 3;
+        measured[k] = 1'b1;
+        update_measured = 1'b1;
+        if (bound > update_longest)
+          update_longest = bound;
+        kind = (set_flags[k] & SET_FIRST) != 0 ? "first update of a source" : "update within a source";
+        if ((set_flags[k] & SET_ABORTED) != 0)
+          kind = {kind, ", aborted and rerun"};
+        if ((set_flags[k] & SET_RESEEDED) != 0)
+          kind = {kind, ", from a reseed command"};
+
+        // the polled lower bound of the same interval
+        polled = -1;
+        if (increment_after.exists(k) && increment_before.exists(k - 1)
+            && increment_after[k] > increment_before[k - 1]) begin
+          polled = $rtoi($floor((increment_after[k] - increment_before[k - 1]) / clk_period + 1.0e-6));
+          if (polled > polled_longest)
+            polled_longest = polled;
+          if (polled > bound)
+            fail($sformatf("CNT_UPDATE polls put at least %0d cycles between updates %0d and %0d, above the %0d cycles measured at the output",
+                           polled, k - 1, k, bound));
+        end
+        $display("update %0d: at most %0d cycles after update %0d (%s)%s", k, bound, k - 1, kind,
+                 polled >= 0 ? $sformatf(", polls give at least %0d", polled) : "");
+      end
+      start = stop + 1;
+    end
+
+    for (int k = 1; k < set_count; k++)
+      if ((set_flags[k] & SET_MEASURED) != 0 && !measured.exists(k))
+        fail($sformatf("the interval that ends with update %0d lies inside the measurement phase but was not measured", k));
   endtask
 
   // =========================================================================
@@ -1044,7 +1177,7 @@ module icf_tb;
     latency_min = -1;
     latency_max = -1;
     accept_interval_max = 0;
-    update_longest_ns = 0.0;
+    update_longest = 0;
     update_measured = 1'b0;
     print_latency = 1'b0;
     print_accept = 1'b0;
@@ -1109,9 +1242,12 @@ module icf_tb;
     tracker_started = 1'b0;
     tracker_value = 16'h0000;
     tracker_last_req = 0.0;
-    increment_lower = 0.0;
-    increment_seen = 1'b0;
-    increment_eligible = 1'b0;
+    increment_after.delete();
+    increment_before.delete();
+    phase_index.delete();
+    phase_edge.delete();
+    phase_low.delete();
+    phase_high.delete();
     status_due = 1'b0;
     status_read = 1'b0;
     last_status = 16'h0000;

@@ -5,6 +5,7 @@
   logic [31:0]  info_words   [16];
   logic [575:0] weight_words [MAX_SETS];
   logic [63:0]  op_words     [MAX_OPS];
+  logic [31:0]  set_words    [MAX_SETS];
   int           op_count;
   logic [31:0]  run_flags;
   longint       accept_base;
@@ -20,12 +21,13 @@
   endfunction
 
   task automatic load_vectors(input string folder, output bit loaded);
-    string names [4];
+    string names [5];
     logic [35:0] word;
     names[0] = "info.hex";
     names[1] = "samples.hex";
     names[2] = "weights.hex";
     names[3] = "regs.hex";
+    names[4] = "sets.hex";
     loaded = 1'b0;
     foreach (names[i])
       if (!file_exists({folder, "/", names[i]})) begin
@@ -55,6 +57,9 @@
     $readmemh({folder, "/weights.hex"}, weight_words, 0, set_count - 1);
     if (op_count > 0)
       $readmemh({folder, "/regs.hex"}, op_words, 0, op_count - 1);
+    $readmemh({folder, "/sets.hex"}, set_words, 0, set_count - 1);
+    for (int set = 0; set < set_count; set++)
+      set_flags[set] = int'(set_words[set]);
 
     // taps as signed integers, tap k in bits [36k-1:36k-36]
     for (int set = 0; set < set_count; set++)
@@ -131,8 +136,8 @@
     hold_max = stall_mode ? 7 : 0;
     print_latency = !stall_mode;
     print_accept = test_name == "full_rate";
-    track_updates = test_name == "workload" || test_name == "abort" || test_name == "reseed";
-    print_update = track_updates;
+    track_updates = run_flags[3];
+    print_update = run_flags[3];
     update_limit = run_flags[0] ? int'(info_words[3]) : 65535;
     engine_quiet = 1'b0;
     model_reset();
@@ -179,6 +184,9 @@
     if (transfer_total - transfer_base != accept_total - accept_base)
       fail($sformatf("%0d samples accepted, %0d returned", accept_total - accept_base,
                      transfer_total - transfer_base));
+
+    if (print_update)
+      measure_update_interval();
 
     // final counters
     if (run_flags[0]) begin
