@@ -139,7 +139,7 @@ check-floorplan-test:
 	    --config flow/config.mk
 
 signoff-ci:
-	signoff run signoff/icf.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/icf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -161,8 +161,10 @@ check-routed: $(FLOW)/final/$(DESIGN_NAME).def
 
 # Every check of the command in both modes, then the project's own scripts.
 # A failure stops nothing, so that every miss is seen.
+SIGNOFF_FLAGS ?=
+
 signoff-run: final $(FLOW)/feeds.toml
-	signoff run signoff/icf.toml --out build/signoff/icf
+	signoff run signoff/icf.toml $(SIGNOFF_FLAGS) --out build/signoff/icf
 
 signoff:
 	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed
