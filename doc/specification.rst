@@ -39,14 +39,15 @@ Core clock ``clk``         113 MHz (8.850 ns) in revision A, 117.5 MHz
 Register clock ``reg_clk`` 40 MHz (25 ns), asynchronous to ``clk``
 Scan shift                 25 MHz (40 ns) on both clock ports
 Sample rate                25.6 Msps, at most one sample every 4 ``clk`` cycles
-Taps N                     12 (parameter ``TAPS``), 8 and 16 also supported
+Taps N                     8 (parameter ``TAPS``), 12 and 16 also supported
 Sample latency L           6 ``clk`` cycles, fixed
 Update interval            at most 450 cycles at N = 12, scaled by (N/12)^2
-Size                       about 32,000 cells (plan estimate) and ten SRAM macros
+Size                       51,876 cells at synthesis, 59,753 routed, and ten
+                           SRAM macros (plan estimate 32,000 cells)
 ========================== =====================================================
 
 The block is hardened as one level with top module ``icf``. It is not
-partitioned, because 32,000 cells place and route quickly as one level, and a
+partitioned, because 60,000 cells place and route quickly as one level, and a
 partition would only add budgets between the engine and its memories.
 
 =========
@@ -473,10 +474,26 @@ excluded) and the macros over the core area. The core area and the outline for
    width  = sqrt(2 A_core)
    height = width / 2
 
-The plan's estimate of A_cells is about 700,000 um2 after scan, clock tree and
-repair. With that estimate A_core = 1,512,552 / 0.53 = 2.854 mm2, and the
-outline is 2,390 um by 1,195 um. The outline is fixed at RTL freeze from the
-cell area measured by synthesis, which the runs table records.
+The plan's estimate of A_cells was about 700,000 um2 after scan, clock tree
+and repair, which gave a core of 2.854 mm2 and an outline of 2,390 um by
+1,195 um. At 8 taps synthesis gives 724,700 um2 of standard cells, the scan
+swap raises that to about 810,000 um2, and the routed block holds 884,146 um2
+(fill excluded), 9% more. The floorplan therefore sizes the core from the
+scan-swapped area times 1.09. The outline fixed at RTL freeze is listed in
+the following table.
+
+============================== ======================================
+Item                           Value
+============================== ======================================
+Routed standard-cell area      884,146 um2
+Core for exactly 53%           3,201,317 um2, 2,530 um x 1,265 um
+Core as built                  2,547.36 um x 1,262.52 um, 3,216,099 um2
+Die as built                   2,570.40 um x 1,285.20 um, 3,303,478 um2
+Utilization as built           52.8%
+============================== ======================================
+
+The die is exactly 2:1. The core lies 11.52 um inside it east and west and
+11.34 um north and south, on the site and row grid, so the core is 2.018:1.
 
 ===================
 8.2 Macro Placement
