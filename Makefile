@@ -17,7 +17,7 @@ include flow/checks.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed signoff-run signoff \
+.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed signoff-run signoff readme-picture \
         check-floorplan check-floorplan-test signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -168,6 +168,12 @@ signoff-run: final $(FLOW)/feeds.toml
 
 signoff:
 	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed
+
+# The small picture of the README, from the routed block, in 64 colours.
+readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
+	STAGE_DIR=$(FLOW)/final DESIGN_NAME=$(DESIGN_NAME) PICTURE_WIDTH=760 PICTURE_FILE=$(FLOW)/final/readme.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/final/readme_picture.log 2>&1
+	convert $(FLOW)/final/readme.png -colors 64 runs/icf_layout.png
 
 ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 

@@ -12,4 +12,12 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $final_dir/$design.def
 
-save_image -width 1600 $final_dir/$design.png
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+set picture $final_dir/$design.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set picture $::env(PICTURE_FILE)
+}
+save_image -width $width $picture

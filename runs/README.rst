@@ -1,0 +1,53 @@
+.. ===========================================================================
+.. README.rst  -  runs of the icf block
+.. ===========================================================================
+
+=========
+icf Runs
+=========
+
+1 Runs Table
+============
+
+Every run that decided something is listed in the following table, failed
+ones too. WNS and TNS are setup at the slow corner at 8.850 ns, "8.511" is the
+setup WNS at the revision B period with its failing endpoints, and hold is
+the worst hold slack at the fast corner. Placed figures have ideal clocks and
+placement parasitics; routed figures have the built trees and extracted
+parasitics. Area is the standard-cell area without fill. A commit in
+parentheses means the working tree before that commit.
+
+===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
+Run   Commit       Taps Stage        WNS, ns  TNS, ns  8.511, ns       Hold, ns Overflow DRC   Area, um2  Record
+===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
+R02a  (76d8a4a)    12   placed       -1.88    -4.88    not run         --       --       --    --         r02
+R02b  (76d8a4a)    12   placed       -0.154   -0.511   +0.707 rep., 0  -0.69    --       --    --         r02
+R05a  95c8e78      8    placed       +0.634   0        +0.295 est., 0  -0.71    --       --    851,104    r05
+R05b  6e4e10b      8    sign-off     +1.338   0        +0.996, 0       +0.076   0        0     884,146    r05
+R05c  de24a21      8    sign-off     +1.338   0        +0.996, 0       +0.076   0        0     884,146    r05
+===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
+
+R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
+8.850 ns figure less 0.339 ns, not a run of its own. The routed 8.511 ns
+figures are the flow's, with a setup margin of 0.339 ns in the repair. The
+overflow is that of global routing, and DRC counts the router's checker and
+the kit's deck. R05c ended with SIGNOFF PASS, with lock not applicable in its
+clone, which had no locked limits beside it; lock passes in the project's own
+checkout.
+
+2 Records
+=========
+
+The records are listed in the following table.
+
+======================================== ================================================
+Record                                   Subject
+======================================== ================================================
+``r01_synthesis_taps.rst``               Cell counts at 8, 12 and 16 taps, choice of 8
+``r02_trial_placement.rst``              First placements at 12 taps and the RTL fixes
+``r03_reset_xprop.rst``                  Unknown scan output after reset, chain ends
+``r04_mutants.rst``                      First mutant run and its survivors
+``r05_signoff.rst``                      Routed block at 8 taps and the sign-off runs
+``signoff.csv``                          Figures of R05c, written by ``signoff run --record``
+``icf_layout.png``                       Layout of R05c, drawn by ``make readme-picture``
+======================================== ================================================
