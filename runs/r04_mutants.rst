@@ -22,15 +22,15 @@ failed without a mutant. The write is now a case statement.
 Both bars passed, and five mutants survived. They are listed in the following
 table, each with the test that answers it.
 
-==== ========== ============================================================= =================================
-No.  Draw       Mutant                                                        Answer
-==== ========== ============================================================= =================================
-19   all        ``state == ST_STEP4`` bit stuck in ``u_rls.u_seq.first_cycle`` engine sequencing, open
-23   all        ``stretch_end > p_held_len`` stuck at 0 (stretch wrap)        probe run with a stretch wrap
-27   all        ``u_probe.g_bank[5].read_hit`` stuck at 1                     probe capture over 1,024 samples
-92   control    ``u_rls.sq_valid`` stuck at 1 in the scaler                   engine sequencing, open
-99   control    ``u_probe.g_bank[5].u_sram.mem_men`` inverted                 probe capture over 1,024 samples
-==== ========== ============================================================= =================================
+==== ========== ============================================================== =================================
+No.  Draw       Mutant                                                         Answer
+==== ========== ============================================================== =================================
+19   all        ``state == ST_STEP4`` bit stuck in ``u_rls.u_seq.first_cycle``  engine sequencing, open
+23   all        ``stretch_end > p_held_len`` stuck at 0 (stretch wrap)         probe run with a stretch wrap
+27   all        ``u_probe.g_bank[5].read_hit`` stuck at 1                      probe capture over 1,024 samples
+92   control    ``u_rls.sq_valid`` stuck at 1 in the scaler                    engine sequencing, open
+99   control    ``u_probe.g_bank[5].u_sram.mem_men`` inverted                  probe capture over 1,024 samples
+==== ========== ============================================================== =================================
 
 The probe run gains a capture that fills the third bank of buffer B and a
 stretch that wraps to the start of the retained probe. Survivors 19 and 92
