@@ -59,8 +59,8 @@ following table.
        low.
      - High
      - A reseed sets an identity flag instead of writing the bank, and the
-       rerun reads no SRAM (329 cycles at N = 12). The budget is recounted
-       at N = 8, 12 and 16 (4.3).
+       rerun reads no SRAM. An abort with its rerun takes 184 cycles at
+       N = 8 in the worst case, against 200 (4.3).
      - ``abort`` and ``reseed`` print ``update_cycles``, held by the locked
        goal
    * - DR-3
