@@ -14,6 +14,7 @@ STAMP     = scripts/stamp.sh
 include tools/tools.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := all
 
@@ -167,7 +168,7 @@ signoff-run: final $(FLOW)/feeds.toml
 	signoff run signoff/icf.toml $(SIGNOFF_FLAGS) --out build/signoff/icf
 
 signoff:
-	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed
+	$(MAKE) -k signoff-run views check-routed scan-shift-routed xprop-routed
 
 # The small picture of the README, from the routed block, in 64 colours.
 readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
@@ -178,6 +179,6 @@ readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
 ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
 
 clean:
-	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage))
+	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early views,$(FLOW)/$(stage))
 
 FORCE:

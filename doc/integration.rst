@@ -173,6 +173,17 @@ clock-to-output. The views are written from constraints without the
 driving-cell lines, so that the clock port's driver is not counted into every
 arc.
 
+``make views`` writes the LEF and the Liberty views at the slow, typical and
+fast corners into ``build/flow/views/``. ``make final`` writes the GDS, the
+routed netlist and the SPEF into ``build/flow/final/``, and the SDC files are
+those of ``constraints/``.
+
+The last flip-flop of scan chain 0 also drives ``reg_rdata[7]``, so
+``scan_out[0]`` and ``reg_rdata[7]`` are one net and ``scan_out[0]`` follows
+that bit in functional operation. A LEF cannot state two pins on one net, and
+the abstract writer warns about it, so an antenna check on the abstract alone
+can miss a violation on that net.
+
 The Liberty views leave out the paths inside the block. For flat timing across
 the hierarchy the top reads the block's routed netlist and reads its SPEF
 under each instance's path.
