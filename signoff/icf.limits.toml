@@ -94,3 +94,15 @@ max    = 0
 [[goal]]                          # one sample accepted every four cycles
 figure = "bench_max_accept_cycles"
 max    = 4
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# 53% utilization in a 2:1 rectangle, fixed at RTL freeze: 884,146 um2 of
+# routed cells and 812,552 um2 of macros give a core of about 3,201,000 um2;
+# on whole rows and sites with an 11.5 um margin the die is 2,570.40 x
+# 1,285.20 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 3304000

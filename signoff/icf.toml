@@ -5,10 +5,14 @@
 include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml"]
 design  = "design.json"
 
+# The layout folder can be pointed at a trial build with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/icf.v"
-def   = "build/flow/final/icf.def"
-gds   = "build/flow/final/icf.gds"
+synth = "$flow/synth/icf.v"
+def   = "$flow/final/icf.def"
+gds   = "$flow/final/icf.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -53,7 +57,7 @@ workload = "test=workload"
 
 [[rebuilt]]
 committed = "signoff/icf.feeds.toml"
-built     = "build/flow/feeds.toml"
+built     = "$flow/feeds.toml"
 
 # ---------------------------------------------------------------------------
 # Macros
