@@ -134,9 +134,12 @@ check-floorplan: $(FLOW)/stitch/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $(FLOW)/stitch/$(DESIGN_NAME).def \
 	    --netlist $(FLOW)/synth/$(DESIGN_NAME).v --config flow/config.mk
 
-# The check must refuse a floorplan with a macro turned the wrong way.
+# The check must refuse a floorplan with a macro turned the wrong way, and
+# two ports on one net.
 check-floorplan-test:
 	python3 scripts/check_floorplan.py --expect-fail --checks macros --def tests/cases/floorplan/rotated_macro.def \
+	    --config flow/config.mk
+	python3 scripts/check_floorplan.py --expect-fail --checks ports --def tests/cases/floorplan/shared_port_net.def \
 	    --config flow/config.mk
 
 signoff-ci:
@@ -155,10 +158,11 @@ feeds: $(FLOW)/feeds.toml
 	cmp -s $< signoff/icf.feeds.toml || cp $< signoff/icf.feeds.toml
 
 # The routed block held to its outline: utilization within one point of 53%
-# and a 2:1 die, macros, keep-outs, pins and layers as placed.
+# and a 2:1 die, macros, keep-outs, pins and layers as placed, and a buffer
+# of its own on every port.
 check-routed: $(FLOW)/final/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
-	    --checks outline,macros,keepouts,pins,layers --utilization-band 1.0
+	    --checks outline,macros,keepouts,pins,ports,layers --utilization-band 1.0 --port-buffers
 
 # Every check of the command in both modes, then the project's own scripts.
 # A failure stops nothing, so that every miss is seen.

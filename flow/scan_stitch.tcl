@@ -193,6 +193,8 @@ proc port_net {name} {
     return $net
 }
 
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
+set core [$block getCoreArea]
 set chain_lengths {}
 dict for {chain ordered} $chains {
     set previous [port_net "scan_in\[$chain\]"]
@@ -207,11 +209,23 @@ dict for {chain ordered} $chains {
         }
     }
 
-    # The output port leaves its tie cell and takes the last flip-flop.
+    # The output port leaves its tie cell and takes the last flip-flop
+    # through a buffer of its own. The flip-flop's output can be a port net
+    # already (reg_rdata), and two ports must never share a net.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $port_net setDoNotTouch 1
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set readers 0
         foreach iterm [$old getITerms] {
@@ -255,7 +269,6 @@ proc split_groups {loads limit} {
 
 set enable_net [$block findNet scan_en]
 $enable_net setDoNotTouch 0
-set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
 set fanout $::env(SCAN_FANOUT)
 
 set loads {}

@@ -25,6 +25,8 @@ TEST_PORTS = ("scan_",)
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+PORT_BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+ANTENNA = "sg13g2_antennanp"
 
 
 # ---------------------------------------------------------------------------
@@ -424,6 +426,22 @@ def check_chains(design, directions, settings, report):
     report.check("chains", not missed, "%d scan flip-flops are in no chain" % len(missed))
 
 
+def check_ports(design, buffered, report):
+    ports_of = {}
+    for name, pin in design.pins.items():
+        if pin["net"] not in ("VDD", "VSS"):
+            ports_of.setdefault(pin["net"], []).append(name)
+    for net, names in sorted(ports_of.items()):
+        report.check("ports", len(names) == 1, "ports %s share net %s" % (" and ".join(sorted(names)), net))
+    if not buffered:
+        return
+    for net, names in sorted(ports_of.items()):
+        cells = [design.components[component][0] for component, _ in design.nets.get(net, [])
+                 if component != "PIN" and design.components[component][0] != ANTENNA]
+        report.check("ports", len(cells) == 1 and PORT_BUFFER.match(cells[0]),
+                     "%s reaches %s, not one buffer of its own" % (names[0], ", ".join(cells) or "no cell"))
+
+
 def read_netlist_cells(path):
     counts = {}
     ties = {}
@@ -501,7 +519,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist")
-    parser.add_argument("--checks", default="outline,macros,keepouts,pins,layers,chains,ties")
+    parser.add_argument("--checks", default="outline,macros,keepouts,pins,ports,layers,chains,ties")
+    parser.add_argument("--port-buffers", action="store_true", help="every port net reaches one buffer")
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--utilization-band", help="points that the utilization may lie from its target")
     arguments = parser.parse_args()
@@ -536,6 +555,8 @@ def main():
         order = north_pin_order(settings["PIN_ORDER_DOC"])
         report.check("pins", bool(order), "no north pin order in %s" % settings["PIN_ORDER_DOC"])
         check_pins(design, settings, order, report)
+    if "ports" in groups:
+        check_ports(design, arguments.port_buffers, report)
     if "layers" in groups:
         check_layers(design, settings, report)
     if "chains" in groups:
