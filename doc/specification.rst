@@ -414,6 +414,17 @@ shift    ``clk`` and ``reg_clk`` 40 ns          ``scan_mode`` = 1, ``scan_en`` =
 tree. In ``shift`` the reset synchronizers are bypassed by ``scan_mode``, so
 the resets reach their registers directly from the pins.
 
+The SRAM clock pins are not balanced with the registers. Each SRAM is driven
+by a buffer chain of its own from the top of its tree, which is the root of
+the ``clk`` tree or, for the probe buffers, the output of their clock gate.
+The SRAMs are therefore clocked ahead of the registers that launch into
+them, which gives their inputs most of the hold time that they need and
+gives the read paths the same amount of extra setup time. In the routed
+block the matrix banks, the prefix buffer and the difference queue lead
+their registers by 0.55 to 0.6 ns at the fast corner and 1.3 to 1.4 ns at
+the slow corner. The probe buffers lead by about 0.2 ns and 0.5 ns, because
+their clock gate sits in the middle of the die.
+
 ===============
 7.2 Clock Gates
 ===============
@@ -560,6 +571,65 @@ Metal4 supply pins are crossed by Metal5 straps of a macro grid, and
 TopMetal2 is left to the top level. The static drop within the block is held
 to 2% of the supply, because the top level's TopMetal2 grid adds its own drop
 and keeps 1% of the 3% rail budget.
+
+The wires of the grid are listed in the following table. Offsets are measured
+from the core's south-west corner, and a pitch is that of one net.
+
+============ ========= ========== ========= ========= ==========================================
+Wires        Layer     Direction  Width, um Pitch, um Place
+============ ========= ========== ========= ========= ==========================================
+Rails        Metal1    horizontal 0.44      7.56      every row edge, VSS and VDD in turn
+Core straps  Metal5    horizontal 1.0       83.16     over every eleventh rail, from the VSS
+                                                      rail 37.8 um up
+Supply pins  TopMetal1 vertical   3.2       75.6      VSS from 37.8 um, VDD 37.8 um east of it
+Macro straps Metal5    horizontal 3.0       20        over each SRAM, joined to its Metal4 pins
+============ ========= ========== ========= ========= ==========================================
+
+Each rail is joined to every TopMetal1 strap of its net that crosses it by a
+via stack from Metal1 to TopMetal1. A core strap lies exactly over a rail of
+its own net and is as long as that rail. It meets the rail and TopMetal1 only
+in these stacks, so Metal2 to Metal4 carry no supply metal along the rail.
+Its edge keeps 2.97 um from the 0.62 um Metal5 landing of a stack on the
+neighbouring rail, which belongs to the other net.
+
+At the typical corner the block draws 44 mW, which is 37 mA a net at 1.2 V
+or 11.4 nA/um2 over the core, and 2% of the supply is 24 mV. A stack serves
+75.6 um of a rail that feeds 7.56 um of rows, 6.5 uA, through 11.3 ohm
+(eight cuts of 20 ohm on each of Via1 to Via4, three of 4 ohm on TopVia1),
+and drops 0.07 mV. A rail adds 0.02 mV between two stacks and up to 0.07 mV
+where it ends 70 um beyond its last stack beside a macro. A TopMetal1 strap
+adds 0.02 mV between feed points 150 um apart. The estimate is 0.11 mV
+between stacks and 0.16 mV at a rail's end, and sign-off of the routed trial
+block gives 0.15 mV on average and 0.56 mV at worst, where the cells are
+denser than the average. The core straps run parallel to the rails and meet
+them only in the stacks, so they share current between TopMetal1 straps
+(under 4 uA in the trial) without shortening the path of any rail. The drop
+is the same with and without them, and it sets no bound on their width or
+pitch.
+
+Width and pitch are therefore chosen for the Metal5 tracks, which lie every
+0.42 um with a track on each rail's centre. A strap of width w blocks the
+tracks within w/2 + 0.34 um of its centre (half a 0.20 um wire and the
+0.24 um spacing to wide metal). A strap that covers the stack's landing
+blocks at least three tracks, and 1.0 um is the widest that blocks no more.
+VDD and VSS straps alternate, each over a rail of its own net, so half the
+pitch must be an odd number of rows. The TopMetal1 pitch of 75.6 um is 20
+rows and would put both nets on the same rails, and of the two nearest
+pitches, 68.04 and 83.16 um, the wider is taken. The share of Metal5 tracks
+that the core straps take is listed in the following table.
+
+=================================================== ====== ====== =====
+Region                                              Tracks Straps Share
+=================================================== ====== ====== =====
+Standard-cell area, per 83.16 um                    198    2      3.0%
+North pin field, between the corner SRAMs           333    3      2.7%
+Probe channel, between two probe banks (80.82 um)   192    1      1.6%
+Channel mouth, 60 um deep at a channel's open end   192    2      3.1%
+=================================================== ====== ====== =====
+
+The straps are kept in the probe channels and under the north pin field,
+because global routing of the trial block uses less than half of the Metal5
+tracks there.
 
 ****************
 9 Timing Budgets

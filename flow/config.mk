@@ -70,6 +70,12 @@ export TOP1_PITCH       = 75.6
 export MACRO_STRAP_WIDTH = 3.0
 export MACRO_STRAP_PITCH = 20.0
 
+# Core Metal5 straps on every eleventh rail, VSS and VDD in turn, the first
+# on the VSS rail ten rows above the core's south edge.
+export CORE_STRAP_WIDTH  = 1.0
+export CORE_STRAP_PITCH  = 83.16
+export CORE_STRAP_OFFSET = 37.8
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
