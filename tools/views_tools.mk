@@ -8,9 +8,9 @@
 # through them, so the model loses nothing.
 VIEWS_PNR = laypnr --no-guess --allow LPN-0006 -threads $(THREADS) -exit
 
-# $(call view_layout,LOG) with the view's variables set by the caller. Run
-# time and peak memory go beside the log.
+# $(call view_layout,SCRIPT,LOG) with the view's variables set by the
+# caller. Run time and peak memory go beside the log.
 define view_layout
-	/usr/bin/time -f "wall_s %e\npeak_kb %M" -o $(basename $(1))_resources.txt \
-	    $(VIEWS_PNR) flow/views.tcl > $(1) 2>&1 || (tail -30 $(1); exit 1)
+	/usr/bin/time -f "wall_s %e\npeak_kb %M" -o $(basename $(2))_resources.txt \
+	    $(VIEWS_PNR) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef

@@ -1,0 +1,63 @@
+# ===========================================================================
+# eco_tools.mk  -  layout and equivalence commands of the ECO rounds
+# ===========================================================================
+
+THREADS ?= 8
+
+# A round times both modes at both corners in one session, so the slow and
+# the fast Liberty of every cell are read side by side, and each scene
+# names the libraries of its corner. The second copy of a cell is warned
+# of (STA-9719), which would stop the run under --no-guess.
+ECO_PNR = laypnr --no-guess --allow STA-9719 -threads $(THREADS) -exit
+
+# Checks that end each session. A round's timing misses are reported in
+# its figures and do not stop it, because a round that reaches its cap
+# leaves them to the next. The timing session after it times every net.
+ECO_CHECKS_extract =
+ECO_CHECKS_round   = placement routed route_violations antennas clocked
+ECO_CHECKS_timing  = clocked timed
+
+# Repair options of the rounds, which are this tool's own. The frozen
+# check allows sizes and buffers alone, so no logic is rebuilt or cloned,
+# no register copied, no pin swapped and no buffer removed, and neither
+# the clock tree nor the rest of the die is placed again. The setup steps
+# go from sizes to buffers to cell moves, and hold pads only the ends that
+# miss.
+export ECO_SETUP_OPTIONS = -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_vt_swap \
+                           -skip_last_gasp -skip_placing_again -copy_registers off
+export ECO_HOLD_OPTIONS  = -hold_missed_only -skip_pin_swap -skip_gate_cloning -skip_placing_again
+export ECO_SIZE_STEP     = -sequence size
+export ECO_BUFFER_STEP   = -sequence {size buffer}
+export ECO_MOVE_STEP     =
+
+# $(call eco_layout,SCRIPT,LOG,STEP) with the step's variables set by the
+# caller. Run time and peak memory go beside the log.
+define eco_layout
+	LAYOUT_HOOK=tools/hooks/backend_checks.tcl BACKEND_CHECKS="$(ECO_CHECKS_$(3))" \
+	    /usr/bin/time -f "wall_s %e\npeak_kb %M" -o $(basename $(2))_resources.txt \
+	    $(ECO_PNR) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# A round's routed netlist against the reference written from the RTL at
+# synthesis, with the job of the stitched netlist's proof: scan held off
+# by scan_en and the scan outputs left out of both sides. The checker runs
+# in the real folder with its inputs one folder below.
+# $(call eco_equiv,NETLIST,REFERENCE_DIR,FOLDER)
+define eco_equiv
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(2)/reference.v $(2)/reference.v.boxes $(2)/findings.txt $(3)/in/
+	python3 scripts/drop_ports.py scan_out < $(1) > $(3)/in/netlist.v
+	cp -r $(2)/stages $(3)/in/stages
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(3)/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)',)|" \
+	    -e "s|,\]|]|" -e "s|^threads: .*|threads: $(THREADS)|" tools/equiv.yaml > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -5 equiv.log; echo "exit $$status" > result.txt; exit $$status
+endef
