@@ -46,9 +46,13 @@ export CTS_BARE_BUFFER     ?= sg13g2_buf_4
 # ---------------------------------------------------------------------------
 
 # An empty setup margin takes the step from 8.850 to the revision B period.
+# The macro hold uncertainty replaces the clock's 0.05 ns at the SRAM clock
+# pins. With the hold margin, the SRAM inputs are repaired to 0.1 ns of
+# slack over sign-off's uncertainty. Sign-off's slack at those pins has
+# come out up to 81 ps below the repair's estimate.
 export SETUP_MARGIN           ?=
 export HOLD_MARGIN            ?= 0.05
-export MACRO_HOLD_UNCERTAINTY ?= 0.15
+export MACRO_HOLD_UNCERTAINTY ?= 0.10
 export HOLD_DELAY_CELL        ?= sg13g2_dlygate4sd3_1
 
 # ---------------------------------------------------------------------------

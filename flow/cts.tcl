@@ -63,6 +63,119 @@ foreach name $bare_nets {
 }
 puts "cts: [llength $bare_nets] clock nets buffered after the tree"
 
+# ---------------------------------------------------------------------------
+# SRAM clock branches
+# ---------------------------------------------------------------------------
+
+# The tree clocks each SRAM together with the registers that launch into it,
+# so every address and data pin waited for the SRAM's hold time behind a
+# delay cell. Each SRAM is taken off its leaf and driven by a branch of its
+# own from the top of its tree: one root buffer on the output of the top
+# tree buffer, then a chain of buffers to the macro. The branches run
+# without the tree's balancing delay, so the SRAMs are clocked ahead of
+# their registers, and the wide spacing keeps the chains short.
+set branch_buffer  sg13g2_buf_8
+set branch_spacing 550
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Output net of the first tree buffer below the clock port or clock gate
+proc tree_top {net} {
+    while 1 {
+        set upper [[input_of [[driver_of $net] getInst]] getNet]
+        set driver [driver_of $upper]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            return $net
+        }
+        set net $upper
+    }
+}
+
+# Tree buffers left without loads, from a net upwards
+proc prune_tree {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} return
+        set inst [$driver getInst]
+        set upper [[input_of $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+proc mark_clock_output {buffer} {
+    [[[$::block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+}
+
+# Clock pins of each SRAM, grouped by the top of their tree
+lassign [macro_input_pins] macro_clock_pins
+set branches [dict create]
+foreach pin $macro_clock_pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set top [[tree_top [$iterm getNet]] getName]
+    dict lappend branches $top [list [[$iterm getInst] getName] [get_full_name $pin]]
+}
+
+set index 0
+set branch 0
+dict for {top_name entries} $branches {
+    set top [$block findNet $top_name]
+    set macros [dict create]
+    foreach entry $entries {
+        lassign $entry macro pin_name
+        set iterm [$block findITerm $pin_name]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $top
+        prune_tree $old
+        dict lappend macros $macro $pin_name
+    }
+
+    set box [[[driver_of $top] getInst] getBBox]
+    set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [concat {*}[dict values $macros]] \
+        -location [list $root_x $root_y] -buffer_name sram_clkroot_$index -net_name sram_clknet_root_$index]
+    mark_clock_output $root
+
+    dict for {macro loads} $macros {
+        lassign [[$block findITerm [lindex $loads 0]] getAvgXY] found pin_x pin_y
+        set pin_x [expr {$pin_x / double($dbu)}]
+        set pin_y [expr {$pin_y / double($dbu)}]
+        set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+        set stages [expr {max(1, int(ceil($length / $branch_spacing)))}]
+        for {set stage $stages} {$stage >= 1} {incr stage -1} {
+            set share [expr {double($stage) / $stages}]
+            set location [list [expr {$root_x + $share * ($pin_x - $root_x)}] \
+                               [expr {$root_y + $share * ($pin_y - $root_y)}]]
+            set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $loads -location $location \
+                -buffer_name sram_clkbuf_${branch}_$stage -net_name sram_clknet_${branch}_$stage]
+            mark_clock_output $buffer
+            set loads [list [get_full_name $buffer]/A]
+        }
+        puts [format "cts: SRAM clock branch from %s to %s, %.0f um, %d buffers" $top_name $macro $length $stages]
+        incr branch
+    }
+    incr index
+}
+
 detailed_placement
 check_placement -verbose
 

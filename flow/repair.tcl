@@ -53,8 +53,8 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold repair
 # ---------------------------------------------------------------------------
 
-# The SRAMs need more hold margin than the registers, so their clock pins
-# carry a larger hold uncertainty while hold is repaired. It is taken off
+# The SRAM clock pins carry an extra hold uncertainty while hold is
+# repaired, which widens the hold margin at the SRAM inputs. It is taken off
 # again before the reports.
 lassign [macro_input_pins] macro_clock_pins macro_data_pins
 set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
@@ -89,6 +89,81 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 unset_clock_uncertainty -hold $macro_clock_pins
+
+# ---------------------------------------------------------------------------
+# Tie nets
+# ---------------------------------------------------------------------------
+
+# The earlier repairs merge tie cells and then buffer the merged nets, so
+# one tie-high reached the resets of 875 flip-flops through 365 buffers and
+# inverters, with about 2 mm of wire behind one buf_1. The timer gives a
+# constant net no slew, but sign-off limits it, and that net has broken the
+# limit. Every load behind such a chain gets a tie cell of its own, and the
+# chains are removed. A chain that reaches a port is left as it is.
+
+# Buffers, inverters and loads behind each tie cell
+set tie_cells {}
+set tie_loads {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName] -> kind]} continue
+    set chain {}
+    set loads {}
+    set to_port 0
+    set frontier [list [list $inst [expr {$kind eq "hi"}]]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry cell value
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} {
+                    set to_port 1
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName] -> type]} {
+                        lappend chain [$load getInst]
+                        lappend next [list [$load getInst] [expr {$type eq "inv" ? !$value : $value}]]
+                    } else {
+                        lappend loads [list $load $value]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $chain] && !$to_port} {
+        lappend tie_cells $inst {*}$chain
+        lappend tie_loads {*}$loads
+    }
+}
+
+# One tie cell a load
+set index 0
+foreach entry $tie_loads {
+    lassign $entry load value
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+        tie_load_$index]
+    $tie setLocation {*}[[$load getInst] getLocation]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block tie_load_net_$index]
+    [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+    $load disconnect
+    $load connect $net
+    incr index
+}
+
+foreach inst $tie_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "repair: [llength $tie_loads] tie loads given their own cells, [llength $tie_cells] chain cells removed"
 
 # ---------------------------------------------------------------------------
 # Legalization
