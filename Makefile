@@ -14,11 +14,12 @@ STAMP     = scripts/stamp.sh
 include tools/tools.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 include flow/views.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed signoff-run signoff readme-picture \
+.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
         check-floorplan check-floorplan-test signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -164,6 +165,10 @@ check-routed: $(FLOW)/final/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
 	    --checks outline,macros,keepouts,pins,ports,layers --utilization-band 1.0 --port-buffers
 
+check-routed-revb: $(REVB)/final/$(DESIGN_NAME).def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	    --checks outline,macros,keepouts,pins,ports,layers --utilization-band 1.0 --port-buffers
+
 # Every check of the command in both modes, then the project's own scripts.
 # A failure stops nothing, so that every miss is seen.
 SIGNOFF_FLAGS ?=
@@ -172,7 +177,9 @@ signoff-run: final $(FLOW)/feeds.toml
 	signoff run signoff/icf.toml $(SIGNOFF_FLAGS) --out build/signoff/icf
 
 signoff:
-	$(MAKE) -k signoff-run views check-routed scan-shift-routed xprop-routed
+	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed \
+	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
+	    scan-shift-revb xprop-revb views check-clocks
 
 # The small picture of the README, from the routed block, in 64 colours.
 readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
@@ -180,9 +187,10 @@ readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/final/readme_picture.log 2>&1
 	convert $(FLOW)/final/readme.png -colors 64 runs/icf_layout.png
 
-ci: signoff-ci flow equiv check-floorplan-test early scan-shift scan-shift-negative xprop xprop-negative
+ci: signoff-ci flow equiv check-floorplan-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative
 
 clean:
-	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early views,$(FLOW)/$(stage))
+	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage)) \
+	    $(REVB) $(VIEWS_DIR)
 
 FORCE:

@@ -7,6 +7,7 @@ include tools/sim.mk
 CHECKS           = build/checks
 STITCHED_NETLIST = $(FLOW)/stitch/$(DESIGN_NAME).v
 ROUTED_NETLIST   = $(FLOW)/final/$(DESIGN_NAME).v
+REVB_NETLIST     = $(REVB)/final/$(DESIGN_NAME).v
 STITCH_LOG       = $(FLOW)/stitch/stitch.log
 
 # Faults of the negative runs: chain 3 opened or shortened at its 500th
@@ -16,7 +17,7 @@ FAULT_CHAIN    = 3
 FAULT_POSITION = 500
 FAULT_RESET    = ^\\u_core_reset\.stable
 
-.PHONY: checks scan-shift scan-shift-routed scan-shift-negative xprop xprop-routed xprop-negative
+.PHONY: checks scan-shift scan-shift-routed scan-shift-revb scan-shift-negative xprop xprop-routed xprop-revb xprop-negative
 
 checks: scan-shift scan-shift-negative xprop xprop-negative
 
@@ -47,6 +48,9 @@ scan-shift:
 
 scan-shift-routed:
 	$(call scan_shift,$(ROUTED_NETLIST),$(CHECKS)/scan_routed)
+
+scan-shift-revb:
+	$(call scan_shift,$(REVB_NETLIST),$(CHECKS)/scan_revb)
 
 # Each faulty copy keeps the lengths of the intact netlist and must fail on
 # the faulty chain, in a run that reaches the bench's report. A time-out or
@@ -91,6 +95,9 @@ xprop:
 xprop-routed:
 	$(call xprop,$(ROUTED_NETLIST),$(CHECKS)/xprop_routed)
 
+xprop-revb:
+	$(call xprop,$(REVB_NETLIST),$(CHECKS)/xprop_revb)
+
 # With the synchronizer's second stage never cleared, the core stays
 # unknown after reset, so in_ready must be reported unknown.
 xprop-negative:
@@ -107,3 +114,21 @@ xprop-negative:
 	    else \
 	        echo "reset-open: the check did not report in_ready unknown (exit $$status)"; exit 1; \
 	    fi
+
+# ---------------------------------------------------------------------------
+# Clock insertion and spread
+# ---------------------------------------------------------------------------
+
+# Limits of the clock tree section of the specification, read on each
+# revision's views: clk insertion at most 2.5 ns, register arrivals within
+# 0.25 ns of each other, and every SRAM clocked ahead of every register.
+CLOCK_LIMITS = --insertion-max 2.5 --spread-max 0.25
+
+.PHONY: check-clocks check-clocks-test
+
+check-clocks: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_clock_latency.txt)
+	@set -e; for table in $^; do echo "$$table"; python3 scripts/check_clocks.py $$table $(CLOCK_LIMITS); done
+
+# The check must refuse an SRAM clocked after a register.
+check-clocks-test:
+	python3 scripts/check_clocks.py --expect-fail tests/cases/clocks/late_sram.txt $(CLOCK_LIMITS)

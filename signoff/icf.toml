@@ -2,7 +2,7 @@
 # icf.toml  -  sign-off configuration of the icf block
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml"]
 design  = "design.json"
 
 # The layout folder can be pointed at a trial build with -D flow=FOLDER.
@@ -25,83 +25,3 @@ sdc  = ["constraints/icf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/icf_shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-# The scan ports carry no data in func, where scan_en is held at 0, but the
-# flops' scan inputs are still timed there. They get a budget of 30% of the
-# clock so that no endpoint is left unconstrained.
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-modes      = ["func"]
-input_pct  = [0, 30]
-output_pct = [0, 30]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and chained after the floorplan and global placement"
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-# The feed points of signoff/icf.feeds.toml are where the top's TopMetal2
-# straps cross the block's TopMetal1 supply pins.
-[power]
-mode     = "func"
-workload = "test=workload"
-
-[[rebuilt]]
-committed = "signoff/icf.feeds.toml"
-built     = "$flow/feeds.toml"
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Clock-domain crossings
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_port.req_held", "u_reg_port.taken"]
-reason = "the request level into clk and the acknowledge level back into reg_clk, two stages each"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["u_port_reset.meta", "u_port_reset.stable"]
-modes  = ["func"]
-reason = "the register port reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.meta", "u_core_reset.stable"]
-modes  = ["func"]
-reason = "the core reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.hold_wdata", "u_reg_port.hold_write", "u_reg_port.hold_addr"]
-reason = "held in reg_clk for the whole request and copied in clk only when the synchronized request is first seen"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_port.core_rdata"]
-to     = ["u_reg_port.reg_rdata"]
-reason = "held in clk until the request falls and loaded in reg_clk only when the synchronized acknowledge rises"
