@@ -13,7 +13,8 @@ PAREDES-ICF Integration Notes
 The chip holds two instances of ``icf``, one for each upstream channel. Each
 instance sits between the channelizer and the FFT of its channel in the front
 end, with its north edge facing them. Both instances use the same hardened
-block, built with N = 12 taps (``INFO`` reads 12), and the same views.
+block, built with N = 8 taps (``INFO`` reads 8), and the same views of the
+revision that the chip is built for (section 6).
 
 Both instances are placed in R0. A mirrored instance would reverse the order
 of the north pins or move them to the south edge, and the front end's order is
@@ -24,15 +25,13 @@ The figures that the top level needs are listed in the following table.
 ============================ ======================================================
 Item                         Value
 ============================ ======================================================
-Core outline                 Fixed at RTL freeze from the measured cell area,
-                             2:1 and 53% utilization (plan estimate 2,390 um by
-                             1,195 um)
-Signal layers                Metal1 to Metal5
-Supply layers                Metal1 rails and TopMetal1 straps, Metal5 over
-                             the SRAMs
+Die outline                  2,570.40 um x 1,285.20 um
+Signal routing               Metal2 to Metal5
+Supply layers                Metal1 rails, Metal5 straps, TopMetal1 straps
 Layer left to the top        TopMetal2, free over the whole block
 Supply pins                  ``VDD`` and ``VSS`` on TopMetal1 vertical straps
-Signal pins                  76 on the north edge, 60 on the south edge
+Signal pins                  76 on the north edge, 60 on the south edge, all on
+                             Metal4
 Static IR drop in the block  at most 2% of the supply
 ============================ ======================================================
 
@@ -40,23 +39,25 @@ Static IR drop in the block  at most 2% of the supply
 2 Pins
 ******
 
-The pin groups are listed in the following table. The ports themselves, their
-clocks and the north pin order are specified in the PAREDES-ICF Interface
-Datasheet (section 2).
+The ports, their clocks and the north pin order are specified in the
+PAREDES-ICF Interface Datasheet (sections 2.1 and 2.2). The north pins follow
+that order from west to east, and the LEF of the block places them so. The pin
+groups of the routed layout of R05 are listed in the following table, with
+positions as pin centres from the block's west edge.
 
-================================== ======= ====== ============================================
-Group                              Edge    Pins   Placement
-================================== ======= ====== ============================================
-Sample input, flags, output        North   74     Front end's order, input and output bits
-                                                  interleaved
-``clk``, ``rst_n``                 North   2      Middle of the field, between bits 15 and 16
-``reg_*`` and ``reg_clk``          South   42     West of the centre
-``scan_*``                         South   18     East of the centre
-================================== ======= ====== ============================================
+================================== ======= ====== ===================== ====================================
+Group                              Edge    Pins   Position (um)         Placement
+================================== ======= ====== ===================== ====================================
+Sample input, flags, output        North   74     748.80 to 1,821.60    Front end's order, input and output
+                                                                        bits interleaved
+``clk``, ``rst_n``                 North   2                            Between bits 15 and 16
+``reg_*`` and ``reg_clk``          South   42     452.64 to 644.16      West of the centre
+``scan_*``                         South   18     1,932.00 to 2,111.52  East of the centre
+================================== ======= ====== ===================== ====================================
 
-The north pins share the 984 um between the two corner macros, a pitch of
-about 13 um at the plan's outline. The interleaved order matches where the
-channelizer and the FFT sit, so their buses reach the pins without crossing.
+The north pins lie at a pitch of about 14.3 um between the two corner macros.
+The interleaved order matches where the channelizer and the FFT sit, so their
+buses reach the pins without crossing.
 
 *******************
 3 Clocks and Resets
@@ -77,39 +78,85 @@ Port         Functional mode                         Scan shift
 ============ ======================================= ================================
 
 Both clocks must run for the reset lengths below. The two instances may share
-``clk`` and ``reg_clk``. The block's clock insertion delay is part of its
-timing views, and the top balances its own registers against it.
+``clk`` and ``reg_clk``.
+
+=================
+3.2 Clock Latency
+=================
+
+The block's clock trees delay each clock from its pin to the registers. The
+top must balance its own registers that face the block against the mean
+insertion delay below, and its tree must treat each instance's clock pin as a
+sink with that delay. The port budgets of section 3.3 count from the same mean
+arrival.
+
+The insertion delay at the registers is listed in the following table. It was
+read in the Liberty sessions of the views (section 5), with an ideal edge at
+the clock pin, at the 5,831 rising-edge registers on ``clk`` and the 44 on
+``reg_clk``, each arrival taken midway between early and late. The revision A
+figures are those of the views of the routed revision A database (the layout
+of R05) in run (run R06). The revision B figures are read in the same way from
+its own views in run (run R07).
+
+========== ===================== ============================== ================
+Revision   Corner                ``clk`` mean (min to max), ns  ``reg_clk``, ns
+========== ===================== ============================== ================
+A          slow, 1.08 V 125 C    2.041 (1.946 to 2.092)         0.317
+A          typical, 1.20 V 25 C  1.268 (1.205 to 1.305)         0.202
+A          fast, 1.32 V -40 C    0.845 (0.806 to 0.873)         0.141
+B          slow, 1.08 V 125 C    (run R07)                      (run R07)
+B          typical, 1.20 V 25 C  (run R07)                      (run R07)
+B          fast, 1.32 V -40 C    (run R07)                      (run R07)
+========== ===================== ============================== ================
+
+Each Liberty view also carries this delay, as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of each clock pin against the slew at the pin.
+The minimum and maximum above are the zero-slew entries of these tables, and a
+slower edge from the top adds to them (0.15 ns for a slew of 0.33 ns at the
+slow corner). Each revision's views list the figures in
+``icf_clock_latency.txt``.
 
 ================
-3.2 Port Budgets
+3.3 Port Budgets
 ================
 
 The block is signed off against the external budgets in the following table,
 with a ``sg13g2_buf_4`` driving each input and 20 fF on each output. The top
 must meet the complementary share on its side.
 
-============================================ =========== ================ =================
-Ports                                        Clock       Input delay (ns) Output delay (ns)
-============================================ =========== ================ =================
-``in_valid``, ``in_data``, ``in_ready``      ``clk``     3.4              3.4
-``in_flag_sym``, ``in_flag_pfx``,            ``clk``     4.2
+================================================== =========== ================ =================
+Ports                                              Clock       Input delay (ns) Output delay (ns)
+================================================== =========== ================ =================
+``in_valid``, ``in_data``, ``out_ready``           ``clk``     3.4
+``in_flag_sym``, ``in_flag_pfx``,                  ``clk``     4.2
 ``in_flag_probe``
-``out_*``                                    ``clk``     3.4              3.4
-``reg_*``                                    ``reg_clk`` 11.0             11.0
-Every port in scan shift                     both        12.0             12.0
-============================================ =========== ================ =================
+``in_ready``, ``out_valid``, ``out_data``,         ``clk``                      3.4
+``out_flag_*``
+``reg_rst_n``, ``reg_req``, ``reg_write``,         ``reg_clk`` 11.0
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``                         ``reg_clk``                  11.0
+``scan_in[0]``, ``scan_out[0]`` in functional mode ``reg_clk`` 7.5              7.5
+``scan_in[7:1]``, ``scan_out[7:1]`` in functional  ``clk``     2.655 (A),       2.655 (A),
+mode                                                           2.553 (B)        2.553 (B)
+Every port in scan shift                           both        12.0             12.0
+================================================== =========== ================ =================
 
-An input delay is the time after the clock edge at the block's pin at which
-the top's path delivers the signal. An output delay is the time that the top's
-path needs after the block's pin, setup included.
+An input delay is the time after the clock edge at which the top's path
+delivers the signal, and an output delay is the time that the top's path needs
+after the block's pin, setup included. Both count from the clock edge as it
+arrives at the block's registers, at the mean insertion delay of section 3.2.
+In functional mode the scan ports keep 30% of their clock's period.
 
 ==========
-3.3 Resets
+3.4 Resets
 ==========
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is released
 through a synchronizer inside the block, so the top needs no synchronizer of
-its own. The minimum lengths and what each reset clears are given in the
+its own. Inside the block, each assertion is timed from the pin to its
+synchronizer within one period of the clock that it resets. ``rst_n`` has no
+input budget for the top's path, and ``reg_rst_n`` has that of the register
+port. The minimum lengths and what each reset clears are given in the
 PAREDES-ICF Interface Datasheet (section 7). At power-up both resets must be
 asserted together with both clocks running. ``scan_mode`` and ``scan_en`` must
 be held at 0 in functional operation.
@@ -122,14 +169,36 @@ scan controller must shift both clock ports together.
 4 Power
 *******
 
-The block's supply pins are its TopMetal1 vertical straps. The top runs its
-TopMetal2 horizontal straps across the block, and every crossing of a
-TopMetal2 strap with a TopMetal1 strap of the same net is a feed point, to be
-joined by a via array. The block's own drop is analysed with the supply
+The block's supply pins are its TopMetal1 vertical straps, 3.2 um wide and
+running from 11.12 um to 1,274.08 um above the south edge. The straps of each
+net repeat at a pitch of 75.6 um. The straps of the routed layout of R05 are
+listed in the following table, with positions as strap centres from the west
+edge.
+
+====== ======= =====================
+Net    Straps  Centres (um)
+====== ======= =====================
+VDD    33      87.12 to 2,506.32
+VSS    34      49.32 to 2,544.12
+====== ======= =====================
+
+The top runs its TopMetal2 horizontal straps across the block. Every crossing
+of a TopMetal2 strap with a TopMetal1 strap of the same net is a feed point,
+to be joined by a via array. The block's own drop is analysed with the supply
 applied at these feed points, for TopMetal2 straps of each net at a pitch of
 150 um, ``VDD`` from 50 um and ``VSS`` from 125 um above the block's south
-edge. The top's straps must cross the block at that pitch or closer.
-``scripts/feed_points.py`` writes the feed points from the routed DEF for the
+edge. The top's straps must cross the block at these heights and pitch or
+closer. The feed points are listed in the following table.
+
+====== ================================== ==================
+Net    TopMetal2 strap heights (um)       Feed points
+====== ================================== ==================
+VDD    50 to 1,250, every 150             297 (9 x 33)
+VSS    125 to 1,175, every 150            272 (8 x 34)
+====== ================================== ==================
+
+``signoff/icf.feeds.toml`` holds every feed point with its layer and
+coordinates. ``scripts/feed_points.py`` writes it from the placed DEF for the
 drop analysis of the sign-off run.
 
 The static IR budget of 3% per rail is divided between the levels, because
@@ -151,38 +220,49 @@ one supply net and one ground net per instance.
 5 Hand-off Views
 ****************
 
-The views delivered for each revision are listed in the following table. The
-corners are the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40
-C), and the modes are ``func`` and ``shift``.
+``make views`` writes the views of both revisions, each into a folder of its
+own and each from its revision's routed database alone (section 6).
+``make views-reva`` and ``make views-revb`` write one revision. The views of a
+revision are listed in the following table. The file names are the same in
+both folders.
 
-========== =========================================================== =====================
-View       Contents                                                    Per revision
-========== =========================================================== =====================
-GDS        Full layout with the macros merged                          One
-LEF        Outline, pins, supply straps and obstructions up to         One, equal in both
-           TopMetal1
-Liberty    Timing model of the block                                   One per corner
-Netlist    Routed Verilog                                              One
-SPEF       Extracted parasitics                                        One per corner
-SDC        Constraints of the block                                    One per mode
-========== =========================================================== =====================
+=============================== =========================================================
+File                            Contents
+=============================== =========================================================
+``icf.gds``                     Full layout with the SRAM layouts merged
+``icf.lef``                     Abstract with outline, pins, supply straps and
+                                obstructions from Metal1 to TopMetal1
+``icf.v``                       Routed netlist without fill cells
+``icf_power.v``                 Routed netlist with supply pins and every cell, for LVS
+``icf_slow.spef``               Parasitics at the slow corner (max RC)
+``icf_typ.spef``                Parasitics at the typical corner (nominal RC)
+``icf_fast.spef``               Parasitics at the fast corner (min RC)
+``icf_slow_1p08V_125C.lib``     Timing model at the slow corner
+``icf_typ_1p20V_25C.lib``       Timing model at the typical corner
+``icf_fast_1p32V_m40C.lib``     Timing model at the fast corner
+``icf_func.sdc``                Functional constraints with the revision's ``clk``
+                                period written in
+``icf_shift.sdc``               Scan shift constraints
+``icf_clock_latency.txt``       Clock insertion delay at each corner (section 3.2)
+=============================== =========================================================
 
-Each Liberty view is written in a session that has only its own corner loaded,
-because a session with several corners gives every view the slow
-clock-to-output. The views are written from constraints without the
-driving-cell lines, so that the clock port's driver is not counted into every
-arc.
+The parasitics are a nominal extraction of the routed layout, with every
+capacitance scaled by 1.12 for max RC and by 0.88 for min RC. Each Liberty
+view is written in a session that has only its own corner and that corner's
+parasitics loaded, because a session with several corners gives every view the
+slow clock-to-output. The fast corner uses the SRAMs' -55 C views, since the
+kit has none at -40 C. The views are written from the functional constraints
+without their driving-cell lines, so that the clock port's driver is not
+counted into every arc.
 
-``make views`` writes the LEF and the Liberty views at the slow, typical and
-fast corners into ``build/flow/views/``. ``make final`` writes the GDS, the
-routed netlist and the SPEF into ``build/flow/final/``, and the SDC files are
-those of ``constraints/``.
+A timing model holds no clock period. Its arcs depend on the layout alone, so
+the period of a revision reaches the top through ``icf_func.sdc``. Both SDC
+files rely on the sign-off helper for port delays against the mean clock
+arrival (``at_mean_arrival``), which the top's timer must load.
 
-The last flip-flop of scan chain 0 also drives ``reg_rdata[7]``, so
-``scan_out[0]`` and ``reg_rdata[7]`` are one net and ``scan_out[0]`` follows
-that bit in functional operation. A LEF cannot state two pins on one net, and
-the abstract writer warns about it, so an antenna check on the abstract alone
-can miss a violation on that net.
+Every port has a buffer of its own next to its pin, and no two ports share a
+net, so the abstract has one pin for each net and every port's load and drive
+are those of one buffer.
 
 The Liberty views leave out the paths inside the block. For flat timing across
 the hierarchy the top reads the block's routed netlist and reads its SPEF
@@ -193,22 +273,22 @@ under each instance's path.
 ***********
 
 Two revisions of the block ship. Revision B raises the core clock for the next
-stepping's clock plan, which awaits the customer's approval. The revisions are
-listed in the following table.
+stepping's clock plan, which awaits the customer's approval. The revisions and
+their views are listed in the following table.
 
-========== ============== ============================================================
-Revision   ``clk``        Origin
-========== ============== ============================================================
-A          113 MHz        The signed-off routed database
+========== ============== ================================ =========================== ======================
+Revision   ``clk``        Origin                           Views                       Made from
+========== ============== ================================ =========================== ======================
+A          113 MHz        The signed-off routed database   ``build/views/reva/``       ``build/flow/final/``
            (8.850 ns)
-B          117.5 MHz      Timing ECO rounds on the routed revision A database
-           (8.511 ns)
-========== ============== ============================================================
+B          117.5 MHz      Timing ECO rounds on the routed  ``build/views/revb/``       ``build/revb/final/``
+           (8.511 ns)     revision A database
+========== ============== ================================ =========================== ======================
 
 The RTL, function, floorplan, macros, pins, power grid and clock tree
-structure are the same in both revisions, so the LEF, the outline and the pin
-positions are identical and the top's floorplan serves both. The GDS, netlist,
-SPEF and Liberty views differ in the cells that the ECO rounds resized, added
-or moved. A top built for 117.5 MHz must use the revision B views. The ECO
-scripts and the record of each round (WNS, TNS and instances touched) are
-delivered with revision B.
+structure are the same in both revisions, so the outline, pins and supply
+straps of the LEF are identical and the top's floorplan serves both. The GDS,
+netlists, SPEF and Liberty views differ in the cells that the ECO rounds
+resized, added or moved. A top built for 117.5 MHz must use the revision B
+views, all from one folder. The ECO scripts and the record of each round (WNS,
+TNS and instances touched) are delivered with revision B.

@@ -425,6 +425,19 @@ their registers by 0.55 to 0.6 ns at the fast corner and 1.3 to 1.4 ns at
 the slow corner. The probe buffers lead by about 0.2 ns and 0.5 ns, because
 their clock gate sits in the middle of the die.
 
+The clock tree is held to the limits in the following table at every corner,
+on each revision's views. The insertion delay is what the top level balances
+its own registers against, and sign-off holds the port registers to their
+mean arrival on its own.
+
+============================================== ==================================
+Item                                           Limit
+============================================== ==================================
+``clk`` insertion delay, mean of the registers at most 2.5 ns
+``clk`` register arrivals, latest less earliest at most 0.25 ns
+SRAM clock pins                                every one ahead of every register
+============================================== ==================================
+
 ===============
 7.2 Clock Gates
 ===============
@@ -547,14 +560,23 @@ placement blockages, so that the placer leaves routing room at their mouths.
 
 Address, data and enables come from registers placed at the macro, and read
 data is captured in a register at the macro pins with no logic in front of it.
-At the fast corner the macros need 0.34 to 0.64 ns of hold on address and data
-against about 0.17 ns of register clock-to-output, so about one delay cell is
-needed on each of these pins. The registered address and data pins number 2 x
-(8 + 48) + 6 x (9 + 32) + 2 x (8 + 32 + 8) = 454, which gives a budget of
-about 450 delay cells. With their registers and ties they would fill 85% of a
-60 um channel, so the probe channels are 80 um wide. Fast-corner hold at the
-macro pins and the channel density are recorded with each placed and routed
-run.
+The macros need 0.21 to 0.39 ns of hold on address and data at the fast
+corner and 0.52 to 1.00 ns at the slow corner, against 0.14 to 0.16 ns and
+0.32 to 0.39 ns of register clock-to-output. With the SRAMs clocked together
+with their registers, about 1.8 delay cells were needed on each of the 454
+registered address and data pins (2 x (8 + 48) + 6 x (9 + 32) + 2 x (8 + 32
++ 8)), 803 cells in all against a budget of about 450.
+
+The SRAMs are therefore clocked ahead of their registers (section 7.1). The
+lead covers the hold of the matrix banks, the prefix buffer and the
+difference queue, and most of it at the probe buffers, whose clock gate
+leaves a lead of only 0.2 ns at the fast corner. The hold repair aims at
+0.1 ns of slack over the 50 ps uncertainty at every SRAM input, because the
+slack that sign-off reads at those pins has come out up to 81 ps below the
+repair's estimate. About 130 delay cells remain, all on probe buffer pins,
+which leaves room in the 80 um probe channels. Fast-corner hold at the macro
+pins, the delay-cell count and the channel density are recorded with each
+placed and routed run.
 
 All ``A_DLY`` and ``B_DLY`` pins are tied high as the macro datasheets
 require. The BIST inputs of both ports are tied inactive and the byte masks
@@ -640,7 +662,11 @@ corner. All budgets use the setup uncertainty of 0.2655 ns, which is 3% of
 8.850 ns and is kept for 8.511 ns. The 5% OCV is applied as a late derate of
 1.05 on data paths, so the SRAM access times are multiplied by 1.05, and the
 nominal delay that a logic path may have is its budget divided by 1.05. The
-SRAM figures are what is left for wire and the capturing register's setup.
+SRAM figures are what is left for wire and the capturing register's setup,
+before the SRAM clock lead of section 7.1, which adds 0.5 to 1.4 ns to each
+read path at the slow corner and takes the same from the paths into the
+SRAMs. Those paths run from a register at the macro and keep over 4.5 ns of
+slack at 8.850 ns.
 
 =========================================== ================================ ========== ==========
 Path                                        Budget                           8.850 ns   8.511 ns
