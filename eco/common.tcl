@@ -207,23 +207,8 @@ proc write_outputs {folder} {
     write_verilog -include_pwr_gnd $folder/${::design}_power.v
 }
 
-# The kit's technology file names no LEF, and its map file by a relative
-# path. A copy beside the DEF names both in full, so the stream keeps its
-# vias and macro pins.
+# The stream set-up of the input, which names every LEF and the layer map
+# in full, serves the round's DEF too.
 proc write_stream_setup {folder} {
-    set file [open $::env(KLAYOUT_TECH)]
-    set technology [read $file]
-    close $file
-
-    set lef_list ""
-    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
-        append lef_list "<lef-files>[file normalize $lef]</lef-files>"
-    }
-    regsub {<lef-files>[^<]*</lef-files>} $technology $lef_list technology
-    regsub {<map-file>[^<]*</map-file>} $technology \
-        "<map-file>[file normalize $::env(KLAYOUT_MAP)]</map-file>" technology
-
-    set file [open $folder/klayout.lyt w]
-    puts -nonewline $file $technology
-    close $file
+    file copy -force $::env(ECO_INPUT_DIR)/klayout.lyt $folder/klayout.lyt
 }
