@@ -26,11 +26,8 @@ reason = "scan flops are swapped in and chained after the floorplan and global p
 # ---------------------------------------------------------------------------
 
 # The feed points of signoff/icf.feeds.toml are where the top's TopMetal2
-# straps cross the block's TopMetal1 supply pins.
-[power]
-mode     = "func"
-workload = "test=workload"
-
+# straps cross the block's TopMetal1 supply pins. Each revision runs the
+# workload at its own period, so [power] stands in its configuration.
 [[rebuilt]]
 committed = "signoff/icf.feeds.toml"
 built     = "$flow/feeds.toml"

@@ -25,3 +25,11 @@ sdc  = ["constraints/icf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/icf_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"

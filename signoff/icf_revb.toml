@@ -31,6 +31,16 @@ name = "shift"
 sdc  = ["constraints/icf_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload runs clk at the revision B period (8.512 ns on the bench's
+# 1 ps grid).
+[power]
+mode     = "func"
+workload = "test=workload +period_ns=8.511"
+
+# ---------------------------------------------------------------------------
 # Frozen since revision A
 # ---------------------------------------------------------------------------
 
