@@ -129,3 +129,22 @@ views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 
 $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call revision_views,$(revision))))
 $(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(revision),$(corner)))))
+
+# ---------------------------------------------------------------------------
+# Clock insertion and spread
+# ---------------------------------------------------------------------------
+
+# Limits of the clock tree section of the specification, read on each
+# revision's views: clk insertion at most 2.5 ns, register arrivals within
+# 0.25 ns of each other, and every SRAM clocked ahead of every register.
+CLOCK_LIMITS = --insertion-max 2.5 --spread-max 0.25
+
+.PHONY: check-clocks check-clocks-test
+
+check-clocks: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_clock_latency.txt)
+	@test $(words $^) -eq 2 || (echo "check-clocks: expected the tables of two revisions, got '$^'"; exit 1)
+	@set -e; for table in $^; do echo "$$table"; python3 scripts/check_clocks.py $$table $(CLOCK_LIMITS); done
+
+# The check must refuse an SRAM clocked after a register.
+check-clocks-test:
+	python3 scripts/check_clocks.py --expect-fail tests/cases/clocks/late_sram.txt $(CLOCK_LIMITS)
