@@ -164,9 +164,10 @@ following table.
        fill 85% of a 60 um probe channel.
      - Medium
      - The probe channels are 80 um wide and the delay cells are budgeted
-       (8.3).
-     - Fast-corner hold at the macro pins and channel density in the record
-       of each routed run
+       (8.3). The SRAMs are clocked ahead of their registers (7.1), which
+       leaves about 130 delay cells.
+     - Fast-corner hold at the macro pins, delay cells and channel density
+       in the record of each routed run (R07, R09), ``make check-clocks``
    * - DR-16
      - Repair at 8.850 ns stops at zero slack, and every path with less than
        0.339 ns then fails at 8.511 ns, far more than one ECO round can mend.

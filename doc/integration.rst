@@ -42,7 +42,7 @@ Static IR drop in the block  at most 2% of the supply
 The ports, their clocks and the north pin order are specified in the
 PAREDES-ICF Interface Datasheet (sections 2.1 and 2.2). The north pins follow
 that order from west to east, and the LEF of the block places them so. The pin
-groups of the routed layout of R05 are listed in the following table, with
+groups of the routed layout of R10 are listed in the following table, with
 positions as pin centres from the block's west edge.
 
 ================================== ======= ====== ===================== ====================================
@@ -93,21 +93,20 @@ arrival.
 The insertion delay at the registers is listed in the following table. It was
 read in the Liberty sessions of the views (section 5), with an ideal edge at
 the clock pin, at the 5,831 rising-edge registers on ``clk`` and the 44 on
-``reg_clk``, each arrival taken midway between early and late. The revision A
-figures are those of the views of the routed revision A database (the layout
-of R05) in run (run R06). The revision B figures are read in the same way from
-its own views in run (run R07).
+``reg_clk``, each arrival taken midway between early and late. The figures
+are those of the views of run R10. Both revisions have the same layout, so
+their figures are equal.
 
 ========== ===================== ============================== ================
 Revision   Corner                ``clk`` mean (min to max), ns  ``reg_clk``, ns
 ========== ===================== ============================== ================
-A          slow, 1.08 V 125 C    2.041 (1.946 to 2.092)         0.317
-A          typical, 1.20 V 25 C  1.268 (1.205 to 1.305)         0.202
-A          fast, 1.32 V -40 C    0.845 (0.806 to 0.873)         0.141
-B          slow, 1.08 V 125 C    (run R07)                      (run R07)
-B          typical, 1.20 V 25 C  (run R07)                      (run R07)
-B          fast, 1.32 V -40 C    (run R07)                      (run R07)
+A and B    slow, 1.08 V 125 C    2.179 (2.067 to 2.241)         0.317
+A and B    typical, 1.20 V 25 C  1.348 (1.272 to 1.396)         0.202
+A and B    fast, 1.32 V -40 C    0.892 (0.840 to 0.929)         0.141
 ========== ===================== ============================== ================
+
+The SRAM clock pins are clocked ahead of the registers, by 0.44 ns or more at
+the slow corner, and do not count in the mean.
 
 Each Liberty view also carries this delay, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables of each clock pin against the slew at the pin.
@@ -171,7 +170,7 @@ scan controller must shift both clock ports together.
 
 The block's supply pins are its TopMetal1 vertical straps, 3.2 um wide and
 running from 11.12 um to 1,274.08 um above the south edge. The straps of each
-net repeat at a pitch of 75.6 um. The straps of the routed layout of R05 are
+net repeat at a pitch of 75.6 um. The straps of the routed layout of R10 are
 listed in the following table, with positions as strap centres from the west
 edge.
 

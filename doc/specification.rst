@@ -716,14 +716,24 @@ power grid and clock tree structure stay frozen, and the I/O delays keep their
 values in ns. The setup uncertainty keeps the locked 0.2655 ns, which is 3.1%
 of 8.511 ns, 10 ps more than 3% asks for.
 
-Each round is a script that resizes, adds or moves standard-cell instances, at
-most 2% of them in a round and 5% over all rounds. With N_inst standard-cell
-instances in the routed revision A database, a round may touch 0.02 N_inst
-instances and all rounds 0.05 N_inst. The plan's estimate is about 700 a
-round, which corresponds to about 35,000 instances after hold cells, clock
-tree and repair, and about 1,750 over all rounds. Each round is proved
-equivalent to the frozen RTL and signed off with its own configuration, which
-holds the same limits, a frozen table and the new period as its goal.
+Each round is a script in ``eco/`` that resizes, adds or moves standard-cell
+instances, at most 2% of them in a round and 5% over all rounds. The caps
+count the 59,844 standard cells of the routed revision A database without
+fill (the kit has no tap cells, and the database no antenna diodes), so a
+round may touch 1,196 instances and all rounds 2,992. A cell that is both
+resized and moved counts twice. A round reads the parasitics of its input at
+both corners, times ``func`` at 8.511 ns and ``shift`` at the slow and fast
+corners, and repairs only what fails: sizes first, then buffers, then moves.
+A step that would pass the cap is undone, and the round stops there. Each
+round is proved equivalent to the RTL and signed off with a configuration of
+its own, which holds the same limits, a frozen table against revision A and
+the new period as its goal.
+
+Revision A reaches 8.511 ns with no failing endpoint, so round 1 finds
+nothing to repair, touches no instance and passes revision A's database on
+unchanged. The sign-off frozen check cannot compare a layout with an equal
+copy of itself, so two own checks stand in for it: the supply wiring of both
+DEFs is compared piece by piece, and the two DEFs are compared byte for byte.
 
 The period falls by 0.339 ns, and the uncertainty and the I/O delays stay as
 they are, so each path loses 0.339 ns of slack. A path that meets

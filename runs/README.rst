@@ -25,10 +25,24 @@ R02b  (76d8a4a)    12   placed       -0.154   -0.511   +0.707 rep., 0  -0.69    
 R05a  95c8e78      8    placed       +0.634   0        +0.295 est., 0  -0.71    --       --    851,104    r05
 R05b  6e4e10b      8    sign-off     +1.338   0        +0.996, 0       +0.076   0        0     884,146    r05
 R05c  de24a21      8    sign-off     +1.338   0        +0.996, 0       +0.076   0        0     884,146    r05
+R06b  1b9234d      8    routed       +1.270   0        +0.931, 0       +0.075   0        0     --         r06
+R06c  (c41c545)    8    routed       +1.280   0        +0.941, 0       +0.074   0        0     --         r06
+R07b  1b9234d      8    sign-off (p) +1.267   0        --              +0.070   0        --    --         r07
+R07e  (8f29ae3)    8    sign-off (p) +1.546   0        +1.226, 0       +0.015   0        --    --         r07
+R07h  (8f29ae3)    8    sign-off (p) +1.550   0        --              +0.061   0        --    --         r07
+R08   (ca8f447)    8    ECO round 1  +0.973 r --       +0.999, 0       +0.084 r --       --    --         r08
+R09a  dce5fa3      8    sign-off     +1.550   0        +1.228, 0       +0.061   0        0     879,403    r09
+R09b  dce5fa3      8    sign-off B   +1.211 B 0        +1.211, 0       +0.061   0        0     879,403    r09
+R10a  785ddf9      8    release A    +1.550   0        +1.228, 0       +0.061   0        0     879,403    r10
+R10r  785ddf9      8    ECO round 1  +1.099 r 0        +1.099 r, 0     +0.051 r 0        0     879,403    r08
+R10b  785ddf9      8    release B    +1.211 B 0        +1.211, 0       +0.061   0        0     879,403    r10
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
-8.850 ns figure less 0.339 ns, not a run of its own. The routed 8.511 ns
+8.850 ns figure less 0.339 ns, not a run of its own. "sign-off (p)" is a
+sign-off run of the slack, clocks and electrical checks alone. A WNS marked
+r is the ECO round's own timing at 8.511 ns, and one marked B is sign-off's
+at 8.511 ns, revision B's period. R09a's 8.511 ns figure is the flow's. The routed 8.511 ns
 figures are the flow's, with a setup margin of 0.339 ns in the repair. The
 overflow is that of global routing, and DRC counts the router's checker and
 the kit's deck. R05c ended with SIGNOFF PASS, with lock not applicable in its
@@ -48,6 +62,11 @@ Record                                   Subject
 ``r03_reset_xprop.rst``                  Unknown scan output after reset, chain ends
 ``r04_mutants.rst``                      First mutant run and its survivors
 ``r05_signoff.rst``                      Routed block at 8 taps and the sign-off runs
-``signoff.csv``                          Figures of R05c, written by ``signoff run --record``
-``icf_layout.png``                       Layout of R05c, drawn by ``make readme-picture``
+``r06_core_grid.rst``                    Core Metal5 straps of the power grid
+``r07_sram_hold.rst``                    SRAM hold padding and the SRAM clock branches
+``r08_eco_round1.rst``                   ECO round 1 of revision B and its trials
+``r09_signoff.rst``                      Recorded sign-off of both revisions
+``r10_release.rst``                      Release 1.0, both revisions with the release bars
+``signoff.csv``                          Figures of R09a and R09b, written by ``signoff run --record``
+``icf_layout.png``                       Layout of R10, drawn by ``make readme-picture``
 ======================================== ================================================

@@ -6,6 +6,10 @@
 R08 Revision B, ECO Round 1
 =====================================
 
+Sections 1 to 5 are the first runs of the round, on revision A as it stood
+at commit ca8f447, and its trials. Section 6 is round 1 on the closed
+revision A, in runs R09 and R10.
+
 1 Build
 =======
 
@@ -188,3 +192,37 @@ cell or net differed from the start. No whole sign-off run was made, and
 drc, lvs and the sign-off equiv and rtl checks were not run on either
 layout. Round 1 must run again once revision A is rebuilt with its new grid
 and clock tree, which make does when the database's hash changes.
+
+6 Round 1 on the Closed Revision A
+==================================
+
+Round 1 ran again in the clean clone of R09 (commit dce5fa3), on revision A
+with its core Metal5 straps, port buffers and SRAM clock branches, which
+holds 59,844 standard cells without fill. The caps are therefore 1,196
+cells a round and 2,992 in all. Nothing fails at 8.511 ns, so the round
+touched no cell, routed no net again and passed its input on, and revision
+B's DEF, netlists and GDS equal revision A's. Its figures are listed in the
+following table.
+
+================================ =========== ==========
+Figure                           Before      After
+================================ =========== ==========
+func setup WNS and TNS, slow     +1.099 ns   +1.099 ns, TNS 0
+func hold WNS and TNS, fast      +0.051 ns   +0.051 ns, TNS 0
+shift setup WNS, slow            +5.119 ns   +5.119 ns
+shift hold WNS, fast             +0.051 ns   +0.051 ns
+failing endpoints, every scene   0           0
+cells added, removed, resized,   --          0 (0% of 1,196 and of 2,992)
+moved
+nets routed again                --          0
+================================ =========== ==========
+
+Sign-off reads +1.211 ns of setup and +0.061 ns of hold on the same layout
+(R09b), so the round's own timing is 0.11 ns pessimistic on setup and 10 ps
+on hold here. The round's netlist is EQUIVALENT to the RTL (exit 0).
+
+A trial with ``ECO_PERIOD=7.4`` on this revision A, in a scratch folder of
+the working tree after commit dce5fa3 with the change of commit 77b2f66,
+found one failing endpoint (WNS -0.012 ns), resized one cell, routed 3 nets
+again with no router violation, and streamed its GDS with the layer-map
+set-up copied from its input. Setup then read +0.023 ns.
