@@ -43,21 +43,6 @@ endef
 # ---------------------------------------------------------------------------
 
 # A round's routed netlist against the reference written from the RTL at
-# synthesis, with the job of the stitched netlist's proof: scan held off
-# by scan_en and the scan outputs left out of both sides. The checker runs
-# in the real folder with its inputs one folder below.
+# synthesis, with the job of the stitched netlist's proof.
 # $(call eco_equiv,NETLIST,REFERENCE_DIR,FOLDER)
-define eco_equiv
-	rm -rf $(3)
-	mkdir -p $(3)/in
-	cp $(2)/reference.v $(2)/reference.v.boxes $(2)/findings.txt $(3)/in/
-	python3 scripts/drop_ports.py scan_out < $(1) > $(3)/in/netlist.v
-	cp -r $(2)/stages $(3)/in/stages
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(3)/in/findings.txt; then golden_x=dont_care; fi; \
-	sed -e "s|@GOLDEN_X@|$$golden_x|" \
-	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)',)|" \
-	    -e "s|,\]|]|" -e "s|^threads: .*|threads: $(THREADS)|" tools/equiv.yaml > $(3)/job.yaml
-	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
-	    status=$$?; tail -5 equiv.log; echo "exit $$status" > result.txt; exit $$status
-endef
+eco_equiv = $(call prove,$(1),$(2),$(3))

@@ -37,14 +37,26 @@ set_design_rules -same_polarity
 
 read_rtl -top $top -parameter TAPS=$taps {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {$::env(CLOCK_GATES)} {
+    read_sdc $::env(CLOCK_GATE_SDC)
+}
 
 # The clock gates are instantiated through their wrapper and stay as written.
 set_dont_touch [get_cells -hierarchical *u_cell*]
+
+# Inferred clock gates on enable registers, when the build asks for them.
+# Registers at the ports stay on the ungated tree.
+if {$::env(CLOCK_GATES)} {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) \
+        -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
+        -except $::env(CLOCK_GATE_EXCEPT)
+}
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
+file delete -force $out_dir/hints $out_dir/registers.tsv
 synthesize -stages $out_dir/stages
 
 # ---------------------------------------------------------------------------
@@ -57,3 +69,9 @@ report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
 write_cell_counts -netlist $out_dir/$top.v -top $top $out_dir/cell_counts.rpt
+
+# The proof of a gated netlist needs the hints of its own run.
+if {$::env(CLOCK_GATES)} {
+    write_hints $out_dir/hints
+    write_register_record $out_dir/registers.tsv
+}

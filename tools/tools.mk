@@ -4,6 +4,8 @@
 
 THREADS ?= 8
 
+SYNTH_SCRIPT ?= tools/synth.tcl
+
 SYNTHESIS   = gatesyn
 LAYOUT      = laypnr --no-guess -threads $(THREADS) -exit
 EQUIVALENCE = eqcheck
@@ -17,7 +19,7 @@ define synthesize
 	@mkdir -p $(1)
 	SYNTH_DIR=$(1) SYNTH_TAPS=$(2) SYNTH_THREADS=$(THREADS) DESIGN_TOP=$(DESIGN_NAME) \
 	    SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
-	    $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	    $(SYNTHESIS) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack) ' $(1)/synth.log | tee $(1)/summary.txt
 endef
 
@@ -52,21 +54,37 @@ endef
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below. Scan
 # is held off by scan_en and the scan outputs are left out of both sides.
-EQUIV_DIR = $(FLOW)/equiv
-
-$(EQUIV_DIR)/result.txt: $(FLOW)/stitch/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v tools/equiv.yaml
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp $(FLOW)/synth/reference.v $(FLOW)/synth/reference.v.boxes $(FLOW)/synth/findings.txt $(EQUIV_DIR)/in/
-	python3 scripts/drop_ports.py scan_out < $(FLOW)/stitch/$(DESIGN_NAME).v > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
+# A netlist with inferred clock gates is proved with the hints of its own
+# synthesis run, which name the keys that the job needs.
+# $(call prove,NETLIST,SYNTH_DIR,FOLDER)
+define prove
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(2)/reference.v $(2)/reference.v.boxes $(2)/findings.txt $(3)/in/
+	python3 scripts/drop_ports.py scan_out < $(1) > $(3)/in/netlist.v
+	hints=$(2)/stages; test -d $(2)/hints && hints=$(2)/hints; \
+	    cp -r $$hints $(3)/in/stages
 	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQUIV_DIR)/in/findings.txt; then golden_x=dont_care; fi; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(3)/in/findings.txt; then golden_x=dont_care; fi; \
 	sed -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)',)|" \
-	    -e "s|,\]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
+	    -e "s|,\]|]|" -e "s|^threads: .*|threads: $(THREADS)|" tools/equiv.yaml > $(3)/job.yaml
+	sed -n 's/^# the job needs //p' $(3)/in/stages/hints.lec >> $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -5 equiv.log; echo "exit $$status" > result.txt; exit $$status
+endef
+
+# The synthesized, placed and routed netlists
+EQUIV_DIR = $(FLOW)/equiv
+
+$(FLOW)/equiv_synth/result.txt: $(FLOW)/synth/$(DESIGN_NAME).v tools/equiv.yaml
+	$(call prove,$<,$(FLOW)/synth,$(@D))
+
+$(EQUIV_DIR)/result.txt: $(FLOW)/stitch/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v tools/equiv.yaml
+	$(call prove,$<,$(FLOW)/synth,$(@D))
+
+$(FLOW)/equiv_routed/result.txt: $(FLOW)/final/$(DESIGN_NAME).v $(FLOW)/synth/$(DESIGN_NAME).v tools/equiv.yaml
+	$(call prove,$<,$(FLOW)/synth,$(@D))
 
 # ---------------------------------------------------------------------------
 # Tool list
