@@ -19,7 +19,7 @@ include flow/views.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
+.PHONY: all flow synth floorplan scan pdn place stitch timing taps equiv equiv-synth equiv-routed early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
         check-floorplan check-floorplan-test signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -34,7 +34,8 @@ flow: timing check-floorplan
 synth: $(FLOW)/synth/$(DESIGN_NAME).v
 
 $(FLOW)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) flow/config.mk -- taps=$(SYNTH_TAPS)
+	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(CLOCK_GATE_SDC) flow/config.mk -- taps=$(SYNTH_TAPS) \
+	    gates=$(CLOCK_GATES) gate_bits=$(CLOCK_GATE_MIN_BITS):$(CLOCK_GATE_MAX_BITS)
 
 $(FLOW)/synth/$(DESIGN_NAME).v: $(FLOW)/synth/inputs.sha
 	$(call synthesize,$(FLOW)/synth,$(SYNTH_TAPS))
@@ -126,7 +127,9 @@ $(FLOW)/timing/summary_%.txt: $(FLOW)/stitch/$(DESIGN_NAME).odb flow/open.tcl fl
 # Checks
 # ---------------------------------------------------------------------------
 
-equiv: $(EQUIV_DIR)/result.txt
+equiv:        $(EQUIV_DIR)/result.txt
+equiv-synth:  $(FLOW)/equiv_synth/result.txt
+equiv-routed: $(FLOW)/equiv_routed/result.txt
 
 early: $(FLOW)/stitch/$(DESIGN_NAME).def
 	signoff run signoff/icf.toml --early $(FLOW)/stitch/$(DESIGN_NAME).def --out $(FLOW)/early
@@ -135,12 +138,14 @@ check-floorplan: $(FLOW)/stitch/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $(FLOW)/stitch/$(DESIGN_NAME).def \
 	    --netlist $(FLOW)/synth/$(DESIGN_NAME).v --config flow/config.mk
 
-# The check must refuse a floorplan with a macro turned the wrong way, and
-# two ports on one net.
+# The check must refuse a floorplan with a macro turned the wrong way, two
+# ports on one net and a clock gate whose test enable is tied off.
 check-floorplan-test:
 	python3 scripts/check_floorplan.py --expect-fail --checks macros --def tests/cases/floorplan/rotated_macro.def \
 	    --config flow/config.mk
 	python3 scripts/check_floorplan.py --expect-fail --checks ports --def tests/cases/floorplan/shared_port_net.def \
+	    --config flow/config.mk
+	python3 scripts/check_floorplan.py --expect-fail --checks gates --def tests/cases/floorplan/tied_gate_enable.def \
 	    --config flow/config.mk
 
 signoff-ci:
@@ -177,7 +182,7 @@ signoff-run: final $(FLOW)/feeds.toml
 	signoff run signoff/icf.toml $(SIGNOFF_FLAGS) --out build/signoff/icf
 
 signoff:
-	$(MAKE) -k signoff-run check-routed scan-shift-routed xprop-routed \
+	$(MAKE) -k signoff-run equiv-synth equiv-routed check-routed scan-shift-routed xprop-routed \
 	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
 	    scan-shift-revb xprop-revb views check-clocks
 

@@ -38,6 +38,19 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SYNTH_TAPS       ?= 8
 export SYNTH_SDC        = constraints/icf_func.sdc
 
+# Clock gates inferred on enable registers, with the kit's test-enabled
+# gate, for trial builds (CLOCK_GATES=1). At most 8 registers go behind
+# one gate, the kit's fanout limit, so no gated net needs a tree. The
+# registers that read or drive the sample and register ports keep the
+# ungated tree: the ingress, the predictor's output stage and the register
+# port.
+export CLOCK_GATES         ?= 0
+export CLOCK_GATE_CELL     = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_BITS ?= 4
+export CLOCK_GATE_MAX_BITS ?= 8
+export CLOCK_GATE_EXCEPT   = u_ingress.* u_predictor.stage_valid* u_predictor.out_* u_predictor.result_rd u_reg_port.*
+export CLOCK_GATE_SDC      = constraints/icf_synth_gates.sdc
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

@@ -27,6 +27,10 @@ clock_tree_synthesis \
 # The builder may leave a net of a few sinks on its driver, a port or a
 # clock gate. Such a net gets one buffer so that every sink sits behind the
 # tree.
+proc mark_bare_output {name} {
+    [[[$::block findInst $name] findITerm X] getNet] setSigType CLOCK
+}
+
 proc is_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
@@ -50,18 +54,34 @@ foreach pin $sinks {
     }
 }
 
+# A net of more than a leaf cluster gets one buffer for each group of
+# sinks, taken in order along the row, so that no buffer drives more than
+# the fanout limit.
 set index 0
 foreach name $bare_nets {
-    set loads [llength [[$block findNet $name] getITerms]]
-    if {$loads > $::env(CTS_CLUSTER_SIZE)} {
-        puts "cts: warning, clock net $name drives $loads pins without a tree"
+    set sinks {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y [$iterm getName]]
+        }
     }
-    puts "cts: buffering clock net $name, left without a tree"
-    insert_buffer -net $name -buffer_cell $::env(CTS_BARE_BUFFER) \
-        -buffer_name clkbuf_bare_$index -net_name clknet_bare_$index
-    incr index
+    set sinks [lsort -integer -index 0 $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        set pins {}
+        foreach sink [lrange $sinks $first [expr {$first + $size - 1}]] {
+            lappend pins [lindex $sink 2]
+        }
+        insert_buffer -load_pins $pins -buffer_cell $::env(CTS_BARE_BUFFER) \
+            -buffer_name clkbuf_bare_$index -net_name clknet_bare_$index
+        mark_bare_output clkbuf_bare_$index
+        incr index
+    }
+    puts "cts: clock net $name, left without a tree, buffered in $groups groups of [llength $sinks] sinks"
 }
-puts "cts: [llength $bare_nets] clock nets buffered after the tree"
+puts "cts: [llength $bare_nets] clock nets buffered after the tree, $index buffers"
 
 # ---------------------------------------------------------------------------
 # SRAM clock branches

@@ -56,6 +56,51 @@ if {$plain} {
 }
 
 # ---------------------------------------------------------------------------
+# Test enables of the clock gates
+# ---------------------------------------------------------------------------
+
+# Synthesis ties the test enable of every gate that it infers low. Each one
+# goes to scan_en, so that every flip-flop is clocked in scan shift, and a
+# tie cell that is left without loads is removed.
+set released {}
+set rewired 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$net ne "NULL"} {
+        lappend released $net
+    }
+    incr rewired
+}
+
+set ties 0
+foreach net [lsort -unique $released] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach driver $drivers {
+        if {![regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+            error "scan: test enable net [$net getName] was driven by [$driver getName], not a tie cell"
+        }
+        odb::dbInst_destroy $driver
+        incr ties
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan: $rewired clock gate test enables moved to scan_en, $ties tie cells removed"
+
+# ---------------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------------
 

@@ -18,7 +18,7 @@ VIEWS_DIR ?= build/views
 VIEWS_REVISIONS = reva revb
 
 VIEWS_FINAL_reva  ?= $(FLOW)/final
-VIEWS_FINAL_revb  ?= build/revb/final
+VIEWS_FINAL_revb  ?= $(REVB)/final
 VIEWS_PERIOD_reva  = 8.850
 VIEWS_PERIOD_revb  = $(REVISION_B_PERIOD)
 

@@ -442,6 +442,48 @@ def check_ports(design, buffered, report):
                      "%s reaches %s, not one buffer of its own" % (names[0], ", ".join(cells) or "no cell"))
 
 
+def check_gates(design, settings, report):
+    driver = {}
+    buffer_input = {}
+    for net, members in design.nets.items():
+        for component, pin in members:
+            if component != "PIN" and pin in ("X", "Y", "L_HI", "L_LO"):
+                driver[net] = component
+            elif pin == "A":
+                buffer_input[component] = net
+
+    # Repair may put inverter pairs into the scan enable tree.
+    def from_scan_enable(net):
+        inversions = 0
+        for _ in range(40):
+            if ("PIN", "scan_en") in design.nets.get(net, []):
+                return inversions % 2 == 0
+            source = driver.get(net)
+            if source is None:
+                return False
+            master = design.components[source][0]
+            if re.match(r"^sg13g2_inv_", master):
+                inversions += 1
+            elif not re.match(r"^sg13g2_buf_", master):
+                return False
+            net = buffer_input.get(source)
+        return False
+
+    enable_net = {}
+    for net, members in design.nets.items():
+        for component, pin in members:
+            if pin == "SCE":
+                enable_net[component] = net
+    gates = sorted(name for name, component in design.components.items()
+                   if component[0] == settings["CLOCK_GATE_CELL"])
+    report.check("gates", bool(gates), "no clock gates")
+    for name in gates:
+        net = enable_net.get(name)
+        report.check("gates", net is not None and from_scan_enable(net),
+                     "clock gate %s has its test enable on %s, not on scan_en" % (name, net or "no net"))
+    print("gates        %d clock gates" % len(gates))
+
+
 def read_netlist_cells(path):
     counts = {}
     ties = {}
@@ -519,7 +561,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist")
-    parser.add_argument("--checks", default="outline,macros,keepouts,pins,ports,layers,chains,ties")
+    parser.add_argument("--checks", default="outline,macros,keepouts,pins,ports,layers,chains,gates,ties")
     parser.add_argument("--port-buffers", action="store_true", help="every port net reaches one buffer")
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--utilization-band", help="points that the utilization may lie from its target")
@@ -561,6 +603,8 @@ def main():
         check_layers(design, settings, report)
     if "chains" in groups:
         check_chains(design, directions, settings, report)
+    if "gates" in groups:
+        check_gates(design, settings, report)
 
     report.print(groups)
     failed = any(report.failures.get(group) for group in groups)
