@@ -164,15 +164,15 @@ feeds: $(FLOW)/feeds.toml
 	cmp -s $< signoff/icf.feeds.toml || cp $< signoff/icf.feeds.toml
 
 # The routed block held to its outline: utilization within one point of 53%
-# and a 2:1 die, macros, keep-outs, pins and layers as placed, and a buffer
-# of its own on every port.
+# and a 2:1 die, macros, keep-outs, pins and layers as placed, clock gate
+# test enables on scan_en, and a buffer of its own on every port.
 check-routed: $(FLOW)/final/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
-	    --checks outline,macros,keepouts,pins,ports,layers --utilization-band 1.0 --port-buffers
+	    --checks outline,macros,keepouts,pins,ports,layers,gates --utilization-band 1.0 --port-buffers
 
 check-routed-revb: $(REVB)/final/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
-	    --checks outline,macros,keepouts,pins,ports,layers --utilization-band 1.0 --port-buffers
+	    --checks outline,macros,keepouts,pins,ports,layers,gates --utilization-band 1.0 --port-buffers
 
 # Every check of the command in both modes, then the project's own scripts.
 # A failure stops nothing, so that every miss is seen.
@@ -184,7 +184,7 @@ signoff-run: final $(FLOW)/feeds.toml
 signoff:
 	$(MAKE) -k signoff-run equiv-synth equiv-routed check-routed scan-shift-routed xprop-routed \
 	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
-	    scan-shift-revb xprop-revb views check-clocks
+	    scan-shift-revb xprop-revb gate-checks views check-clocks
 
 # The small picture of the README, from the routed block, in 64 colours.
 readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
@@ -195,7 +195,7 @@ readme-picture: $(FLOW)/final/$(DESIGN_NAME).def
 ci: signoff-ci flow equiv check-floorplan-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative
 
 clean:
-	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv early,$(FLOW)/$(stage)) \
+	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \
 	    $(REVB) $(VIEWS_DIR)
 
 FORCE:

@@ -225,3 +225,73 @@ following table.
        register are exempt from ``rst_n`` and return to idle when the request
        falls (6.2).
      - ``core_reset``, ``resets``
+
+***********************
+3 Review of Release 1.1
+***********************
+
+Release 1.1 infers clock gates in synthesis from the same RTL, for both
+revisions. The change was reviewed once, by reading, against the
+requirements, the plan and the block as released. Four faults were found,
+and the plan of the change was corrected. The findings are listed in the
+following table. Section numbers refer to the PAREDES-ICF Block
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - Dropping the enable multiplexers of 4,747 flip-flops and adding about
+       300 gates shrinks the core by about 5%, so every north pin moves, the
+       TopMetal1 straps lose a pair and the feed points and clock insertion
+       change. Keeping the old outline would leave about 50.5% utilization.
+     - Medium
+     - The die is derived again at 53% and 2:1 within the locked die area,
+       the pins keep their order and sides and are spaced again, and the
+       feed points are derived again. The integration notes state that the
+       LEF changes and give the new outline, pins, feed points and insertion
+       (8.1, 11.4).
+     - ``make check-floorplan`` and ``check-routed`` on the new outline,
+       sign-off ``ir`` with the new feed points, and the ``rebuilt`` check
+       of the feed points
+   * - DR-20
+     - A minimum group of nine or fewer can put nine flip-flops behind one
+       gate. A net of ten sinks or fewer may be left without a tree, and one
+       buffer in front of all nine breaks the fanout limit of 8, which
+       revision B could not mend with its tree frozen.
+     - Medium
+     - At most 8 registers go behind one gate, so no gated net needs a tree.
+       A clock net that the tree builder leaves bare is buffered in groups
+       of at most 8 sinks (11.2).
+     - Sign-off ``electrical`` on both routed revisions
+   * - DR-21
+     - A best figure of 36.1 mW against the 35.0 mW goal would give a
+       pending row under ``goals``, and the release bars would then fail
+       revision A, which release 1.0 had signed off.
+     - Medium
+     - The gates come in through one setting (``CLOCK_GATES``) that trial
+       builds set, and became the default with the power goals only in the
+       commit whose clean-clone run met them (11.1).
+     - The clean-clone runs of release 1.1 in ``runs/``
+   * - DR-22
+     - The revision B goal caps touched cells at 2,992, 5% of 59,844. A
+       gated revision A of about 55,700 cells allows only about 2,785, so
+       rounds that touch 2,900 cells would pass sign-off while breaking the
+       5% rule.
+     - Medium
+     - The goal is set from the new revision A's standard-cell count in the
+       commit of that database, and the specification restates both caps
+       (10, 11.5).
+     - Sign-off ``goals`` of revision B
+
+The review also found sound the power targets (35.0 mW is 20.3% below
+43.9 mW, and 36.4 mW keeps the energy per cycle at 8.511 ns), hold on the
+gate enables, the absence of enables on the SRAM wrapper registers,
+synchronizers and reset synchronizers, and scan stitching, which traces
+clock pins through gates.

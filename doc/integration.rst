@@ -25,7 +25,7 @@ The figures that the top level needs are listed in the following table.
 ============================ ======================================================
 Item                         Value
 ============================ ======================================================
-Die outline                  2,570.40 um x 1,285.20 um
+Die outline                  2,540.16 um x 1,270.08 um (release 1.1)
 Signal routing               Metal2 to Metal5
 Supply layers                Metal1 rails, Metal5 straps, TopMetal1 straps
 Layer left to the top        TopMetal2, free over the whole block
@@ -42,17 +42,17 @@ Static IR drop in the block  at most 2% of the supply
 The ports, their clocks and the north pin order are specified in the
 PAREDES-ICF Interface Datasheet (sections 2.1 and 2.2). The north pins follow
 that order from west to east, and the LEF of the block places them so. The pin
-groups of the routed layout of R10 are listed in the following table, with
-positions as pin centres from the block's west edge.
+groups of the routed layout of release 1.1 (run R12) are listed in the
+following table, with positions as pin centres from the block's west edge.
 
 ================================== ======= ====== ===================== ====================================
 Group                              Edge    Pins   Position (um)         Placement
 ================================== ======= ====== ===================== ====================================
-Sample input, flags, output        North   74     748.80 to 1,821.60    Front end's order, input and output
+Sample input, flags, output        North   74     748.32 to 1,791.84    Front end's order, input and output
                                                                         bits interleaved
 ``clk``, ``rst_n``                 North   2                            Between bits 15 and 16
-``reg_*`` and ``reg_clk``          South   42     452.64 to 644.16      West of the centre
-``scan_*``                         South   18     1,932.00 to 2,111.52  East of the centre
+``reg_*`` and ``reg_clk``          South   42     452.64 to 629.28      West of the centre
+``scan_*``                         South   18     1,916.16 to 2,082.24  East of the centre
 ================================== ======= ====== ===================== ====================================
 
 The north pins lie at a pitch of about 14.3 um between the two corner macros.
@@ -94,25 +94,26 @@ The insertion delay at the registers is listed in the following table. It was
 read in the Liberty sessions of the views (section 5), with an ideal edge at
 the clock pin, at the 5,831 rising-edge registers on ``clk`` and the 44 on
 ``reg_clk``, each arrival taken midway between early and late. The figures
-are those of the views of run R10. Both revisions have the same layout, so
-their figures are equal.
+are those of the views of release 1.1 (run R12). Both revisions have the
+same layout, so their figures are equal.
 
 ========== ===================== ============================== ================
 Revision   Corner                ``clk`` mean (min to max), ns  ``reg_clk``, ns
 ========== ===================== ============================== ================
-A and B    slow, 1.08 V 125 C    2.179 (2.067 to 2.241)         0.317
-A and B    typical, 1.20 V 25 C  1.348 (1.272 to 1.396)         0.202
-A and B    fast, 1.32 V -40 C    0.892 (0.840 to 0.929)         0.141
+A and B    slow, 1.08 V 125 C    2.004 (1.896 to 2.110)         0.216
+A and B    typical, 1.20 V 25 C  1.256 (1.176 to 1.321)         0.138
+A and B    fast, 1.32 V -40 C    0.840 (0.787 to 0.885)         0.097
 ========== ===================== ============================== ================
 
-The SRAM clock pins are clocked ahead of the registers, by 0.44 ns or more at
-the slow corner, and do not count in the mean.
+The registers behind the inferred clock gates count in these figures. The
+SRAM clock pins are clocked ahead of the registers, by 0.56 ns or more at the
+slow corner, and do not count in the mean.
 
 Each Liberty view also carries this delay, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables of each clock pin against the slew at the pin.
-The minimum and maximum above are the zero-slew entries of these tables, and a
-slower edge from the top adds to them (0.15 ns for a slew of 0.33 ns at the
-slow corner). Each revision's views list the figures in
+The maximum above is the zero-slew entry of the maximum table, and a slower
+edge from the top adds to it as the table gives. The minimum table starts at
+the SRAM clock pins. Each revision's views list the figures in
 ``icf_clock_latency.txt``.
 
 ================
@@ -169,16 +170,16 @@ scan controller must shift both clock ports together.
 *******
 
 The block's supply pins are its TopMetal1 vertical straps, 3.2 um wide and
-running from 11.12 um to 1,274.08 um above the south edge. The straps of each
-net repeat at a pitch of 75.6 um. The straps of the routed layout of R10 are
-listed in the following table, with positions as strap centres from the west
-edge.
+running from 11.12 um to 1,258.96 um above the south edge. The straps of each
+net repeat at a pitch of 75.6 um. The straps of the routed layout of release
+1.1 (run R12) are listed in the following table, with positions as strap
+centres from the west edge.
 
 ====== ======= =====================
 Net    Straps  Centres (um)
 ====== ======= =====================
 VDD    33      87.12 to 2,506.32
-VSS    34      49.32 to 2,544.12
+VSS    33      49.32 to 2,468.52
 ====== ======= =====================
 
 The top runs its TopMetal2 horizontal straps across the block. Every crossing
@@ -193,7 +194,7 @@ closer. The feed points are listed in the following table.
 Net    TopMetal2 strap heights (um)       Feed points
 ====== ================================== ==================
 VDD    50 to 1,250, every 150             297 (9 x 33)
-VSS    125 to 1,175, every 150            272 (8 x 34)
+VSS    125 to 1,175, every 150            264 (8 x 33)
 ====== ================================== ==================
 
 ``signoff/icf.feeds.toml`` holds every feed point with its layer and
@@ -291,3 +292,30 @@ netlists, SPEF and Liberty views differ in the cells that the ECO rounds
 resized, added or moved. A top built for 117.5 MHz must use the revision B
 views, all from one folder. The ECO scripts and the record of each round (WNS,
 TNS and instances touched) are delivered with revision B.
+
+**********
+7 Releases
+**********
+
+Release 1.1 builds both revisions from a netlist in which synthesis has put
+603 clock gates on the enable registers. The function, the ports, the pin
+order and sides, the modes, the constraints and the grid design are those of
+release 1.0. Release 1.1 changes the block's LEF, because the die is derived
+again from the smaller cell area. The chip top must place the new views of
+release 1.1, from one folder, and take the outline, pin positions, feed
+points and clock insertion delay of sections 1 to 4 from them. The changes
+against release 1.0 are listed in the following table.
+
+================================ ============================ ============================
+Item                             Release 1.0                  Release 1.1
+================================ ============================ ============================
+Die outline                      2,570.40 um x 1,285.20 um    2,540.16 um x 1,270.08 um
+North pins (sample and flags)    748.80 to 1,821.60 um        748.32 to 1,791.84 um
+TopMetal1 straps, VDD and VSS    33 and 34                    33 and 33
+Feed points, VDD and VSS         297 and 272                  297 and 264
+``clk`` insertion, slow corner   2.179 ns                     2.004 ns
+Workload power, revision A       43.9 mW                      28.4 mW
+================================ ============================ ============================
+
+Release 1.0's views stay those of its commit, from which ``make views``
+rebuilds them. The views of the two releases must not be mixed in one chip.

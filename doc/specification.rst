@@ -42,8 +42,9 @@ Sample rate                25.6 Msps, at most one sample every 4 ``clk`` cycles
 Taps N                     8 (parameter ``TAPS``), 12 and 16 also supported
 Sample latency L           6 ``clk`` cycles, fixed
 Update interval            at most 450 cycles at N = 12, scaled by (N/12)^2
-Size                       51,876 cells at synthesis, 59,753 routed, and ten
-                           SRAM macros (plan estimate 32,000 cells)
+Size                       43,533 cells at synthesis and 51,101 routed in
+                           release 1.1 (51,876 and 59,844 in release 1.0),
+                           and ten SRAM macros (plan estimate 32,000 cells)
 ========================== =====================================================
 
 The block is hardened as one level with top module ``icf``. It is not
@@ -430,13 +431,13 @@ on each revision's views. The insertion delay is what the top level balances
 its own registers against, and sign-off holds the port registers to their
 mean arrival on its own.
 
-============================================== ==================================
-Item                                           Limit
-============================================== ==================================
-``clk`` insertion delay, mean of the registers at most 2.5 ns
+=============================================== ==================================
+Item                                            Limit
+=============================================== ==================================
+``clk`` insertion delay, mean of the registers  at most 2.5 ns
 ``clk`` register arrivals, latest less earliest at most 0.25 ns
-SRAM clock pins                                every one ahead of every register
-============================================== ==================================
+SRAM clock pins                                 every one ahead of every register
+=============================================== ==================================
 
 ===============
 7.2 Clock Gates
@@ -504,7 +505,8 @@ and repair, which gave a core of 2.854 mm2 and an outline of 2,390 um by
 swap raises that to about 810,000 um2, and the routed block holds 884,146 um2
 (fill excluded), 9% more. The floorplan therefore sizes the core from the
 scan-swapped area times 1.09. The outline fixed at RTL freeze is listed in
-the following table.
+the following table. Release 1.1 derives it again from the gated netlist
+(section 11.4).
 
 ============================== ======================================
 Item                           Value
@@ -718,9 +720,10 @@ of 8.511 ns, 10 ps more than 3% asks for.
 
 Each round is a script in ``eco/`` that resizes, adds or moves standard-cell
 instances, at most 2% of them in a round and 5% over all rounds. The caps
-count the 59,844 standard cells of the routed revision A database without
-fill (the kit has no tap cells, and the database no antenna diodes), so a
-round may touch 1,196 instances and all rounds 2,992. A cell that is both
+count the standard cells of the routed revision A database without fill
+(the kit has no tap cells, and the database no antenna diodes). In release
+1.0 these were 59,844, so a round could touch 1,196 instances and all
+rounds 2,992. Release 1.1 restates the caps in section 11.5. A cell that is both
 resized and moved counts twice. A round reads the parasitics of its input at
 both corners, times ``func`` at 8.511 ns and ``shift`` at the slow and fast
 corners, and repairs only what fails: sizes first, then buffers, then moves.
@@ -744,3 +747,167 @@ margin chosen from its placed timing at 8.511 ns, and signed off at
 8.850 ns. Each routed run records the margin and the number of endpoints
 that would fail at 8.511 ns. The RTL is pipelined for 8.511 ns from the
 start, so the ECO rounds size and buffer, rather than restructure.
+
+************************************
+11 Release 1.1, Inferred Clock Gates
+************************************
+
+=======================
+11.1 Setting and Trials
+=======================
+
+Release 1.0 clocks 4,747 of its 5,875 flip-flops in every cycle and holds
+their value through a feedback multiplexer. Release 1.1 keeps the RTL and
+lets synthesis put these registers behind clock gates, which removes the
+multiplexers and stops their clocks while the enable is low. The gates come
+in through one setting, ``CLOCK_GATES`` in ``flow/config.mk``. It is 1 from
+release 1.1 on, and ``CLOCK_GATES=0`` builds release 1.0's netlist. Both
+revisions of release 1.1 are built from the gated netlist.
+
+The setting became the default in the commit whose clean-clone sign-off run
+met the power goals of section 11.6. Until then it was set by trial builds
+alone, each in a folder of its own, while ``make signoff`` kept building
+release 1.0.
+
+==========
+11.2 Gates
+==========
+
+Every inferred gate is the kit's latch-based gate with a test enable
+(``sg13g2_slgcp_1``), as are the two gates of the RTL. Synthesis ties the
+test enable low, and the scan step moves it to ``scan_en``, so every
+flip-flop shifts in ``shift``. The floorplan check fails a gate whose test
+enable does not come from ``scan_en``.
+
+At most 8 registers go behind one gate, which is the kit's fanout limit, so
+no gated net needs a tree of its own. The smallest group of registers that
+shares an enable and gets a gate was chosen from a trial at two sizes (run
+R11). The figures of the trial are listed in the following table.
+
+====================================== ============ ============ ============
+Item                                   Release 1.0  4 registers  16 registers
+====================================== ============ ============ ============
+Cells at synthesis                     51,876       43,533       43,664
+Inferred gates (registers behind them) none         601 (4,554)  580 (4,433)
+Standard-cell area placed, um2         849,281      791,452      793,684
+Utilization placed                     51.7%        52.0%        52.1%
+Placed setup WNS at 8.850 ns, ns       --           +1.275       +1.129
+Placed setup WNS at 8.511 ns, ns       --           +0.936       +0.790
+Workload power, routed, mW             43.88        28.31        28.92
+====================================== ============ ============ ============
+
+Both trials sized the die with release 1.0's growth of 1.09, which gave
+2,517.48 x 1,258.74 um. The group of 4 gives 0.6 mW less and 2,200 um2 less
+area, so it is the one built. Groups of 2 or 3 bits
+(62 bits in all) keep their multiplexers.
+
+The registers that read or drive the sample and register ports keep the
+ungated tree, so that their clock stays at the tree's mean arrival, which
+the port budgets count from. These are the ingress unit, the predictor's
+output stage (``stage_valid``, ``out_*``, ``result_rd``) and the register
+port. The SRAM wrapper registers, the synchronizers and the reset
+synchronizers have no enable, so no gate is inferred on them.
+
+Synthesis puts no gate on an enable that is read from registers whose
+asynchronous clear is untimed or under a timing exception. Every clear of
+the core comes from the reset synchronizer, whose bypass reads ``rst_n`` and
+``scan_mode``. For synthesis alone, ``constraints/icf_synth_gates.sdc``
+therefore times ``scan_mode`` as an input of ``clk`` and lifts the maximum
+delay of the reset inputs. Layout and sign-off use the functional
+constraints unchanged.
+
+================
+11.3 Clock Trees
+================
+
+The gates' clock pins are sinks of the ``clk`` tree, and each gated net
+drives its registers from the gate or from one buffer that the tree builder
+puts behind it. A clock net that the builder leaves without a tree is
+buffered in groups of at most 8 sinks. The clock insertion, register spread
+and SRAM lead of the views, before and after the change, are listed in the
+following table (slow corner).
+
+========================================= ================== ==================
+Item                                      Release 1.0        Release 1.1
+========================================= ================== ==================
+``clk`` insertion, mean of the registers  2.179 ns           2.004 ns
+``clk`` register arrivals, min to max     2.067 to 2.241 ns  1.896 to 2.110 ns
+SRAMs ahead of the earliest register      0.442 ns           0.565 ns
+========================================= ================== ==================
+
+The gates' enable checks are timed in both modes at the slow and fast
+corners, with the extracted parasitics, by ``make gate-checks``. Hold is
+repaired on the enables with every other endpoint. The worst slack of the
+603 enable pins of revision A is listed in the following table.
+
+======== ========= ========== ==========
+Mode     Corner    Setup, ns  Hold, ns
+======== ========= ========== ==========
+func     slow      +1.794     +0.790
+func     fast      +5.855     +0.253
+shift    slow      +32.009    +0.790
+shift    fast      +36.071    +0.253
+======== ========= ========== ==========
+
+============
+11.4 Outline
+============
+
+The gates remove the enable multiplexers, so the standard-cell area falls
+and the die is derived again at 53% and 2:1 (section 8.1). Routing grows the
+scan-swapped area by 12.5% with the gates, against 8.8% without, because
+the tree now drives about 600 gates and their nets. The outline is listed in
+the following table.
+
+=================================== ============================ ============================
+Item                                Release 1.0                  Release 1.1
+=================================== ============================ ============================
+Standard cells after scan swap      about 810,000 um2            748,950 um2
+Growth to routed                    1.09                         1.125
+Routed standard-cell area           879,403 um2                  841,285 um2
+Core                                2,547.36 x 1,262.52 um       2,517.12 x 1,247.40 um
+Die                                 2,570.40 x 1,285.20 um       2,540.16 x 1,270.08 um
+Die area (locked limit 3,304,000)   3,303,478 um2                3,226,206 um2
+Routed utilization                  52.6%                        52.7%
+=================================== ============================ ============================
+
+The north pins keep their order and sides and are spaced again across the
+narrower pin field. The TopMetal1 straps keep their pitch of 75.6 um, so
+their count and the feed points follow the new width. The macro placement
+of section 8.2 is unchanged in form.
+
+====================
+11.5 Revision B Caps
+====================
+
+Revision B of release 1.1 is an ECO of revision A of release 1.1, with the
+same round scripts at 8.511 ns. The caps are 2% and 5% of the new revision
+A's 51,101 standard cells without fill, so a round may touch 1,022
+instances and all rounds 2,555. The sign-off goal on the cells touched
+holds the total cap. Revision A of release 1.1 meets 8.511 ns with no
+failing endpoint, so round 1 again touches nothing, and the sign-off frozen
+check again cannot compare the unchanged layout (section 10).
+
+==========
+11.6 Power
+==========
+
+The goals are at most 35.0 mW for revision A at 8.850 ns, 20% below release
+1.0's 43.9 mW, and at most 36.4 mW for revision B at 8.511 ns, which keeps
+release 1.0's 45.6 mW at the same energy per cycle. The workload power of
+revision A by cell group is listed in the following table, for release 1.0
+from run R10 and for release 1.1 from run R12. The enable flip-flops are the
+same 4,747 in both, and 4,554 of them are behind inferred gates in release
+1.1.
+
+==================================== ============ ============
+Group                                Release 1.0  Release 1.1
+==================================== ============ ============
+Flip-flops with an enable            21.15 mW     7.90 mW
+Other flip-flops                     3.36 mW      3.28 mW
+Clock gates                          0.01 mW      1.45 mW
+Clock tree buffers                   10.56 mW     7.59 mW
+Other logic                          7.60 mW      6.98 mW
+SRAMs                                1.20 mW      1.20 mW
+Total                                43.88 mW     28.41 mW
+==================================== ============ ============

@@ -38,13 +38,13 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SYNTH_TAPS       ?= 8
 export SYNTH_SDC        = constraints/icf_func.sdc
 
-# Clock gates inferred on enable registers, with the kit's test-enabled
-# gate, for trial builds (CLOCK_GATES=1). At most 8 registers go behind
-# one gate, the kit's fanout limit, so no gated net needs a tree. The
-# registers that read or drive the sample and register ports keep the
-# ungated tree: the ingress, the predictor's output stage and the register
-# port.
-export CLOCK_GATES         ?= 0
+# Clock gates inferred on enable registers with the kit's test-enabled
+# gate, from release 1.1 on (CLOCK_GATES=0 builds release 1.0's netlist).
+# At most 8 registers go behind one gate, the kit's fanout limit, so no
+# gated net needs a tree. The registers that read or drive the sample and
+# register ports keep the ungated tree: the ingress, the predictor's output
+# stage and the register port.
+export CLOCK_GATES         ?= 1
 export CLOCK_GATE_CELL     = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_BITS ?= 4
 export CLOCK_GATE_MAX_BITS ?= 8
@@ -55,12 +55,12 @@ export CLOCK_GATE_SDC      = constraints/icf_synth_gates.sdc
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Standard cells after scan swap, with 9% for the clock tree, port buffers,
-# hold cells and repair, plus the macros, fill 53% of the core. The trial
-# route at 8 taps grew the scan-swapped area by 8.8%. The die is twice as
-# wide as tall.
+# Standard cells after scan swap, with a share for the clock tree, port
+# buffers, hold cells and repair, plus the macros, fill 53% of the core.
+# Routing grew the scan-swapped area by 8.8% at 8 taps, and by 12.5% with
+# the inferred clock gates. The die is twice as wide as tall.
 export CORE_UTILIZATION = 53
-export CELL_GROWTH      = 1.09
+export CELL_GROWTH      = $(if $(filter 1,$(CLOCK_GATES)),1.125,1.09)
 export DIE_ASPECT       = 2
 export CORE_MARGIN      = 11.34
 

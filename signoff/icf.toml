@@ -33,3 +33,12 @@ sdc  = ["constraints/icf_shift.sdc"]
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Release 1.1 draws 20% less than release 1.0's 43.9 mW on the workload.
+[[goal]]
+figure = "power_mw"
+max    = 35.0
