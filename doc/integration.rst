@@ -298,7 +298,7 @@ TNS and instances touched) are delivered with revision B.
 **********
 
 Release 1.1 builds both revisions from a netlist in which synthesis has put
-603 clock gates on the enable registers. The function, the ports, the pin
+601 clock gates on the enable registers, beside the two gates of the RTL. The function, the ports, the pin
 order and sides, the modes, the constraints and the grid design are those of
 release 1.0. Release 1.1 changes the block's LEF, because the die is derived
 again from the smaller cell area. The chip top must place the new views of

@@ -447,7 +447,8 @@ Clock gates sit on the engine's registers and on the probe buffers' macros and
 control registers. Each gate is the kit's latch-based gate with a test enable
 (``sg13g2_slgcp_1``) behind the ``icf_clock_gate`` wrapper. The test enable is
 driven by ``scan_en``, so the gated registers shift in ``shift``, and the
-functional enable decides in capture cycles.
+functional enable decides in capture cycles. From release 1.1 synthesis adds
+601 gates of the same cell on the enable registers (section 11.2).
 
 ===============
 7.3 Scan Chains
@@ -836,9 +837,10 @@ SRAMs ahead of the earliest register      0.442 ns           0.565 ns
 ========================================= ================== ==================
 
 The gates' enable checks are timed in both modes at the slow and fast
-corners, with the extracted parasitics, by ``make gate-checks``. Hold is
-repaired on the enables with every other endpoint. The worst slack of the
-603 enable pins of revision A is listed in the following table.
+corners, with the extracted parasitics, by ``make gate-checks``, which
+fails on any miss. The enables meet hold by 0.253 ns at worst, so no delay
+cell was needed on them. The worst slack of the 603 enable pins of revision
+A is listed in the following table.
 
 ======== ========= ========== ==========
 Mode     Corner    Setup, ns  Hold, ns

@@ -36,6 +36,11 @@ R09b  dce5fa3      8    sign-off B   +1.211 B 0        +1.211, 0       +0.061   
 R10a  785ddf9      8    release A    +1.550   0        +1.228, 0       +0.061   0        0     879,403    r10
 R10r  785ddf9      8    ECO round 1  +1.099 r 0        +1.099 r, 0     +0.051 r 0        0     879,403    r08
 R10b  785ddf9      8    release B    +1.211 B 0        +1.211, 0       +0.061   0        0     879,403    r10
+R11a  (b8f318d)    8    trial, A     +1.324   0        +0.998, 0       +0.069   --       0     842,575    r11
+R11b  (b8f318d)    8    routed       +1.483   0        +1.144, 0       +0.068   0        --    844,498    r11
+R12   (817ee31)    8    routed       +1.414   0        +1.075, 0       +0.033   0        --    841,285    r11
+R13a  817ee31      8    sign-off     +1.439   0        +1.075, 0       +0.029   0        0     841,285    r13
+R13b  817ee31      8    sign-off B   +1.100 B 0        +1.100, 0       +0.029   0        0     841,285    r13
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -45,7 +50,9 @@ r is the ECO round's own timing at 8.511 ns, and one marked B is sign-off's
 at 8.511 ns, revision B's period. R09a's 8.511 ns figure is the flow's. The routed 8.511 ns
 figures are the flow's, with a setup margin of 0.339 ns in the repair. The
 overflow is that of global routing, and DRC counts the router's checker and
-the kit's deck. R05c ended with SIGNOFF PASS, with lock not applicable in its
+the kit's deck. "trial, A" is a whole sign-off run of a trial build in a
+scratch configuration, whose routing log was lost, so its overflow is not
+given (the routing check passed); R13a's 8.511 ns figure is the flow's. R05c ended with SIGNOFF PASS, with lock not applicable in its
 clone, which had no locked limits beside it; lock passes in the project's own
 checkout.
 
@@ -67,6 +74,8 @@ Record                                   Subject
 ``r08_eco_round1.rst``                   ECO round 1 of revision B and its trials
 ``r09_signoff.rst``                      Recorded sign-off of both revisions
 ``r10_release.rst``                      Release 1.0, both revisions with the release bars
-``signoff.csv``                          Figures of R09a and R09b, written by ``signoff run --record``
-``icf_layout.png``                       Layout of R10, drawn by ``make readme-picture``
+``r11_clock_gate_trials.rst``            Clock gates inferred in synthesis, trial builds
+``r13_signoff.rst``                      Recorded sign-off of release 1.1, both revisions
+``signoff.csv``                          Figures of R13a and R13b, written by ``signoff run --record``
+``icf_layout.png``                       Layout of R13, drawn by ``make readme-picture``
 ======================================== ================================================
