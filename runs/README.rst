@@ -41,6 +41,8 @@ R11b  (b8f318d)    8    routed       +1.483   0        +1.144, 0       +0.068   
 R12   (817ee31)    8    routed       +1.414   0        +1.075, 0       +0.033   0        --    841,285    r11
 R13a  817ee31      8    sign-off     +1.439   0        +1.075, 0       +0.029   0        0     841,285    r13
 R13b  817ee31      8    sign-off B   +1.100 B 0        +1.100, 0       +0.029   0        0     841,285    r13
+R14a  cd4a2e0      8    release A    +1.439   0        +1.075, 0       +0.029   0        0     841,285    r14
+R14b  cd4a2e0      8    release B    +1.100 B 0        +1.100, 0       +0.029   0        0     841,285    r14
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -76,6 +78,7 @@ Record                                   Subject
 ``r10_release.rst``                      Release 1.0, both revisions with the release bars
 ``r11_clock_gate_trials.rst``            Clock gates inferred in synthesis, trial builds
 ``r13_signoff.rst``                      Recorded sign-off of release 1.1, both revisions
+``r14_release.rst``                      Release 1.1, both revisions with the release bars
 ``signoff.csv``                          Figures of R13a and R13b, written by ``signoff run --record``
 ``icf_layout.png``                       Layout of R13, drawn by ``make readme-picture``
 ======================================== ================================================
