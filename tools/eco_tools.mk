@@ -58,3 +58,8 @@ ECO_CHECKS_fix_finish = placement routed route_violations antennas clocked
 # cell is added. The wiring check looks for opens on the spliced result.
 export HELD_ROUTE_OPTIONS = -bridge_antennas -no_timing
 export HELD_WIRING_CHECK  = check_wiring
+
+# The router's count of pins without an access point, from the line on
+# which it stops (DRT-0073); empty when the log has no such line.
+# $(call shut_in_count,LOG)
+shut_in_count = sed -n 's/.*\[ERROR DRT-0073\] .* \([0-9][0-9]*\) pins\{0,1\} ha[sv]e\{0,1\} none.*/\1/p' $(1) | head -1
