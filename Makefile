@@ -7,15 +7,27 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 
-FLOW      = build/flow
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAMP     = scripts/stamp.sh
+# The 12-tap derivative is built by the same rules, in a make of its own
+# with DERIVATIVE=t12 and the settings of flow/t12.mk.
+ifeq ($(DERIVATIVE),t12)
+include flow/t12.mk
+endif
+
+FLOW        ?= build/flow
+DESIGN_FILE ?= design.json
+FLOW_CONFIG ?= flow/config.mk
+FEEDS_FILE  ?= signoff/icf.feeds.toml
+SIGNOFF_CONFIG    ?= icf
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+STAMP        = scripts/stamp.sh
 
 include tools/tools.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/fix.mk
+include flow/derivative.mk
 include flow/views.mk
 
 .DEFAULT_GOAL := all
@@ -34,8 +46,8 @@ flow: timing check-floorplan
 
 synth: $(FLOW)/synth/$(DESIGN_NAME).v
 
-$(FLOW)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(CLOCK_GATE_SDC) flow/config.mk -- taps=$(SYNTH_TAPS) \
+$(FLOW)/synth/inputs.sha: FORCE | $(DESIGN_FILE)
+	@$(STAMP) $@ $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(CLOCK_GATE_SDC) $(FLOW_CONFIG) -- taps=$(SYNTH_TAPS) \
 	    gates=$(CLOCK_GATES) gate_bits=$(CLOCK_GATE_MIN_BITS):$(CLOCK_GATE_MAX_BITS)
 
 $(FLOW)/synth/$(DESIGN_NAME).v: $(FLOW)/synth/inputs.sha
@@ -64,7 +76,7 @@ place:     $(FLOW)/place/$(DESIGN_NAME).odb
 stitch:    $(FLOW)/stitch/$(DESIGN_NAME).odb
 
 $(FLOW)/floorplan/inputs.sha: FORCE
-	@$(STAMP) $@ $(FLOW)/synth/$(DESIGN_NAME).v flow/open.tcl flow/floorplan.tcl flow/config.mk tools/tools.mk \
+	@$(STAMP) $@ $(FLOW)/synth/$(DESIGN_NAME).v flow/open.tcl flow/floorplan.tcl $(FLOW_CONFIG) tools/tools.mk \
 	    constraints/icf_func.sdc doc/interface.rst
 
 $(FLOW)/floorplan/$(DESIGN_NAME).odb: $(FLOW)/floorplan/inputs.sha $(FLOW)/synth/$(DESIGN_NAME).v
@@ -73,7 +85,7 @@ $(FLOW)/floorplan/$(DESIGN_NAME).odb: $(FLOW)/floorplan/inputs.sha $(FLOW)/synth
 	    $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
 $(FLOW)/scan/inputs.sha: FORCE
-	@$(STAMP) $@ $(FLOW)/floorplan/$(DESIGN_NAME).odb flow/open.tcl flow/scan_swap.tcl flow/config.mk tools/tools.mk
+	@$(STAMP) $@ $(FLOW)/floorplan/$(DESIGN_NAME).odb flow/open.tcl flow/scan_swap.tcl $(FLOW_CONFIG) tools/tools.mk
 
 $(FLOW)/scan/$(DESIGN_NAME).odb: $(FLOW)/scan/inputs.sha $(FLOW)/floorplan/$(DESIGN_NAME).odb
 	@mkdir -p $(@D)
@@ -81,7 +93,7 @@ $(FLOW)/scan/$(DESIGN_NAME).odb: $(FLOW)/scan/inputs.sha $(FLOW)/floorplan/$(DES
 	    $(call layout,flow/scan_swap.tcl,$(@D)/scan.log)
 
 $(FLOW)/pdn/inputs.sha: FORCE
-	@$(STAMP) $@ $(FLOW)/scan/$(DESIGN_NAME).odb flow/open.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
+	@$(STAMP) $@ $(FLOW)/scan/$(DESIGN_NAME).odb flow/open.tcl flow/pdn.tcl $(FLOW_CONFIG) tools/tools.mk
 
 $(FLOW)/pdn/$(DESIGN_NAME).odb: $(FLOW)/pdn/inputs.sha $(FLOW)/scan/$(DESIGN_NAME).odb
 	@mkdir -p $(@D)
@@ -89,7 +101,7 @@ $(FLOW)/pdn/$(DESIGN_NAME).odb: $(FLOW)/pdn/inputs.sha $(FLOW)/scan/$(DESIGN_NAM
 	    $(call layout,flow/pdn.tcl,$(@D)/pdn.log)
 
 $(FLOW)/place/inputs.sha: FORCE
-	@$(STAMP) $@ $(FLOW)/pdn/$(DESIGN_NAME).odb flow/open.tcl flow/place.tcl flow/config.mk tools/tools.mk \
+	@$(STAMP) $@ $(FLOW)/pdn/$(DESIGN_NAME).odb flow/open.tcl flow/place.tcl $(FLOW_CONFIG) tools/tools.mk \
 	    constraints/icf_func.sdc
 
 $(FLOW)/place/$(DESIGN_NAME).odb: $(FLOW)/place/inputs.sha $(FLOW)/pdn/$(DESIGN_NAME).odb
@@ -98,7 +110,7 @@ $(FLOW)/place/$(DESIGN_NAME).odb: $(FLOW)/place/inputs.sha $(FLOW)/pdn/$(DESIGN_
 	    $(call layout,flow/place.tcl,$(@D)/place.log)
 
 $(FLOW)/stitch/inputs.sha: FORCE
-	@$(STAMP) $@ $(FLOW)/place/$(DESIGN_NAME).odb flow/open.tcl flow/scan_stitch.tcl flow/config.mk tools/tools.mk tools/hooks/timing_reported.tcl \
+	@$(STAMP) $@ $(FLOW)/place/$(DESIGN_NAME).odb flow/open.tcl flow/scan_stitch.tcl $(FLOW_CONFIG) tools/tools.mk tools/hooks/timing_reported.tcl \
 	    constraints/icf_func.sdc
 
 $(FLOW)/stitch/$(DESIGN_NAME).odb $(FLOW)/stitch/$(DESIGN_NAME).def $(FLOW)/stitch/$(DESIGN_NAME).v &: \
@@ -150,11 +162,11 @@ equiv-synth:  $(FLOW)/equiv_synth/result.txt
 equiv-routed: $(FLOW)/equiv_routed/result.txt
 
 early: $(FLOW)/spares/$(DESIGN_NAME).def
-	signoff run signoff/icf.toml --early $(FLOW)/spares/$(DESIGN_NAME).def --out $(FLOW)/early
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW)/spares/$(DESIGN_NAME).def --out $(FLOW)/early
 
 check-floorplan: $(FLOW)/spares/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $(FLOW)/spares/$(DESIGN_NAME).def \
-	    --netlist $(FLOW)/synth/$(DESIGN_NAME).v --config flow/config.mk
+	    --netlist $(FLOW)/synth/$(DESIGN_NAME).v --config $(FLOW_CONFIG)
 
 # The check must refuse a floorplan with a macro turned the wrong way, two
 # ports on one net, a clock gate whose test enable is tied off, and a spare
@@ -178,7 +190,7 @@ check-masks-test:
 	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds
 
 signoff-ci:
-	signoff run signoff/icf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(SIGNOFF_CONFIG)
 
 # The fixed RTL and bench of revisions A1 and B1, from the patched copy
 signoff-ci-fix: fix-src
@@ -194,14 +206,14 @@ $(FLOW)/feeds.toml: $(FLOW)/stitch/$(DESIGN_NAME).def scripts/feed_points.py
 	python3 scripts/feed_points.py $< --pitch 150 --offset VDD=50 --offset VSS=125 --output $@
 
 feeds: $(FLOW)/feeds.toml
-	cmp -s $< signoff/icf.feeds.toml || cp $< signoff/icf.feeds.toml
+	cmp -s $< $(FEEDS_FILE) || cp $< $(FEEDS_FILE)
 
 # The routed block held to its outline: utilization within one point of 53%
 # and a 2:1 die, macros, keep-outs, pins and layers as placed, clock gate
 # test enables on scan_en, a buffer of its own on every port, and the spare
 # cells as planned.
 check-routed: $(FLOW)/final/$(DESIGN_NAME).def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) \
 	    --checks outline,macros,keepouts,pins,ports,layers,gates,spares --utilization-band 1.0 --port-buffers
 
 check-routed-revb: $(REVB)/final/$(DESIGN_NAME).def
@@ -213,13 +225,14 @@ check-routed-revb: $(REVB)/final/$(DESIGN_NAME).def
 SIGNOFF_FLAGS ?=
 
 signoff-run: final $(FLOW)/feeds.toml
-	signoff run signoff/icf.toml $(SIGNOFF_FLAGS) --out build/signoff/icf
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 signoff:
 	$(MAKE) -k signoff-run equiv-synth equiv-routed check-routed scan-shift-routed xprop-routed \
 	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
-	    scan-shift-revb xprop-revb regs-unit a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
-	    b1 b1-equiv b1-masks b1-signoff-run views check-clocks
+	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
+	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
+	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff views check-clocks
 
 # The small picture of the README: revision A1 with its spare cells marked,
 # the used ones red and the free ones white, in 64 colours.
@@ -228,7 +241,8 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 	    --def $(FIX)/a1/$(DESIGN_NAME).def --lef $(SC_LEF) --output $(FIX)/a1/readme.png
 	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
 
-ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative
+ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
+    t12-signoff-ci t12-flow t12-equiv t12-early
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \

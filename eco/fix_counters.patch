@@ -201,6 +201,143 @@ index 4d540b7..8037df3 100644
          end
      end
  
+diff --git a/tests/reg_port/reg_port_tb.sv b/tests/reg_port/reg_port_tb.sv
+index 15d4b75..9cec0df 100644
+--- a/tests/reg_port/reg_port_tb.sv
++++ b/tests/reg_port/reg_port_tb.sv
+@@ -185,7 +185,8 @@ module reg_port_tb;
+     // Error reporting
+     // =====================================================================
+ 
+-    int errors = 0;
++    int errors         = 0;
++    int counter_errors = 0;
+ 
+     task automatic fail(string text);
+         errors++;
+@@ -193,6 +194,13 @@ module reg_port_tb;
+             $display("ERROR %0t: %s", $time, text);
+     endtask
+ 
++    // Failures of a counter's value are also counted apart, so that a run
++    // on the wrapping counters of the base can be told from other faults.
++    task automatic fail_counter(string text);
++        counter_errors++;
++        fail(text);
++    endtask
++
+     initial begin
+         #20_000_000;
+         $display("BENCH FAIL watchdog");
+@@ -262,6 +270,32 @@ module reg_port_tb;
+         endcase
+     endfunction
+ 
++    function automatic bit is_counter(logic [4:0] addr);
++        return addr >= A_CNT_UPD && addr <= A_CNT_DPRB;
++    endfunction
++
++    task automatic fail_read(logic [4:0] addr, string text);
++        if (is_counter(addr))
++            fail_counter(text);
++        else
++            fail(text);
++    endtask
++
++    // CNT_UPDATE wraps. An error counter saturates on the carry of the
++    // 17-bit sum, and a read that the core takes clears it to the increment
++    // of that cycle, which counts toward the next read.
++    function automatic logic [15:0] error_count(logic [15:0] count, logic [1:0] increment, bit cleared);
++        logic [16:0] sum;
++        sum = {1'b0, count} + 17'(increment);
++        if (cleared)
++            return 16'(increment);
++        return sum[16] ? 16'hFFFF : sum[15:0];
++    endfunction
++
++    function automatic bit read_taken(logic [4:0] addr);
++        return acc_take && !acc_write && acc_addr == addr;
++    endfunction
++
+     // =====================================================================
+     // Host intent and core-side monitor
+     // =====================================================================
+@@ -316,7 +350,7 @@ module reg_port_tb;
+                     fail($sformatf("torn access: write %b addr %h data %h, host %b %h %h",
+                          acc_write, acc_addr, acc_wdata, h_write, h_addr, h_wdata));
+                 if (acc_rdata !== model_read(acc_addr))
+-                    fail($sformatf("acc_rdata %h at %h expected %h",
++                    fail_read(acc_addr, $sformatf("acc_rdata %h at %h expected %h",
+                          acc_rdata, acc_addr, model_read(acc_addr)));
+                 if (acc_write) begin
+                     case (acc_addr)
+@@ -336,9 +370,9 @@ module reg_port_tb;
+                 m_force = 1'b0;
+ 
+             m_cnt[0] = m_cnt[0] + 16'(ev_update);
+-            m_cnt[1] = m_cnt[1] + 16'(ev_reseed);
+-            m_cnt[2] = m_cnt[2] + 16'(drop_win_inc);
+-            m_cnt[3] = m_cnt[3] + 16'(drop_probe_inc);
++            m_cnt[1] = error_count(m_cnt[1], 2'(ev_reseed), read_taken(A_CNT_RSD));
++            m_cnt[2] = error_count(m_cnt[2], drop_win_inc, read_taken(A_CNT_DWIN));
++            m_cnt[3] = error_count(m_cnt[3], drop_probe_inc, read_taken(A_CNT_DPRB));
+         end
+     end
+ 
+@@ -530,7 +564,7 @@ module reg_port_tb;
+         logic [15:0] value;
+         host_read(addr, value);
+         if (value !== expected)
+-            fail($sformatf("read %h gave %h expected %h", addr, value, expected));
++            fail_read(addr, $sformatf("read %h gave %h expected %h", addr, value, expected));
+     endtask
+ 
+     // =====================================================================
+@@ -806,16 +840,22 @@ module reg_port_tb;
+                 repeat (rand_below(40)) @(posedge reg_clk);
+         end
+ 
+-        // Counter wrap
++        // Counter saturation. The error counters are read clear first, so
++        // the drop counters step by 2 from zero and carry out at fffe.
+         measure     = 1'b0;
+         eager       = 1'b0;
+         engine_on   = 1'b0;
++        repeat (2) @(posedge clk);
++        for (int a = int'(A_CNT_RSD); a <= int'(A_CNT_DPRB); a++)
++            host_read(5'(a), value);
+         engine_full = 1'b1;
+         repeat (66000) @(posedge clk);
+         for (int a = int'(A_CNT_UPD); a <= int'(A_CNT_DPRB); a++) begin
+             host_read(5'(a), value);
+             if (value !== h_take_rdata)
+                 fail("counter read mismatch");
++            if (5'(a) != A_CNT_UPD && value !== 16'hFFFF)
++                fail_counter($sformatf("counter %h reads %h after 66000 full cycles, expected ffff", 5'(a), value));
+         end
+         engine_full = 1'b0;
+         @(posedge clk);
+@@ -824,6 +864,11 @@ module reg_port_tb;
+         for (int a = int'(A_CNT_UPD); a <= int'(A_CNT_DPRB); a++)
+             expect_read(5'(a), model_read(5'(a)));
+ 
++        // A second read finds the error counters cleared
++        expect_read(A_CNT_UPD, m_cnt[0]);
++        for (int a = int'(A_CNT_RSD); a <= int'(A_CNT_DPRB); a++)
++            expect_read(5'(a), 16'h0000);
++
+         // Reset in every cycle of a transfer
+         engine_on = 1'b0;
+         points = 0;
+@@ -874,7 +919,7 @@ module reg_port_tb;
+         if (errors == 0)
+             $display("BENCH PASS");
+         else
+-            $display("BENCH FAIL errors=%0d", errors);
++            $display("BENCH FAIL errors=%0d counter_errors=%0d", errors, counter_errors);
+         $finish;
+     end
+ 
 diff --git a/tb/icf_tb.sv b/tb/icf_tb.sv
 index 31d41b7..8a809e0 100644
 --- a/tb/icf_tb.sv

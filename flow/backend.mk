@@ -73,6 +73,10 @@ export FILL_CELLS       ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 export CHANNEL_LIMIT    ?= 150
 export PIN_BAND         ?= 30
 
+# Open spare outputs kept clear while the router runs, as a layer and a
+# bloat in um. The base leaves them open to the router.
+export SPARE_OUTPUT_KEEPOUT ?=
+
 # The SRAM views name bit cells that have no layout of their own.
 export GDS_ALLOW_EMPTY  ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -81,7 +85,7 @@ export GDS_ALLOW_EMPTY  ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_cor
 # ---------------------------------------------------------------------------
 
 BACKEND_INPUT  = $(FLOW)/spares/$(DESIGN_NAME).odb
-BACKEND_COMMON = flow/corners.tcl flow/stage_report.tcl flow/config.mk \
+BACKEND_COMMON = flow/corners.tcl flow/stage_report.tcl $(FLOW_CONFIG) \
                  tools/backend_tools.mk tools/hooks/backend_checks.tcl constraints/icf_func.sdc
 
 .PHONY: detail_place cts repair route final backend
@@ -111,7 +115,7 @@ BACKEND_SETTINGS = PORT_BUFFER PORT_BUFFER_PATTERN \
                    CTS_MAX_SKEW CTS_TOOL_ARGS CTS_BARE_BUFFER \
                    SETUP_MARGIN HOLD_MARGIN HOLD_FLOOR MACRO_HOLD_UNCERTAINTY HOLD_DELAY_CELL \
                    ROUTE_RESERVES ROUTE_RESERVE_SCALES PIN_BAND \
-                   ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS CHANNEL_LIMIT \
+                   ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS CHANNEL_LIMIT SPARE_OUTPUT_KEEPOUT \
                    REVISION_B_PERIOD MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
                    FAST_LIB MACRO_FAST_LIBS RCX_RULES
 

@@ -4,7 +4,7 @@
 
 include tools/sim.mk
 
-CHECKS           = build/checks
+CHECKS           ?= build/checks
 STITCHED_NETLIST = $(FLOW)/stitch/$(DESIGN_NAME).v
 ROUTED_NETLIST   = $(FLOW)/final/$(DESIGN_NAME).v
 REVB_NETLIST     = $(REVB)/final/$(DESIGN_NAME).v
@@ -146,3 +146,64 @@ regs-unit-negative:
 	    else \
 	        echo "wrapping counters: the bench did not fail (exit $$status)"; exit 1; \
 	    fi
+
+# ---------------------------------------------------------------------------
+# Register port unit bench
+# ---------------------------------------------------------------------------
+
+# The port, the register file and the clock gate under random traffic and
+# both resets, in a few seeds. The patch of the fix moves the bench's
+# counter model to the fixed rule, and that bench must fail on the frozen
+# RTL by its counter checks alone.
+REG_PORT_SEEDS      ?= 1 2 3
+REG_PORT_FIXED_TREE  = $(FIX_SRC)/tree
+REG_PORT_RTL         = icf_sync.v icf_reset_sync.v icf_reg_port.v icf_regs.v icf_clock_gate.v
+
+.PHONY: reg-port-unit reg-port-unit-fixed reg-port-unit-negative
+
+reg-port-unit reg-port-unit-fixed reg-port-unit-negative: SIM_SECONDS = 60
+
+# One run a seed, in a folder of its own, and its verdict, exit status and
+# wall time are printed.
+# $(call reg_port_unit,RTL_FOLDER,BENCH_FOLDER,FOLDER)
+define reg_port_unit
+	@test -s $(2)/reg_port_tb.sv || (echo "$@: no bench $(2)/reg_port_tb.sv"; exit 1)
+	@test -s $(1)/icf_regs.v || (echo "$@: no register block $(1)/icf_regs.v"; exit 1)
+	rm -rf $(3)
+	@for seed in $(REG_PORT_SEEDS); do \
+	    folder=$(3)/seed$$seed; mkdir -p $$folder; \
+	    $(call simulate_rtl,$$folder,reg_port_tb,-nospecify $(2)/reg_port_tb.sv $(addprefix $(1)/,$(REG_PORT_RTL)) \
+	        $(CELL_MODELS) +seed=$$seed,$$folder/sim.log) && status=0 || status=$$?; \
+	    echo "$$status" > $$folder/status.txt; \
+	    echo "seed $$seed: $$(grep -E '^BENCH (PASS|FAIL)' $$folder/sim.log || echo 'no verdict'), exit $$status, $$(tail -1 $$folder/time.txt)"; \
+	done
+endef
+
+# Every seed must end in its verdict with the simulator's exit status 0.
+# $(call reg_port_passed,FOLDER)
+reg_port_passed = for seed in $(REG_PORT_SEEDS); do \
+	    test "$$(cat $(1)/seed$$seed/status.txt)" = 0 && grep -q '^BENCH PASS' $(1)/seed$$seed/sim.log || exit 1; \
+	done
+
+reg-port-unit:
+	$(call reg_port_unit,rtl,tests/reg_port,$(CHECKS)/reg_port)
+	@$(call reg_port_passed,$(CHECKS)/reg_port)
+
+reg-port-unit-fixed: fix-src
+	$(call reg_port_unit,$(REG_PORT_FIXED_TREE)/rtl,$(REG_PORT_FIXED_TREE)/tests/reg_port,$(CHECKS)/reg_port_fixed)
+	@$(call reg_port_passed,$(CHECKS)/reg_port_fixed)
+
+# Each seed must finish and fail, with every failed check a counter check.
+# Its first failures are printed.
+reg-port-unit-negative: fix-src
+	$(call reg_port_unit,rtl,$(REG_PORT_FIXED_TREE)/tests/reg_port,$(CHECKS)/reg_port_negative)
+	@for seed in $(REG_PORT_SEEDS); do \
+	    folder=$(CHECKS)/reg_port_negative/seed$$seed; \
+	    grep -m 3 '^ERROR' $$folder/sim.log | sed "s/^/seed $$seed: /"; \
+	    failed=$$(sed -n 's/^BENCH FAIL errors=\([0-9]*\) counter_errors=\1$$/\1/p' $$folder/sim.log); \
+	    if [ "$$(cat $$folder/status.txt)" = 0 ] && [ "$${failed:-0}" -gt 0 ]; then \
+	        echo "seed $$seed: wrapping counters, $$failed counter checks failed as they must"; \
+	    else \
+	        echo "seed $$seed: the bench did not fail on the counters alone"; exit 1; \
+	    fi; \
+	done

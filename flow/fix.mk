@@ -9,7 +9,7 @@
 FIX       ?= build/fix
 FIX_SRC   = $(FIX)/src
 FIX_PATCH = eco/fix_counters.patch
-FIX_TREES = rtl tb model design.json
+FIX_TREES = rtl tb model design.json tests/reg_port
 
 .PHONY: fix-src
 
@@ -23,7 +23,7 @@ $(FIX_SRC)/inputs.sha: FORCE
 $(FIX_SRC)/design.json: $(FIX_SRC)/inputs.sha
 	rm -rf $(FIX_SRC)/tree
 	mkdir -p $(FIX_SRC)/tree
-	cp -r $(FIX_TREES) $(FIX_SRC)/tree/
+	cp -r --parents $(FIX_TREES) $(FIX_SRC)/tree/
 	patch -d $(FIX_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(FIX_PATCH)
 	python3 scripts/fix_design.py $(FIX_SRC)/tree/design.json --prefix $(FIX_SRC)/tree > $@
 

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 # the margin is only worth asking where that miss is within reach.
 set period_a [get_property [get_clocks clk] period]
 set period_b $::env(REVISION_B_PERIOD)
+set flow_period [array get ::env CLK_PERIOD]
 set ::env(CLK_PERIOD) $period_b
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -29,7 +30,8 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
         incr failing_b
     }
 }
-unset ::env(CLK_PERIOD)
+array unset ::env CLK_PERIOD
+array set ::env $flow_period
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -118,10 +118,58 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
+# The open outputs of the spare cells have no net, so the router would lay
+# other wires over them and shut them in for a later metal fix. Where the
+# settings ask for it, a blockage over each such pin keeps its layer clear
+# while the router runs, and is taken off again before the save.
+proc spare_output_blockages {} {
+    set blockages {}
+    if {![info exists ::env(SPARE_OUTPUT_KEEPOUT)] || $::env(SPARE_OUTPUT_KEEPOUT) eq ""} {
+        return $blockages
+    }
+    lassign $::env(SPARE_OUTPUT_KEEPOUT) layer_name bloat
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set bloat [expr {round($bloat * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+
+            # The pin's largest shape alone. The box around a bent pin can
+            # cover the cell's inputs, and its smaller arms lie beside them,
+            # where the tie wires need room for their landing pads.
+            set largest {}
+            set largest_area 0
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set area [expr {double([$shape xMax] - [$shape xMin]) * ([$shape yMax] - [$shape yMin])}]
+                    if {$area > $largest_area} {
+                        set largest $shape
+                        set largest_area $area
+                    }
+                }
+            }
+            set box [odb::Rect]
+            $box init [$largest xMin] [$largest yMin] [$largest xMax] [$largest yMax]
+            $transform apply $box
+            lappend blockages [odb::dbObstruction_create $::block $layer \
+                [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+                [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+        }
+    }
+    puts "route: [llength $blockages] spare outputs kept clear on $layer_name"
+    return $blockages
+}
+
 # The router keeps to the signal layers of the global route, and reaches
 # down to Metal1 only inside the cells' pins.
 proc route_in_detail {} {
+    set blockages [spare_output_blockages]
     detailed_route -output_drc $::report_dir/route_drc.rpt -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
     write_db  $::report_dir/$::env(DESIGN_NAME).odb
     write_def $::report_dir/$::env(DESIGN_NAME).def
 }

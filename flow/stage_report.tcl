@@ -60,6 +60,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 
 # The same constraints at the revision B period, then back. The endpoints
 # that fail here are what the ECO rounds must close.
+set flow_period [array get ::env CLK_PERIOD]
 set ::env(CLK_PERIOD) $::env(REVISION_B_PERIOD)
 read_sdc $::env(FLOW_SDC)
 if {$::clock_tree_built} {
@@ -71,7 +72,8 @@ figure revb_setup_tns_ns [format %.3f $total]
 figure revb_setup_failing [format %d $failing]
 report_checks -path_delay max -scenes slow -group_path_count 5 > $report_dir/setup_revb.rpt
 
-unset ::env(CLK_PERIOD)
+array unset ::env CLK_PERIOD
+array set ::env $flow_period
 read_sdc $::env(FLOW_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]

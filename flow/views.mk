@@ -15,16 +15,20 @@ VIEWS_DIR ?= build/views
 # Revisions
 # ---------------------------------------------------------------------------
 
-VIEWS_REVISIONS = reva revb a1 b1
+# The derivative's views are written at 8.850 ns, the period of its
+# locked limits, from the database that also serves 8.511 ns.
+VIEWS_REVISIONS = reva revb a1 b1 t12
 
 VIEWS_FINAL_reva  ?= $(FLOW)/final
 VIEWS_FINAL_revb  ?= $(REVB)/final
 VIEWS_FINAL_a1    ?= $(FIX)/a1
 VIEWS_FINAL_b1    ?= $(FIX)/b1
+VIEWS_FINAL_t12   ?= $(T12)/flow/final
 VIEWS_PERIOD_reva  = 8.850
 VIEWS_PERIOD_revb  = $(REVISION_B_PERIOD)
 VIEWS_PERIOD_a1    = 8.850
 VIEWS_PERIOD_b1    = $(REVISION_B_PERIOD)
+VIEWS_PERIOD_t12   = 8.850
 
 # ---------------------------------------------------------------------------
 # Corners

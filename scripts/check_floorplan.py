@@ -41,16 +41,18 @@ CLOCK_PORTS = ("clk", "reg_clk")
 # Readers
 # ---------------------------------------------------------------------------
 
-def read_config(path):
+def read_config(paths):
     """Settings as make sees them, with every variable expanded."""
     names = set()
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^(?:export\s+)?(\w+)\s*[:?]?=", line)
-            if match:
-                names.add(match.group(1))
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^(?:export\s+)?(\w+)\s*[:?]?=", line)
+                if match:
+                    names.add(match.group(1))
     rule = "print:\n" + "".join("\t@echo '%s=$(%s)'\n" % (name, name) for name in sorted(names))
-    result = subprocess.run(["make", "-s", "-f", path, "-f", "-", "print"], input=rule,
+    files = [word for path in paths for word in ("-f", path)]
+    result = subprocess.run(["make", "-s"] + files + ["-f", "-", "print"], input=rule,
                             capture_output=True, text=True, check=True)
     return dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
 
@@ -697,7 +699,7 @@ def north_pin_order(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="make files of the settings, later ones overriding")
     parser.add_argument("--netlist")
     parser.add_argument("--checks", default="outline,macros,keepouts,pins,ports,layers,chains,gates,spares,ties")
     parser.add_argument("--port-buffers", action="store_true", help="every port net reaches one buffer")

@@ -25,11 +25,11 @@ reason = "scan flops are swapped in and chained after the floorplan and global p
 # Power
 # ---------------------------------------------------------------------------
 
-# The feed points of signoff/icf.feeds.toml are where the top's TopMetal2
-# straps cross the block's TopMetal1 supply pins. Each revision runs the
+# The feed points of the feeds file are where the top's TopMetal2 straps
+# cross the block's TopMetal1 supply pins. Each revision runs the
 # workload at its own period, so [power] stands in its configuration.
 [[rebuilt]]
-committed = "signoff/icf.feeds.toml"
+committed = "$feeds"
 built     = "$flow/feeds.toml"
 
 # ---------------------------------------------------------------------------

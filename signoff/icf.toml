@@ -7,7 +7,8 @@ design  = "design.json"
 
 # The layout folder can be pointed at a trial build with -D flow=FOLDER.
 [vars]
-flow = "build/flow"
+feeds = "signoff/icf.feeds.toml"
+flow  = "build/flow"
 
 [files]
 synth = "$flow/synth/icf.v"

@@ -10,8 +10,9 @@ design  = "build/fix/src/design.json"
 # bench and the rtl check read the fixed RTL. The folders can be pointed at
 # trial builds with -D flow=FOLDER -D fix=FOLDER.
 [vars]
-flow = "build/flow"
-fix  = "build/fix"
+feeds = "signoff/icf.feeds.toml"
+flow  = "build/flow"
+fix   = "build/fix"
 
 [files]
 synth = "$fix/synth/icf.v"

@@ -9,9 +9,10 @@ design  = "build/fix/src/design.json"
 # only, as in revision A1. The folders can be pointed at trial builds with
 # -D flow=FOLDER -D revb=FOLDER -D fix=FOLDER.
 [vars]
-flow = "build/flow"
-revb = "build/revb"
-fix  = "build/fix"
+feeds = "signoff/icf.feeds.toml"
+flow  = "build/flow"
+revb  = "build/revb"
+fix   = "build/fix"
 
 [files]
 synth = "$fix/synth/icf.v"

@@ -8,9 +8,10 @@ design  = "design.json"
 # Revision B is revision A's routed block after the ECO rounds. Both
 # folders can be pointed at trial builds with -D reva=FOLDER -D revb=FOLDER.
 [vars]
-flow = "build/flow"
-reva = "build/flow/final"
-revb = "build/revb"
+feeds = "signoff/icf.feeds.toml"
+flow  = "build/flow"
+reva  = "build/flow/final"
+revb  = "build/revb"
 
 [files]
 synth = "$flow/synth/icf.v"

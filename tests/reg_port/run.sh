@@ -3,6 +3,8 @@
 # run.sh  -  build and run the register port and SRAM benches
 # ===========================================================================
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL:-$root/rtl}
+bench=${BENCH:-$root/tests/reg_port}
 build=${BUILD:-$root/build/regs}
 seeds=${SEEDS:-"1 2 3"}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -12,9 +14,9 @@ mkdir -p "$build"
 # Register port
 verilator --binary --timing -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-ZERODLY \
     --top-module reg_port_tb -Mdir "$build/reg_port" \
-    "$root/tests/reg_port/reg_port_tb.sv" \
-    "$root/rtl/icf_sync.v" "$root/rtl/icf_reset_sync.v" \
-    "$root/rtl/icf_reg_port.v" "$root/rtl/icf_regs.v" "$root/rtl/icf_clock_gate.v" \
+    "$bench/reg_port_tb.sv" \
+    "$rtl/icf_sync.v" "$rtl/icf_reset_sync.v" \
+    "$rtl/icf_reg_port.v" "$rtl/icf_regs.v" "$rtl/icf_clock_gate.v" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" > "$build/reg_port.build.log" 2>&1 ||
     { echo "reg_port: build failed, see $build/reg_port.build.log"; exit 1; }
 
@@ -28,8 +30,8 @@ done
 # SRAM wrappers
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -DFUNCTIONAL \
     --top-module sram_tb -Mdir "$build/sram" \
-    "$root/tests/reg_port/sram_tb.sv" \
-    "$root/rtl/icf_sram_1p_256x48.v" "$root/rtl/icf_sram_1p_512x32.v" "$root/rtl/icf_sram_2p_256x32.v" \
+    "$bench/sram_tb.sv" \
+    "$rtl/icf_sram_1p_256x48.v" "$rtl/icf_sram_1p_512x32.v" "$rtl/icf_sram_2p_256x32.v" \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -1,0 +1,48 @@
+# ===========================================================================
+# icf_t12_b.toml  -  sign-off of the 12-tap derivative at 8.511 ns
+# ===========================================================================
+
+include = ["signoff/icf_t12.limits.toml", "signoff/icf_t12.feeds.toml", "signoff/icf.common.toml"]
+design  = "build/t12/src/design.json"
+
+# The derivative's database of icf_t12.toml, timed at the later clock
+# plan's period. The layout folder can be pointed at a trial build with
+# -D flow=FOLDER.
+[vars]
+feeds = "signoff/icf_t12.feeds.toml"
+flow  = "build/t12/flow"
+
+[files]
+synth = "$flow/synth/icf.v"
+def   = "$flow/final/icf.def"
+gds   = "$flow/final/icf.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/icf_func.sdc"]
+vars = { CLK_PERIOD = "8.511" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/icf_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload runs clk at 8.511 ns (8.512 ns on the bench's 1 ps grid).
+[power]
+mode     = "func"
+workload = "test=workload +period_ns=8.511"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "period_ns"
+max    = 8.511
