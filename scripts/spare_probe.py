@@ -7,26 +7,15 @@ import argparse
 import re
 import sys
 
+from check_floorplan import read_lef_sizes
+
 
 def output_pins(lef_paths):
     """Output pins of every cell, from the LEF."""
     outputs = {}
-    macro = None
-    pin = None
-    for path in lef_paths:
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
-                    outputs.setdefault(macro, []).append(pin)
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
+    for (macro, pin), direction in read_lef_sizes(lef_paths)[1].items():
+        if direction == "OUTPUT":
+            outputs.setdefault(macro, []).append(pin)
     return outputs
 
 
