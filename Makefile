@@ -19,6 +19,10 @@ FLOW_CONFIG ?= flow/config.mk
 FEEDS_FILE  ?= signoff/icf.feeds.toml
 SIGNOFF_CONFIG    ?= icf
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+# Sign-off gives each mode its period from the configuration, so the
+# derivative's flow period is kept out of its environment.
+SIGNOFF_RUN = env -u CLK_PERIOD signoff run
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 STAMP        = scripts/stamp.sh
 
@@ -162,7 +166,7 @@ equiv-synth:  $(FLOW)/equiv_synth/result.txt
 equiv-routed: $(FLOW)/equiv_routed/result.txt
 
 early: $(FLOW)/spares/$(DESIGN_NAME).def
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW)/spares/$(DESIGN_NAME).def --out $(FLOW)/early
+	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW)/spares/$(DESIGN_NAME).def --out $(FLOW)/early
 
 check-floorplan: $(FLOW)/spares/$(DESIGN_NAME).def
 	python3 scripts/check_floorplan.py --def $(FLOW)/spares/$(DESIGN_NAME).def \
@@ -190,7 +194,7 @@ check-masks-test:
 	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds
 
 signoff-ci:
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(SIGNOFF_CONFIG)
+	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(SIGNOFF_CONFIG)
 
 # The fixed RTL and bench of revisions A1 and B1, from the patched copy
 signoff-ci-fix: fix-src
@@ -225,7 +229,7 @@ check-routed-revb: $(REVB)/final/$(DESIGN_NAME).def
 SIGNOFF_FLAGS ?=
 
 signoff-run: final $(FLOW)/feeds.toml
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
+	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 signoff:
 	$(MAKE) -k signoff-run equiv-synth equiv-routed check-routed scan-shift-routed xprop-routed \

@@ -86,7 +86,7 @@ signoff-ci: t12-src
 .PHONY: signoff-run-b
 
 signoff-run-b: final $(FLOW)/feeds.toml
-	signoff run signoff/icf_t12_b.toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/icf_t12_b
+	$(SIGNOFF_RUN) signoff/icf_t12_b.toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/icf_t12_b
 
 else
 
