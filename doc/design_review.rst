@@ -380,3 +380,82 @@ cells (at most about 0.7 points more), that no new flip-flop is needed,
 that the read data is loaded on the edge that clears, that the register
 crossing's existing bounds cover the new paths, and that equivalence
 proves clock gates as enables.
+
+***********************
+5 Review of Release 1.3
+***********************
+
+A first plan of release 1.3 was a 133 MHz grade (7.500 ns) made by timing
+ECO rounds on revision A1. It was reviewed once, by reading, against the
+requirements, the plan and the block of release 1.2, and its first finding
+ended it. Release 1.3 is instead the derivative ``icf_t12`` at 12 taps,
+with its own outline, closed at 8.511 ns and signed off at both periods.
+That plan was reviewed once in the same way, against the RTL as well, and
+three faults were found and corrected. The findings are listed in the
+following table. Section numbers refer to the PAREDES-ICF Block
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-28
+     - Revision A1 signs off at 8.850 ns with +1.461 ns of setup slack, and
+       the uncertainty and I/O delays stay in ns, so every slack falls by
+       exactly 1.350 ns at 7.500 ns and the worst is +0.111 ns. Round 1
+       would touch no cell, and the frozen check would stop as it does for
+       revision B. Below about 7.39 ns the limit is the 512x32 read path
+       (6.7 ns access with 5% OCV into a register at the macro pins),
+       which only a change of clock skew or RTL shortens, and an ECO may
+       change neither.
+     - Medium
+     - The grade plan was dropped, and release 1.3 is the 12-tap
+       derivative (13).
+     - The recorded setup slack of revision A1, +1.461 ns at 8.850 ns
+       (runs R17 and R18)
+   * - DR-29
+     - The plan's die of 2,620 x 1,310 um is 3,432,200 um2, 3.9% over the
+       3,304,000 um2 limit of ``icf``. Inside that limit's core of
+       3,216,099 um2 the derivative's cells would run at 55.7% to 58.2%
+       against 53%.
+     - Medium
+     - The derivative has its own locked limits without the outline of
+       ``icf``, with a goal on the die area at the chip top's reserve of
+       3,800,000 um2. The integration notes give the chip top the larger
+       outline (13.2).
+     - The die area goal of the derivative's sign-off (runs R21a and
+       R21b), and ``make t12-check-routed``
+   * - DR-30
+     - The 12-tap area was estimated about 8% low. The synthesis record
+       gives 903,788 um2 of standard cells at 12 taps against 723,410 um2
+       at 8 (+24.9%), so about 825,000 um2 are expected with clock gates,
+       not 760,000, and the 1,412 extra flip-flops alone take 69,000 um2.
+       Routed, that is about 1,060,000 um2, a core near 3,530,000 um2 and a
+       die near 2,690 x 1,345 um. A trial in the smaller outline would run
+       near 56%.
+     - Medium
+     - The estimate was restated from the synthesis record, the first
+       trial outline is derived from the scan-swapped area, and the
+       reserve was set from the restated estimate (13.2).
+     - The derivative's first synthesis (run R19) and its routed
+       utilization
+   * - DR-31
+     - The plan scaled the 191 cycles measured at 8 taps by the square of
+       the tap count to 430 at 12, a margin of 20, but only the first step
+       of an update grows with the square. The engine's unit bench gives
+       326 cycles at 12 taps in the worst case, an abort on a source's
+       first update, and about 333 are expected at the ports.
+     - Medium
+     - The measured figure is quoted, the bound is measured directly at 12
+       taps, and a run forces the worst case (13.6).
+     - The derivative's bench, with the abort run and the update goal at
+       450 cycles
+
+The review also found that the RTL scales to 12 taps as written (delay
+line, lane slots and sum, 4-bit indices and the matrix addresses at 78 of
+256 words), with latency and acceptance unchanged.

@@ -14,7 +14,9 @@ The chip holds two instances of ``icf``, one for each upstream channel. Each
 instance sits between the channelizer and the FFT of its channel in the front
 end, with its north edge facing them. Both instances use the same hardened
 block, built with N = 8 taps (``INFO`` reads 8), and the same views of the
-revision that the chip is built for (section 6).
+revision that the chip is built for (section 6). A chip for channels with
+strong ingress can place the 12-tap derivative ``icf_t12`` of release 1.3
+instead, whose outline and supply pins are given in section 8.
 
 Both instances are placed in R0. A mirrored instance would reverse the order
 of the north pins or move them to the south edge, and the front end's order is
@@ -25,7 +27,8 @@ The figures that the top level needs are listed in the following table.
 ============================ ======================================================
 Item                         Value
 ============================ ======================================================
-Die outline                  2,540.16 um x 1,270.08 um (releases 1.1 and 1.2)
+Die outline                  2,540.16 um x 1,270.08 um (releases 1.1 and 1.2),
+                             2,691.36 um x 1,345.68 um for ``icf_t12``
 Signal routing               Metal2 to Metal5
 Supply layers                Metal1 rails, Metal5 straps, TopMetal1 straps
 Layer left to the top        TopMetal2, free over the whole block
@@ -275,22 +278,26 @@ under each instance's path.
 Two clock revisions of the block ship. Revision B raises the core clock for
 the next stepping's clock plan, which awaits the customer's approval. From
 release 1.2, each ships with the error counter fix made in metal only, as
-revisions A1 and B1, on the base layers of revisions A and B. The revisions
-and their views are listed in the following table.
+revisions A1 and B1, on the base layers of revisions A and B. The
+revisions and their views, with those of the derivative ``icf_t12``
+(section 8), are listed in the following table.
 
-========== ============== ================================ =========================== ======================
-Revision   ``clk``        Origin                           Views                       Made from
-========== ============== ================================ =========================== ======================
-A          113 MHz        The signed-off routed database,  ``build/views/reva/``       ``build/flow/final/``
-           (8.850 ns)     base layers of A1
-B          117.5 MHz      Timing ECO rounds on the routed  ``build/views/revb/``       ``build/revb/final/``
-           (8.511 ns)     revision A database, base
-                          layers of B1
-A1         113 MHz        Revision A with the counter fix  ``build/views/a1/``         ``build/fix/a1/``
-           (8.850 ns)     in Metal1 to Metal5 and vias
-B1         117.5 MHz      Revision B with the counter fix  ``build/views/b1/``         ``build/fix/b1/``
-           (8.511 ns)     in Metal1 to Metal5 and vias
-========== ============== ================================ =========================== ======================
+=========== ============== ================================ =========================== ==========================
+Revision    ``clk``        Origin                           Views                       Made from
+=========== ============== ================================ =========================== ==========================
+A           113 MHz        The signed-off routed database,  ``build/views/reva/``       ``build/flow/final/``
+            (8.850 ns)     base layers of A1
+B           117.5 MHz      Timing ECO rounds on the routed  ``build/views/revb/``       ``build/revb/final/``
+            (8.511 ns)     revision A database, base
+                           layers of B1
+A1          113 MHz        Revision A with the counter fix  ``build/views/a1/``         ``build/fix/a1/``
+            (8.850 ns)     in Metal1 to Metal5 and vias
+B1          117.5 MHz      Revision B with the counter fix  ``build/views/b1/``         ``build/fix/b1/``
+            (8.511 ns)     in Metal1 to Metal5 and vias
+``icf_t12`` 113 MHz or     Its own routed database at 12    ``build/views/t12/``        ``build/t12/flow/final/``
+            117.5 MHz      taps, closed at 8.511 ns, with
+                           the counter fix in its RTL
+=========== ============== ================================ =========================== ==========================
 
 The RTL, function, floorplan, macros, pins, power grid and clock tree
 structure are the same in revisions A and B, so the outline, pins and supply
@@ -351,4 +358,74 @@ Revision B1 against revision B changes the same masks, since revision B's
 layout is revision A's. The spare cells left after the fix, 568 on a 200 um
 grid and 152 beside the register block (six of them with an output pin
 shut in by wiring), serve a later metal fix. They are tied off and draw
-only leakage.
+only leakage. The spare access check of release 1.3 (PAREDES-ICF Block
+Specification, section 13.5) finds 39 of the base's 784 spare outputs shut
+in by wiring, so a later fix on these revisions must expect more than six
+spares out of reach.
+
+Release 1.3 adds the 12-tap derivative ``icf_t12`` (section 8) and changes
+nothing in revisions A, B, A1 and B1, whose views and the chip's floorplan
+for them are kept.
+
+********************
+8 Derivative icf_t12
+********************
+
+The derivative ``icf_t12`` is the block built with N = 12 taps, and its
+``INFO`` reads 12. Its ports, pin order and sides, clocks, modes, resets,
+scan chains and port budgets are those of ``icf`` (sections 2 and 3), and
+its error counters follow the rule of revisions A1 and B1 (PAREDES-ICF
+Interface Datasheet, section 5.5). One routed database serves both clock
+plans. It was closed at 8.511 ns and is signed off at 8.850 ns and at
+8.511 ns (PAREDES-ICF Block Specification, section 13).
+
+The derivative's views keep the cell name ``icf`` and the file names of
+section 5, so the views of ``icf`` and ``icf_t12`` must not be mixed in one
+chip, and a chip built with the derivative places it for both channels, in
+R0 as in section 1.
+
+The die is larger than that of ``icf``, so the chip top reserves
+3,800,000 um2 for each instance of the derivative, and the die of
+3,621,709 um2 is 4.7% under that reserve. The figures that differ from
+those of ``icf`` are listed in the following table, with positions from
+the block's west edge as in sections 2 and 4.
+
+================================ ============================ ============================
+Item                             ``icf``, release 1.2         ``icf_t12``, release 1.3
+================================ ============================ ============================
+Die outline                      2,540.16 um x 1,270.08 um    2,691.36 um x 1,345.68 um
+Die area                         3,226,206 um2                3,621,709 um2
+Core                             2,517.12 um x 1,247.40 um    2,668.32 um x 1,323.00 um
+North pins (sample and flags)    748.32 to 1,791.84 um        750.24 to 1,941.12 um
+``reg_*`` and ``reg_clk``        452.64 to 629.28 um          454.08 to 703.20 um
+``scan_*``                       1,916.16 to 2,082.24 um      1,995.84 to 2,229.60 um
+TopMetal1 straps, VDD and VSS    33 and 33                    35 and 35
+Feed points, VDD and VSS         297 and 264                  315 and 315
+================================ ============================ ============================
+
+The core lies 11.52 um inside the die east and west and 11.34 um north and
+south. The north pins lie at a pitch of about 15.8 um between the corner
+macros, in the order of section 2. The TopMetal1 straps are 3.2 um wide and
+run from 11.12 um to 1,334.56 um above the south edge, at a pitch of
+75.6 um for each net, with ``VDD`` centres from 87.12 um to 2,657.52 um and
+``VSS`` centres from 49.32 um to 2,619.72 um.
+
+The feed points follow the rule of section 4. The top's TopMetal2 straps
+of each net cross the block at a pitch of 150 um, ``VDD`` from 50 um and
+``VSS`` from 125 um above the south edge. ``VDD`` is fed at 50 to
+1,250 um and ``VSS`` at 125 to 1,325 um, 9 heights each on 35 straps.
+``signoff/icf_t12.feeds.toml`` holds every feed point, and the block's drop
+is analysed with the supply applied there.
+
+The derivative's ``clk`` insertion delay at the slow corner is
+1.847 ns, the mean of its registers as in section 3.2,
+and its ``icf_clock_latency.txt`` gives every corner. Its workload power is
+33.8 mW at 8.850 ns and 35.1 mW at 8.511 ns.
+
+``make views-t12`` writes the derivative's views into ``build/views/t12/``
+from ``build/t12/flow/final/``: the GDS, the LEF, the routed netlists, the
+SPEF and Liberty views at the three corners and the SDC files, with the
+names and contents of section 5. Its ``icf_func.sdc`` carries 8.850 ns, the
+period of the derivative's locked limits. The same database is signed off
+at 8.511 ns, so a top built for 117.5 MHz times the same views with the
+``clk`` period set to 8.511 ns.

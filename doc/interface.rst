@@ -18,7 +18,9 @@ figure that a testbench needs is given in this document, once.
 
 The parameter ``TAPS`` sets the number of predictor taps N. It is 8, the
 value that the Block Specification chooses from the cell counts, and takes
-only the values 8, 12 and 16.
+only the values 8, 12 and 16. The derivative ``icf_t12`` of release 1.3 is
+built with N = 12, so its ``INFO`` reads 12, and its error counters follow
+the rule of revisions A1 and B1 (section 5.5).
 Symbols below use N for ``TAPS`` and L for the sample latency.
 
 2 Ports

@@ -1107,3 +1107,276 @@ base layers (the same cells in the same places, fill included), with
 TopMetal1 and TopVia1 as layers. Revision A1 carries the power goal of
 35.0 mW, and revision B1 the goals of revision B: 8.511 ns, 36.4 mW and at
 most 2,623 cells touched.
+
+*************************************
+13 Release 1.3, the 12-Tap Derivative
+*************************************
+
+Release 1.3 adds the derivative ``icf_t12``, the block with ``TAPS`` at 12,
+for channels with strong ingress that want the longer predictor. Its ports,
+pin order and sides, clocks, modes, memories, grid layers and the budgets of
+section 9 are those of ``icf``, and its outline is its own. It carries the
+error counter fix of section 12.1 in its RTL, so it needs no metal patch.
+Releases 1.0 to 1.2 and their four revisions stay as they are.
+
+============
+13.1 Sources
+============
+
+The derivative is the fixed RTL of revisions A1 and B1 at 12 taps.
+``make t12-src`` copies the fixed sources that ``make fix-src`` writes into
+``build/t12/src`` and sets the default of ``TAPS`` in the copy of ``icf.v``
+to 12, because the sign-off bench may not override a parameter. The frozen
+RTL and ``eco/fix_counters.patch`` are unchanged. The locked testbench reads
+the tap count from ``INFO``, so it runs at 12 taps as it stands.
+
+The RTL scales to 12 taps as written: the delay line, the three lane slots
+and their sum, the 4-bit tap indices and the matrix addresses, which use 78
+of the 256 words of each bank. Latency and acceptance are unchanged. The
+probe buffers, the prefix buffer and the difference queue do not depend on
+the tap count, so the ten macros of section 8.1 are kept.
+
+The layout is built by the rules of the base in a make of its own with
+``DERIVATIVE=t12``, which reads ``flow/t12.mk`` after ``flow/config.mk``
+and writes into ``build/t12``. Each target of the derivative is also reached
+from the top with the prefix ``t12-``, such as ``make t12-final``.
+
+======================
+13.2 Sizes and Outline
+======================
+
+The cell count at 12 taps was first measured without clock gates (run R01,
+64,779 cells and 903,788 um2 of standard cells). The gates removed 16% of
+the cells at 8 taps, so about 54,000 cells and 825,000 um2 were expected
+with them. The first synthesis of the derivative (run R19) has the fixed
+sources, inferred gates and kept registers, and gives 54,387 cells and
+1,638,872 um2 with the macros.
+
+The first trial outline (run R19a) was derived as in section 8.1 from the
+scan-swapped area of 932,375 um2, with the base's growth of 1.125:
+
+.. code-block:: text
+
+   A_core = (812,552 um2 + 1.125 x 932,375 um2) / 0.53 = 3,512,215 um2
+
+A die twice as wide as tall with a margin of 11.34 um around this core is
+1,342.20 um high. The core is then put on whole rows of 3.78 um and whole
+sites, with margins of 11.52 um east and west and 11.34 um north and south,
+which gives a core of 350 rows, 2,668.32 x 1,323.00 um, in a die of
+2,691.36 x 1,345.68 um. Routing in R19a grew the scan-swapped area by 13.0%
+to 1,053,990 um2, and ``CELL_GROWTH`` is 1.130 in ``flow/t12.mk``. That
+growth asks for a core of 3,521,011 um2 and a die 1,343.86 um high, which
+rounds up to the same 350 rows, so the outline of the trial is kept.
+
+The sizes of the base and the derivative are listed in the following table.
+The expected figures are the estimates from run R01 given above, and the
+measured ones are from runs R19 and R20d.
+
+=================================== ======================== ====================== ========================
+Item                                8 taps, release 1.2      12 taps, expected      12 taps, measured
+=================================== ======================== ====================== ========================
+Cells at synthesis                  43,533                   about 54,000           54,387
+Registers at synthesis              5,875                    --                     7,287
+Clock gates, RTL and inferred       603                      --                     787
+Standard cells at synthesis         663,455 um2              about 825,000 um2      826,320 um2
+Standard cells after scan swap      748,950 um2              --                     932,375 um2
+Growth setting (``CELL_GROWTH``)    1.125                    --                     1.130
+Routed standard-cell area           853,594 um2              about 1,060,000 um2    1,053,954 um2
+Routed standard cells               52,545                   --                     64,544
+Core                                2,517.12 x 1,247.40 um   about 3,530,000 um2    2,668.32 x 1,323.00 um,
+                                                                                    3,530,187 um2
+Die                                 2,540.16 x 1,270.08 um   about 2,690 x 1,345 um 2,691.36 x 1,345.68 um
+Die area                            3,226,206 um2            under 3,800,000 um2    3,621,709 um2
+Routed utilization                  53.1%                    53%                    52.9%
+Predictor lanes                     2                        3                      3
+=================================== ======================== ====================== ========================
+
+The die does not fit the locked die area of ``icf`` (3,304,000 um2), so the
+derivative has its own locked limits (``signoff/icf_t12.limits.toml``),
+which hold the limits of ``icf`` without its outline. The chip top reserves
+3,800,000 um2 for the derivative, the expected die with 5% to spare, and
+that reserve is a sign-off goal on the die area. The die is 4.7% under it.
+The cell ceiling of the limits is 108,000, twice the expected count.
+
+==============
+13.3 Floorplan
+==============
+
+The floorplan is that of section 8. The same scripts place the macros,
+channels, pin fields and straps, and take every position from the die and
+the macros as they find them in the database, so no coordinate is written
+for the derivative. The routed layout has the macros where the base has
+them, with the matrix banks centred on the south edge, the probe columns
+on the west and east edges and the prefix buffer and difference queue in
+the north corners, and the wider die adds its room in the centre. The
+north pin field between the corner macros is about 1,262 um wide. The
+TopMetal1 straps keep their pitch of 75.6 um, so there are 35 of each net,
+and the feed points follow from the wider die
+(``signoff/icf_t12.feeds.toml``).
+
+The registers of each lane were placed in the region listed in the
+following table (run R20d). A region holds the middle 80% of the lane's
+registers in each direction, measured from the die's south-west corner.
+
+====== ================== ==================
+Lane   x, um              y, um
+====== ================== ==================
+0      560 to 870         820 to 1,230
+1      940 to 1,510       635 to 1,000
+2      1,175 to 1,640     1,010 to 1,290
+====== ================== ==================
+
+The north pins lie from about 750 to 1,940 um, so lane 2 sits under the
+east half of the pin field, lane 0 at its west end beside the prefix buffer
+and lane 1 south of them in the centre of the die. The regressor fans out
+from the delay line into all three lanes.
+
+Global routing lowers its layer reserves in the steps of the base until
+nothing overflows. It left an overflow of 17 at the full reserves, 2 at 0.8
+of them and 0 at 0.6. The router left no violation, and the densest channel
+is at 0.55.
+
+========================
+13.4 Closure at 8.511 ns
+========================
+
+The later clock plan is known before the derivative is placed, so it is
+closed at 8.511 ns from its first placement and one database serves both
+clock plans. ``flow/t12.mk`` sets ``CLK_PERIOD`` to 8.511 ns for every stage,
+and the uncertainty keeps the 0.2655 ns of the constraints. The base's
+revision A is repaired at 8.850 ns with a margin for 8.511 ns (section 10),
+whereas the derivative is repaired at 8.511 ns itself, so its setup margin
+of 0.05 ns only covers the step from placed to extracted wires. No ECO round
+and no frozen table are involved.
+
+The routed figures of the derivative (run R20d, extracted wires, the flow's
+estimate) are listed in the following table.
+
+======================================== ===================================================
+Item                                     Run R20d
+======================================== ===================================================
+Setup WNS at 8.511 ns, slow corner       +1.038 ns, no failing endpoint
+Worst setup paths                        Lane 0's multiply (``op_sample`` to
+                                         ``prod_ii_low``) and the engine's lane, +1.03
+                                         to +1.05 ns
+Hold WNS, fast corner                    +0.119 ns
+Hold WNS, slow corner                    +0.342 ns
+Hold WNS at the SRAM pins, fast corner   +0.146 ns
+Standard cells                           64,544
+Buffers and delay cells                  7,289
+``clk`` at the port registers, slow      1.911 ns mean, 0.119 ns from earliest to latest
+======================================== ===================================================
+
+The uncertainty and the I/O delays stay in ns at both periods, so every
+path gains 0.339 ns at 8.850 ns. The fast-corner hold of +0.119 ns is above
+the floor of section 12.3, which the derivative's repair keeps as the base
+does.
+
+================================
+13.5 Spare Cells and Pin Access
+================================
+
+The spare plan of section 12.2 is repeated on the larger core. The grid has
+70 groups of nine at a pitch of 200 um, 630 cells or 1.0% of the 64,544
+standard cells, and the cluster of 280 cells stands beside the register
+block. Their inputs are tied by 278 tie cells, and every spare but the 78
+antenna diodes has an open output, 832 in all. The counter fix is in the
+RTL, so every spare of the derivative is left for a later fix.
+
+The spare outputs are open, so they have no net, and the router of the
+base laid other wires over some of them. A metal fix routes with every
+other net held as it stands (section 12.4), and such an output cannot then
+be reached. ``make check-spare-access`` runs ``scripts/spare_probe.py``,
+which joins each open spare output to a neighbour's by a probe net, and
+routes the probe nets with every net of the layout held, as a metal fix
+routes. The router reports each probed pin that the held wiring shuts in.
+``make check-spare-access-negative`` must find outputs shut in on the base
+of release 1.2. The spare inputs need no probe, because they are routed
+terminals of the tie nets, which a fix routes again.
+
+The derivative's route keeps Metal2 clear over the largest shape of each
+open spare output, grown by 0.05 um on every side, while the router runs
+(``SPARE_OUTPUT_KEEPOUT`` is ``Metal2 0.05``). The blockages are taken off
+before the database is saved. A keep-out over the whole box of the pin
+fails, because the box of a bent output pin covers the cell's inputs, whose
+tie wires land there. The trials are listed in the following table.
+
+========================== ================================= ==========================================
+Layout                     Keep-out on Metal2                Result
+========================== ================================= ==========================================
+Base of release 1.2        none                              39 of 784 spare outputs shut in
+Trial R19a                 none                              44 of 832 spare outputs shut in
+Trial R20b                 pin box, grown by 0.1 um          1,418 router violations
+Trial R20c                 every shape, grown by 0.05 um     3 Min Area violations on tie nets of the
+                                                             cluster
+Run R20d                   largest shape, grown by 0.05 um   no router violation, 0 of 832 spare
+                                                             outputs shut in
+========================== ================================= ==========================================
+
+================================
+13.6 Update Bound and Throughput
+================================
+
+The update bound is measured at 12 taps against 450 cycles, with no
+scaling. Only step 1 of an update grows with the square of the tap count
+(section 4.3), and the engine's unit bench gives 326 cycles at 12 taps in
+the worst case, an abort and rerun on a source's first update. About 333
+cycles were expected at the ports. The bench's abort run forces that case.
+
+The bench of the derivative (``signoff run --only lock,design,bench`` on
+``signoff/icf_t12.toml``) passes all 12 runs. Its figures are listed in the
+following table against the goals of the derivative's limits.
+
+================================= ========== ==========================================
+Figure                            Goal       Bench at 12 taps
+================================= ========== ==========================================
+Taps (``INFO``)                   12         12
+Sample latency, cycles            at most 6  6, spread 0
+Acceptance, cycles                at most 4  one sample every 4
+Update interval, worst of a run   at most    331 cycles in the abort run, 283 in the
+                                  450        run with the smallest worst case
+================================= ========== ==========================================
+
+The worst interval at the ports leaves 119 cycles to the bound. A miss
+of the bound must be cured in the engine's schedule and not by relaxing
+the bound.
+
+=============
+13.7 Sign-off
+=============
+
+The derivative's database is signed off twice. Both configurations hold
+the derivative's locked limits, its feed points
+(``signoff/icf_t12.feeds.toml``) and the common settings
+(``signoff/icf.common.toml``), and read the copy of the sources. The goals
+of the limits are the die area of section 13.2 and the bench figures of
+section 13.6. The configurations are listed in the following table.
+
+========================== =============================== ===================================
+Item                       ``signoff/icf_t12.toml``        ``signoff/icf_t12_b.toml``
+========================== =============================== ===================================
+Run                        R21a                            R21b
+``clk`` in ``func``        8.850 ns, the locked period     8.511 ns
+Workload for power         at 8.850 ns                     at 8.511 ns (``+period_ns=8.511``)
+Goals                      those of the limits             those of the limits, and
+                                                           ``period_ns`` at most 8.511
+========================== =============================== ===================================
+
+``make t12-signoff-run`` and ``make t12-signoff-run-b`` run them, and
+``make t12-all-signoff`` runs both with the proofs, ``check-routed``,
+``check-spare-access``, scan shift and four-state reset on the routed
+netlist, each of them even after a miss. ``make signoff`` runs it after the
+four revisions. The figures of both sign-offs are listed in the following
+table.
+
+================================ =========================== ===========================
+Figure                           R21a, 8.850 ns              R21b, 8.511 ns
+================================ =========================== ===========================
+Verdict                          SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
+Setup WNS, slow corner, ns       +1.313                      +0.974
+Hold WNS, fast, func, ns         +0.098                      +0.098
+Hold WNS, fast, shift, ns        +0.078                      +0.078
+Static IR drop, % of the supply  0.071                       0.074
+Workload power, mW               33.8                        35.1
+Die area, um2                    3,621,709                   3,621,709
+================================ =========================== ===========================

@@ -56,6 +56,12 @@ R18a  a8d4e19      8    release A    +1.461   0        +1.081, 0       +0.069   
 R18b  a8d4e19      8    release B    +1.122 B 0        +1.122, 0       +0.069   0        0     853,594    r18
 R18c  a8d4e19      8    release A1   +1.461   0        --              +0.069   0        0     853,594    r18
 R18d  a8d4e19      8    release B1   +1.122 B 0        +1.122, 0       +0.069   0        0     853,594    r18
+R19a  (d0ca74a)    12   routed       +1.373   0        +1.034, 0       +0.118   0        0     1,053,990  r19
+R20b  (d0ca74a)    12   route fails  --       --       --              --       0        1,418 --         r20
+R20c  (d0ca74a)    12   route fails  --       --       --              --       0        3     --         r20
+R20d  (d0ca74a)    12   routed       +1.377   0        +1.038, 0       +0.119   0        0     1,053,954  r20
+R21a  (a74b4df)    12   sign-off T   +1.313   0        +0.974, 0       +0.078   0        0     1,053,954  r21
+R21b  (a74b4df)    12   sign-off T   +1.313   0        +0.974 B, 0     +0.078   0        0     1,053,954  r21
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -70,7 +76,13 @@ routing, antenna, slack, electrical and placement checks alone on the first
 build of revision A1, and R15d's and R17a's 8.511 ns figures are the
 flow's. "trial, A" is a whole sign-off run of a trial build in a
 scratch configuration, whose routing log was lost, so its overflow is not
-given (the routing check passed); R13a's 8.511 ns figure is the flow's. R05c ended with SIGNOFF PASS, with lock not applicable in its
+given (the routing check passed); R13a's 8.511 ns figure is the flow's.
+Rows with 12 taps are the derivative ``icf_t12``, which is placed, repaired
+and routed at 8.511 ns. Its routed WNS at 8.850 ns is the 8.511 ns figure
+plus 0.339 ns, since the uncertainty and I/O delays stay in ns. "sign-off
+T" is the derivative's sign-off, at 8.850 ns in R21a and at 8.511 ns in
+R21b (marked B), from one database; R21a's 8.511 ns figure is R21b's.
+"route fails" is a route stage that ended with the router's violations. R05c ended with SIGNOFF PASS, with lock not applicable in its
 clone, which had no locked limits beside it; lock passes in the project's own
 checkout.
 
@@ -99,7 +111,14 @@ Record                                   Subject
 ``r16_fix_mapping.rst``                  Error counter fix mapped onto spares, metal only
 ``r17_signoff.rst``                      Recorded sign-off of release 1.2, four revisions
 ``r18_release.rst``                      Release 1.2, four revisions with the release bars
-``signoff.csv``                          Figures of R17a to R17d, written by ``signoff run --record``
+``r19_t12_synthesis.rst``                12-tap synthesis, outline and first trial
+``r20_t12_closure.rst``                  Closure at 8.511 ns and spare pin access
+``r21_t12_signoff.rst``                  Recorded sign-off of the derivative at both periods
+``r22_release.rst``                      Release 1.3, every design with the release bars
+``signoff.csv``                          Figures of R17a to R17d and R21a, R21b, written by
+                                         ``signoff run --record``
 ``icf_layout.png``                       Revision A1 of R17 with its spares, drawn by
                                          ``make readme-picture``
+``icf_t12_layout.png``                   The derivative of R21 with its spares, drawn by
+                                         ``make t12-picture``
 ======================================== ================================================

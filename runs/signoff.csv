@@ -76,3 +76,39 @@ icf_revb,synth_cells,43523
 icf_revb,timed_endpoints,35792
 icf_revb,update_cycles_at_12_taps,429.75
 icf_revb,wire_length_um,2.93113e+06
+icf_t12,bench_accept_cycles,4
+icf_t12,bench_latency_cycles,6
+icf_t12,bench_taps,12
+icf_t12,bench_update_cycles,331
+icf_t12,cell_area_um2,1.05395e+06
+icf_t12,core_area_um2,3.53019e+06
+icf_t12,die_area_um2,3.62171e+06
+icf_t12,excepted_endpoints,486
+icf_t12,exceptions,24
+icf_t12,hold_slack_ns,0.078154
+icf_t12,latency_spread_cycles,0
+icf_t12,max_delays_ns,33.85
+icf_t12,period_ns,8.85
+icf_t12,power_mw,33.7561
+icf_t12,setup_slack_ns,1.31295
+icf_t12,synth_cells,54377
+icf_t12,timed_endpoints,44633
+icf_t12,wire_length_um,3.65218e+06
+icf_t12_b,bench_accept_cycles,4
+icf_t12_b,bench_latency_cycles,6
+icf_t12_b,bench_taps,12
+icf_t12_b,bench_update_cycles,331
+icf_t12_b,cell_area_um2,1.05395e+06
+icf_t12_b,core_area_um2,3.53019e+06
+icf_t12_b,die_area_um2,3.62171e+06
+icf_t12_b,excepted_endpoints,486
+icf_t12_b,exceptions,24
+icf_t12_b,hold_slack_ns,0.078154
+icf_t12_b,latency_spread_cycles,0
+icf_t12_b,max_delays_ns,42.361
+icf_t12_b,period_ns,8.511
+icf_t12_b,power_mw,35.127
+icf_t12_b,setup_slack_ns,0.973949
+icf_t12_b,synth_cells,54377
+icf_t12_b,timed_endpoints,44633
+icf_t12_b,wire_length_um,3.65218e+06
