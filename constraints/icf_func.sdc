@@ -7,18 +7,25 @@
 # ---------------------------------------------------------------------------
 
 # Revision B times the same file at 8.511 ns (CLK_PERIOD=8.511). The setup
-# uncertainty stays at 3% of the revision A period in both revisions.
+# uncertainty stays at 3% of the revision A period in both revisions. The
+# 140 MHz grade icf_f140 times it at 7.142 ns with 3% of its own period,
+# 0.2143 ns (CLK_PERIOD=7.142, CLK_SETUP_UNCERTAINTY=0.2143).
 if {[info exists ::env(CLK_PERIOD)]} {
     set clk_period $::env(CLK_PERIOD)
 } else {
     set clk_period 8.850
+}
+if {[info exists ::env(CLK_SETUP_UNCERTAINTY)]} {
+    set clk_setup_uncertainty $::env(CLK_SETUP_UNCERTAINTY)
+} else {
+    set clk_setup_uncertainty 0.2655
 }
 set reg_clk_period 25.0
 
 create_clock -name clk     -period $clk_period     [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 
-set_clock_uncertainty -setup 0.2655 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.750  [get_clocks reg_clk]
 set_clock_uncertainty -hold  0.050  [get_clocks {clk reg_clk}]
 
