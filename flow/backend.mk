@@ -41,6 +41,12 @@ export CTS_BUFFER_DISTANCE ?= 300
 export CTS_MAX_SKEW        ?= 0.15
 export CTS_BARE_BUFFER     ?= sg13g2_buf_4
 
+# SRAMs whose clock branch starts at their clock gate's output, by master,
+# and the tree levels by which such a gate is lifted (flow/cts.tcl)
+export SRAM_GATE_BRANCH    ?=
+export SRAM_GATE_LIFT      ?= 0
+export SRAM_GATE_LIFT_TOLERANCE ?= 0.05
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
@@ -112,7 +118,7 @@ endef
 
 BACKEND_SETTINGS = PORT_BUFFER PORT_BUFFER_PATTERN \
                    CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE \
-                   CTS_MAX_SKEW CTS_TOOL_ARGS CTS_BARE_BUFFER \
+                   CTS_MAX_SKEW CTS_TOOL_ARGS CTS_BARE_BUFFER SRAM_GATE_BRANCH SRAM_GATE_LIFT SRAM_GATE_LIFT_TOLERANCE \
                    SETUP_MARGIN HOLD_MARGIN HOLD_FLOOR MACRO_HOLD_UNCERTAINTY HOLD_DELAY_CELL \
                    ROUTE_RESERVES ROUTE_RESERVE_SCALES PIN_BAND \
                    ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS CHANNEL_LIMIT SPARE_OUTPUT_KEEPOUT \
@@ -144,3 +150,27 @@ $(FLOW)/final/$(DESIGN_NAME).png: $(FLOW)/final/$(DESIGN_NAME).odb flow/picture.
 	STAGE_DIR=$(FLOW)/final QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1 \
 	    || (tail -20 $(FLOW)/final/picture.log; exit 1)
+
+# ---------------------------------------------------------------------------
+# SRAM clock leads
+# ---------------------------------------------------------------------------
+
+# Each macro's clock lead over its capture registers and the slack of its
+# read and input paths, one session a corner. LEAD_STAGE names the stage;
+# LEAD_SPEF_slow and LEAD_SPEF_fast may give extracted wires, else they are
+# estimated from placement.
+LEAD_STAGE ?= cts
+
+.PHONY: sram-leads
+
+sram-leads: $(FLOW)/$(LEAD_STAGE)/sram_leads_slow.txt $(FLOW)/$(LEAD_STAGE)/sram_leads_fast.txt
+
+# $(call sram_leads,CORNER)
+define sram_leads
+$(FLOW)/$(LEAD_STAGE)/sram_leads_$(1).txt: $(FLOW)/$(LEAD_STAGE)/$(DESIGN_NAME).odb flow/sram_leads.tcl constraints/icf_func.sdc FORCE
+	STAGE_INPUT_DB=$$< FLOW_SDC=constraints/icf_func.sdc LEAD_CORNER=$(1) LEAD_REPORT=$$@ LEAD_SPEF=$(LEAD_SPEF_$(1)) \
+	    $$(call layout_reporting,flow/sram_leads.tcl,$$(@D)/sram_leads_$(1).log)
+	@cat $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call sram_leads,$(corner))))

@@ -115,12 +115,17 @@ proc input_of {inst} {
     return ""
 }
 
-# Output net of the first tree buffer below the clock port or clock gate
-proc tree_top {net} {
+# Output net of the first tree buffer below the clock port or clock gate,
+# or with at_gate set, the clock gate's own output net where a gate drives
+# the tree.
+proc tree_top {net {at_gate 0}} {
     while 1 {
         set upper [[input_of [[driver_of $net] getInst]] getNet]
         set driver [driver_of $upper]
         if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            if {$at_gate && $driver ne ""} {
+                return $upper
+            }
             return $net
         }
         set net $upper
@@ -144,12 +149,19 @@ proc mark_clock_output {buffer} {
     [[[$::block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
 }
 
-# Clock pins of each SRAM, grouped by the top of their tree
+# Clock pins of each SRAM, grouped by the top of their tree. The macros
+# named in SRAM_GATE_BRANCH start at their clock gate's output, one tree
+# buffer earlier.
+set gate_branch_masters {}
+if {[info exists ::env(SRAM_GATE_BRANCH)]} {
+    set gate_branch_masters $::env(SRAM_GATE_BRANCH)
+}
 lassign [macro_input_pins] macro_clock_pins
 set branches [dict create]
 foreach pin $macro_clock_pins {
     set iterm [$block findITerm [get_full_name $pin]]
-    set top [[tree_top [$iterm getNet]] getName]
+    set at_gate [expr {[lsearch -exact $gate_branch_masters [[[$iterm getInst] getMaster] getName]] >= 0}]
+    set top [[tree_top [$iterm getNet] $at_gate] getName]
     dict lappend branches $top [list [[$iterm getInst] getName] [get_full_name $pin]]
 }
 
@@ -207,6 +219,109 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Clock gates lifted
+# ---------------------------------------------------------------------------
+
+# A clock gate whose output starts SRAM branches may take its clock from
+# SRAM_GATE_LIFT tree levels higher up, so that those SRAMs are clocked
+# earlier. The gate's own tree keeps its arrival: buffers go in between
+# the gate and that tree until its root is clocked no earlier than before,
+# less SRAM_GATE_LIFT_TOLERANCE ns, at the slow corner. So the registers
+# behind the gate, which capture the SRAMs' read data, are never clocked
+# later than before.
+proc late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set delay_buffer sg13g2_buf_8
+set lift 0
+if {[info exists ::env(SRAM_GATE_LIFT)] && $::env(SRAM_GATE_LIFT) ne ""} {
+    set lift $::env(SRAM_GATE_LIFT)
+}
+set lifted 0
+foreach top_name [expr {$lift > 0 ? [dict keys $branches] : {}}] {
+    set top [$block findNet $top_name]
+    set gate [[driver_of $top] getInst]
+    if {[is_tree_cell $gate]} continue
+
+    # The gate's own tree: every load of its output but the SRAM root
+    set tree_loads {}
+    foreach iterm [$top getITerms] {
+        if {[$iterm isInputSignal] && ![string match sram_clkroot_* [[$iterm getInst] getName]]} {
+            lappend tree_loads [$iterm getName]
+        }
+    }
+    set before [late_arrival $tree_loads]
+
+    # The gate's clock from higher up the tree
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set net $old
+    for {set level 0} {$level < $lift} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} break
+        set net [[input_of [$driver getInst]] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    prune_tree $old
+
+    # Buffers between the gate and its tree, one at a time, as long as the
+    # tree's root stays no later than before. A buffer that would make it
+    # later is taken out again.
+    set box [$gate getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set loads $tree_loads
+    set added 0
+    estimate_parasitics -placement
+    set after [late_arrival $tree_loads]
+    while 1 {
+        if {$added >= 12} {
+            error "cts: the tree of [$gate getName] is still [format %.3f [expr {$before - $after}]] ns early after 12 buffers"
+        }
+        set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $location \
+            -buffer_name sram_gate_delay_${lifted}_$added -net_name sram_gate_delay_net_${lifted}_$added]
+        mark_clock_output $buffer
+        estimate_parasitics -placement
+        set trial [late_arrival $tree_loads]
+        if {$trial > $before} {
+            set inst [$block findInst [get_full_name $buffer]]
+            set in_net [[$inst findITerm A] getNet]
+            set out_net [[$inst findITerm X] getNet]
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $in_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            estimate_parasitics -placement
+            set after [late_arrival $tree_loads]
+            break
+        }
+        set after $trial
+        set loads [list [get_full_name $buffer]/A]
+        incr added
+    }
+    if {$after < $before - $::env(SRAM_GATE_LIFT_TOLERANCE)} {
+        error [format "cts: the tree of %s is %.3f ns early, more than the tolerance" [$gate getName] [expr {$before - $after}]]
+    }
+    puts [format "cts: clock gate %s lifted %d levels to %s, its tree's root at %.3f ns (before %.3f) with %d buffers" \
+        [$gate getName] $level [$net getName] $after $before $added]
+    incr lifted
+}
+if {$lifted} {
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------------------
 # Reports and save

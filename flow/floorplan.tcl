@@ -47,6 +47,12 @@ set qa $aspect
 set qb [expr {-2.0 * $margin * ($aspect + 1)}]
 set qc [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+
+# A grade that takes the base's place gives the base's die height instead,
+# and the rest follows from it as above.
+if {[info exists ::env(FIXED_DIE_HEIGHT)] && $::env(FIXED_DIE_HEIGHT) ne ""} {
+    set die_height [expr {$::env(FIXED_DIE_HEIGHT) - 1e-6}]
+}
 set margin_x    [expr {ceil($margin / $site_width - 1e-9) * $site_width}]
 set margin_y    [expr {ceil($margin / $row_height - 1e-9) * $row_height}]
 set core_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
@@ -56,6 +62,13 @@ set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site
 
 puts [format "floorplan: cells %.0f um2 (after scan), macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+if {[info exists ::env(FIXED_DIE_HEIGHT)] && $::env(FIXED_DIE_HEIGHT) ne ""} {
+    if {abs($die_height - $::env(FIXED_DIE_HEIGHT)) > 1e-6} {
+        error "floorplan: die height $die_height is not on whole rows for $::env(FIXED_DIE_HEIGHT) um"
+    }
+    puts [format "floorplan: fixed die, utilization at the trial's cell growth %.1f%%" \
+        [expr {100.0 * ($cell_area * $::env(CELL_GROWTH) + $macro_area) / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

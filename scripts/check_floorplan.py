@@ -300,8 +300,14 @@ def check_outline(design, sizes, settings, netlist_cells, report):
         report.check("outline", abs(utilization - target) <= band,
                      "utilization %.1f%% is more than %g points from %g%%" % (utilization, band, target))
 
+    # A grade that takes the base's place keeps the base's die height, and
+    # the die follows from it by the aspect alone.
+    if settings.get("FIXED_DIE_HEIGHT"):
+        report.check("outline", abs(height - float(settings["FIXED_DIE_HEIGHT"])) < 1e-3,
+                     "die height %.2f um is not the fixed %s um" % (height, settings["FIXED_DIE_HEIGHT"]))
+
     # The core must follow from the synthesized area by the sizing rule.
-    if netlist_cells is not None:
+    elif netlist_cells is not None:
         synth_area = 0.0
         for master, count in netlist_cells.items():
             scan = re.sub(r"^sg13g2_dfrbp(q?)_", r"sg13g2_sdfrbp\1_", master)
