@@ -7,10 +7,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 
-# The 12-tap derivative is built by the same rules, in a make of its own
-# with DERIVATIVE=t12 and the settings of flow/t12.mk.
+# The 12-tap derivative and the 140 MHz grade are built by the same rules,
+# each in a make of its own: DERIVATIVE=t12 with the settings of
+# flow/t12.mk, DERIVATIVE=f140 with those of flow/f140.mk.
 ifeq ($(DERIVATIVE),t12)
 include flow/t12.mk
+endif
+ifeq ($(DERIVATIVE),f140)
+include flow/f140.mk
 endif
 
 FLOW        ?= build/flow
@@ -20,9 +24,9 @@ FEEDS_FILE  ?= signoff/icf.feeds.toml
 SIGNOFF_CONFIG    ?= icf
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Sign-off gives each mode its period from the configuration, so the
-# derivative's flow period is kept out of its environment.
-SIGNOFF_RUN = env -u CLK_PERIOD signoff run
+# Sign-off gives each mode its period and uncertainty from the
+# configuration, so the flow's own are kept out of its environment.
+SIGNOFF_RUN = env -u CLK_PERIOD -u CLK_SETUP_UNCERTAINTY signoff run
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 STAMP        = scripts/stamp.sh
 
@@ -32,12 +36,13 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/fix.mk
 include flow/derivative.mk
+include flow/grade.mk
 include flow/views.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all flow synth floorplan scan pdn place stitch spares timing taps equiv equiv-synth equiv-routed early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
-        check-floorplan check-floorplan-test check-masks-test signoff-ci signoff-ci-fix ci clean FORCE
+        check-floorplan check-floorplan-test check-masks-test check-same-place-test signoff-ci signoff-ci-fix ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -146,7 +151,7 @@ $(FLOW)/spares/$(DESIGN_NAME).odb $(FLOW)/spares/$(DESIGN_NAME).def $(FLOW)/spar
 
 # Revision A at 8.850 ns and revision B at 8.511 ns, from the same
 # constraints and the same placed database.
-PERIODS = 8.850 $(REVISION_B_PERIOD)
+PERIODS ?= 8.850 $(REVISION_B_PERIOD)
 
 timing: $(foreach period,$(PERIODS),$(FLOW)/timing/summary_$(period).txt)
 
@@ -193,6 +198,13 @@ check-masks-test:
 	python3 scripts/compare_masks.py tests/cases/masks/base.gds tests/cases/masks/metal_changed.gds
 	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds
 
+# The outline comparison must pass a layout that differs in cells alone,
+# and refuse a moved pin, a moved strap and a turned macro.
+check-same-place-test:
+	python3 scripts/compare_outline.py tests/cases/outline/reference.def tests/cases/outline/same_place.def
+	for case in moved_pin moved_strap turned_macro; do \
+	    python3 scripts/compare_outline.py --expect-fail tests/cases/outline/reference.def tests/cases/outline/$$case.def || exit 1; done
+
 signoff-ci:
 	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(SIGNOFF_CONFIG)
 
@@ -236,7 +248,7 @@ signoff:
 	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
 	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
 	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
-	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff views check-clocks
+	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff views check-clocks
 
 # The small picture of the README: revision A1 with its spare cells marked,
 # the used ones red and the free ones white, in 64 colours.
@@ -246,7 +258,7 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
 
 ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
-    t12-signoff-ci t12-flow t12-equiv t12-early
+    t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \

@@ -12,6 +12,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('design')
     parser.add_argument('--prefix', required=True)
+    parser.add_argument('--clock', action='append', default=[], metavar='PORT=NS',
+                        help='period and target of a clock port, for a grade at another period')
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -29,6 +31,14 @@ def main():
     design['bench']['files'] = [moved(path) for path in design['bench']['files']]
     design['bench']['inc'] = [moved(path) for path in design['bench']['inc']]
     design['model'] = moved(design['model'])
+
+    for setting in args.clock:
+        port, _, period = setting.partition('=')
+        clocks = [clock for clock in design['clocks'] if clock['port'] == port]
+        if len(clocks) != 1 or not period:
+            raise SystemExit(f'fix_design: --clock {setting} names no single clock of the design')
+        clocks[0]['period_ns'] = float(period)
+        clocks[0]['target_ns'] = float(period)
     print(json.dumps(design, indent=2))
 
 
