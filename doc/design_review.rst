@@ -459,3 +459,80 @@ Specification.
 The review also found that the RTL scales to 12 taps as written (delay
 line, lane slots and sum, 4-bit indices and the matrix addresses at 78 of
 256 words), with latency and acceptance unchanged.
+
+***********************
+6 Review of Release 1.4
+***********************
+
+The plan of release 1.4, the grade ``icf_f140`` at 7.142 ns from the fixed
+RTL at 8 taps in the base's outline, was reviewed once, by reading, against
+the requirements, the plan, the run records of the block and the SRAM
+Liberty files. One serious and three minor faults were found and
+corrected. The findings are listed in the following table. Section numbers
+refer to the PAREDES-ICF Block Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-32
+     - The routed block clocks the 512x32 banks 0.50 ns ahead of their
+       capture registers, and their read paths had +1.591 ns at 8.850 ns
+       with 0.2655 ns of uncertainty: -0.066 ns at 7.142 ns with
+       0.2143 ns. The plan's minimum lead of 0.4 ns fails by about
+       0.17 ns, since its budget left out the derate on both clock
+       branches, the scan flop's setup and the wire.
+     - Serious
+     - The lead is at least 0.7 ns at the slow corner. The banks'
+       branches start at the probe clock gate's output, and the gate
+       takes its clock three tree levels higher, with buffers in front of
+       its own tree so that the capture registers are not clocked later;
+       a placed trial confirmed it first (14.3).
+     - The placed trials (run R24: 0.752 ns least), the routed leads on
+       extracted wires (run R25: 0.763 ns least) and the grade's sign-off
+       setup check (run R26)
+   * - DR-33
+     - The plan's failing paths came from release 1.0's layout before the
+       SRAM chains and clock gates (421 endpoints at up to -0.338 ns at
+       7.2 ns). The release 1.2 base gives -0.196 ns at 7.142 ns, and its
+       worst path is the probe length into the engine's stretch offset,
+       which the plan did not name.
+     - Medium
+     - The grade started by timing the routed base of release 1.2 at
+       7.142 ns with 0.2143 ns, and the failing endpoints were counted by
+       class (14.4).
+     - Run R23a: 136 endpoints, -0.196 ns on the stretch offset,
+       -0.036 ns on the 512x32 reads, -0.145 ns on products, -0.120 ns
+       on the others
+   * - DR-34
+     - The power goal of 43.4 mW scaled release 1.1's adoption threshold
+       of 35.0 mW, not a figure of the block, and would pass a grade that
+       lost 40% of the clock gates' saving.
+     - Medium
+     - The goal is 38.0 mW: the measured 28.37 mW scaled to 7.142 ns
+       (35.2 mW) with 8% for faster cells and longer SRAM chains. It is
+       in the grade's locked limits (14.5).
+     - The grade's power goal (run R26)
+   * - DR-35
+     - The base's flow repairs with a setup margin of 0.339 ns toward
+       revision B's period. Kept for the grade, it would repair toward
+       6.803 ns, with hundreds more endpoints to upsize against an area
+       allowance of 29,400 um2.
+     - Medium
+     - The grade's flow sets its own period, 7.142 ns, and a margin of
+       0.05 ns, with no revision B step (``flow/f140.mk``, 14.4).
+     - The grade's flow settings and its routed cell area (run R25:
+       862,419 um2, 8,825 um2 over the base's, 53.3%)
+
+The review also found sound: 0.2143 ns is 3% of 7.142 ns; the sample ports
+keep 3.5 ns and the flags 2.7 ns into registers at the ports; the 256x48
+and two-port reads and the SRAM input paths keep about 1 ns and 3 ns; hold
+at the capture registers against fast-corner access of 1.9 ns to 2.4 ns;
+the area allowances of about 883,000 um2 in the base's outline and
+892,000 um2 in the locked die; the IR drop, the clock-crossing bounds, the
+reset recovery, the update bound and scan shift.

@@ -367,6 +367,10 @@ Release 1.3 adds the 12-tap derivative ``icf_t12`` (section 8) and changes
 nothing in revisions A, B, A1 and B1, whose views and the chip's floorplan
 for them are kept.
 
+Release 1.4 adds the 140 MHz grade ``icf_f140`` (section 9) in the place of
+``icf``, with the same outline, pins, straps and feed points, and changes
+nothing in revisions A, B, A1 and B1 or in the derivative.
+
 ********************
 8 Derivative icf_t12
 ********************
@@ -429,3 +433,62 @@ names and contents of section 5. Its ``icf_func.sdc`` carries 8.850 ns, the
 period of the derivative's locked limits. The same database is signed off
 at 8.511 ns, so a top built for 117.5 MHz times the same views with the
 ``clk`` period set to 8.511 ns.
+
+***********************
+9 Grade icf_f140
+***********************
+
+The grade ``icf_f140`` is the block with ``clk`` at 140 MHz (7.142 ns), for
+a chip that wants the shorter re-convergence after a probe: 191 cycles take
+1.36 us. It is the fixed RTL of revisions A1 and B1 at 8 taps, so its
+function, ``INFO``, ports, pin order and sides, modes, resets, scan chains,
+``reg_clk`` and port budgets in ns are those of ``icf`` (sections 2 and 3),
+and its error counters follow the rule of revisions A1 and B1 (PAREDES-ICF
+Interface Datasheet, section 5.5). It was laid out again for 7.142 ns and is
+signed off at that period (PAREDES-ICF Block Specification, section 14).
+
+The grade takes the place of ``icf``. Its die (2,540.16 x 1,270.08 um),
+core, macro places and orientations, pin positions and layers, TopMetal1
+straps and feed points equal those of release 1.2 (sections 1, 2 and 4),
+which ``make f140-check-same-place`` and the grade's sign-off confirm, so
+the chip's floorplan, its TopMetal2 straps and the 3,304,000 um2 reserve
+serve either grade. ``signoff/icf.feeds.toml`` holds the feed points of
+both. The views keep the cell name ``icf`` and the file names of section 5,
+so a chip places one grade for both channels and must not mix the views of
+``icf``, ``icf_t12`` and ``icf_f140``. Its ``icf_func.sdc`` carries
+7.142 ns and 0.2143 ns of setup uncertainty.
+
+The figures that differ from those of ``icf`` are listed in the following
+table. The clock figures are from each design's views (``make views-reva``
+and ``make views-f140``), read as in section 3.2; the release 1.2 column is
+revision A's, whose layout A1 shares.
+
+===================================== ============================ ============================
+Item                                  ``icf``, release 1.2         ``icf_f140``, release 1.4
+===================================== ============================ ============================
+``clk`` in ``func``                   113 MHz (A, A1), 117.5 MHz   140 MHz, 7.142 ns, setup
+                                      (B, B1)                      uncertainty 0.2143 ns
+``clk`` insertion, slow, ns           1.972 (1.854 to 2.095)       1.959 (1.847 to 2.042)
+``clk`` insertion, typical, ns        1.237 (1.152 to 1.300)       1.235 (1.158 to 1.290)
+``clk`` insertion, fast, ns           0.828 (0.771 to 0.861)       0.833 (0.784 to 0.871)
+``reg_clk`` insertion, slow, ns       0.216                        0.222
+SRAMs ahead of the earliest           0.506 ns                     0.748 ns
+register, slow
+512x32 banks ahead of their capture   0.60 to 0.82 ns              0.76 to 0.96 ns
+registers, slow
+Other SRAMs ahead of their capture    1.20 to 1.32 ns              1.11 to 1.26 ns
+registers, slow
+Workload power                        28.4 mW (A1), 29.5 mW (B1)   see section 14.5 of the
+                                                                   specification
+===================================== ============================ ============================
+
+The 512x32 banks are clocked further ahead in the grade because their
+access does not shrink with the period: their branches start at the probe
+clock gate, and the gate takes its clock from the top of the tree. A top
+that balances its registers against the block counts the mean insertion
+above, as in section 3.2.
+
+``make views-f140`` writes the grade's views into ``build/views/f140/``
+from ``build/f140/flow/final/``: the GDS, the LEF, the routed netlists, the
+SPEF and Liberty views at the three corners and the SDC files, with the
+names and contents of section 5.

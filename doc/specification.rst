@@ -1380,3 +1380,157 @@ Static IR drop, % of the supply  0.071                       0.074
 Workload power, mW               33.8                        35.1
 Die area, um2                    3,621,709                   3,621,709
 ================================ =========================== ===========================
+
+*************************************
+14 Release 1.4, the 140 MHz Grade
+*************************************
+
+Release 1.4 adds the grade ``icf_f140``, the block with ``clk`` at 140 MHz
+(7.142 ns). The update bound is counted in cycles, so the faster clock
+shortens the re-convergence after a probe: 191 cycles at 8 taps take
+1.36 us instead of 1.69 us. The grade is the fixed RTL of revisions A1 and
+B1 at 8 taps, unchanged, so its function, cycle counts, ports, pin order,
+memories and modes are theirs. It keeps the base's outline, macro places
+and orientations, pin positions, grid and feed points, so that the chip top
+takes either grade in the same place. Only synthesis, placement, the clock
+tree, repair and routing are made again. It is a new layout, not an ECO,
+so it has no round caps and no frozen table. Releases 1.0 to 1.3 stay as
+they are.
+
+==========================
+14.1 Sources and Budgets
+==========================
+
+``make f140-src`` writes the grade's design file from that of the fixed
+sources (``make fix-src``), with ``clk`` at 7.142 ns; the sources are not
+copied. The layout is built by the rules of the base in a make of its own
+with ``DERIVATIVE=f140``, which reads ``flow/f140.mk`` after
+``flow/config.mk`` and writes into ``build/f140``. Each target of the grade
+is also reached from the top with the prefix ``f140-``.
+
+The functional constraints take the period from ``CLK_PERIOD`` and the
+setup uncertainty of ``clk`` from ``CLK_SETUP_UNCERTAINTY`` (0.2655 ns when
+unset, as in every earlier revision). The grade sets 7.142 ns and 0.2143 ns,
+3% of its period, for synthesis, every layout stage and sign-off. The hold
+uncertainty stays 0.05 ns, the port budgets keep their values in ns, and
+``reg_clk`` and scan shift are unchanged. The sample inputs then keep
+3.5 ns and the frame flags 2.7 ns into registers at the ports.
+
+==============================
+14.2 Synthesis and Outline
+==============================
+
+Synthesis targets 7.142 ns with the base's script and settings. Against
+the same sources at 8.850 ns it gives 45,027 cells against 43,687 (+3.1%;
+sign-off counts 45,017 against 43,677) and 673,709 um2 of standard cells
+against 664,032 um2 (+1.5%), with the same 5,875 registers and 601 clock
+gate cells (run R23b).
+
+``FIXED_DIE_HEIGHT`` in ``flow/f140.mk`` gives the floorplan script the
+base's die height of 1,270.08 um, from which the same script derives the
+base's die of 2,540.16 x 1,270.08 um and core of 2,517.12 x 1,247.40 um,
+and the same scripts place the macros, channels, pins and grid from them.
+The floorplan check then holds the die height instead of the sizing rule of
+section 8.1. The outline holds while the routed utilization stays within
+one point of 53%, about 883,000 um2 of routed standard cells. The grade
+routed at 862,419 um2 and 53.3% (run R25), so the die was not derived
+again. ``make f140-check-same-place`` compares the routed grade with the
+routed base: die, every pin's layer, position and net, every macro's
+master, position and orientation, and every shape of the supply nets.
+Sign-off compares the feed points built from the grade's layout with the
+base's (``signoff/icf.feeds.toml``).
+
+==============================
+14.3 The 512x32 Clock Lead
+==============================
+
+No sizing shortens a macro's access, and the 512x32 banks' read paths had
+-0.036 ns at 7.142 ns in the routed base (run R23a), with leads of 0.60 to
+0.82 ns over their capture registers at the slow corner. The banks and
+their capture registers all stand behind the probe clock gate, which is a
+leaf of ``clk``'s tree. Two settings of the tree stage make the lead:
+
+1. The banks' branches start at the gate's output instead of below the
+   first buffer of its tree (``SRAM_GATE_BRANCH`` names the 512x32 macro).
+2. The gate takes its clock three tree levels higher, from the output of
+   the tree's root buffer (``SRAM_GATE_LIFT`` 3). Buffers then go in one at
+   a time between the gate and its own tree as long as that tree's root is
+   clocked no later than before the lift, at the slow corner, and it must
+   end within 0.05 ns of before (``SRAM_GATE_LIFT_TOLERANCE``). The
+   registers behind the gate, which capture the banks' read data and feed
+   the bank select, are thus never clocked later to make the lead.
+
+The lead is taken from the banks' input paths. ``make sram-leads`` reports
+each macro's lead and the slack of its read and input paths at one stage,
+one session a corner. The placed trials are in run R24, and the routed
+figures on extracted wires are listed in the following table (run R25).
+
+=============================== ================= =================
+Item                            Release 1.2 base  ``icf_f140``
+=============================== ================= =================
+512x32 lead, slow corner        0.599 to 0.816 ns 0.763 to 0.961 ns
+512x32 lead, fast corner        0.247 to 0.327 ns 0.325 to 0.405 ns
+512x32 read setup, slow         --                +0.533 ns or more
+512x32 input setup, slow        --                +2.668 ns or more
+Hold at the capture registers   --                +1.773 ns or more
+Other macros' lead, slow        1.196 to 1.321 ns 1.113 to 1.258 ns
+``clk`` insertion, slow         1.972 ns          1.959 ns
+Register spread, slow           0.241 ns          0.195 ns
+=============================== ================= =================
+
+=============================
+14.4 Closure at 7.142 ns
+=============================
+
+Placement, the tree, repair and routing target 7.142 ns with a repair
+setup margin of 0.05 ns, and the flow has no revision B step. Repair closed
+every path on placement estimates, and the routed layout has +0.532 ns of
+setup at the slow corner and +0.107 ns of hold at the fast corner in the
+flow's timing, no overflow and no router violation (run R25).
+
+The stretch offset's path, from the probe length into the engine's offset,
+was the worst path of the base at 7.142 ns. Synthesis at the grade's
+period built it of 36 cells before repair and 33 routed, against 42 in the
+base, with 5.36 ns from clock pin to data pin against 6.64 ns, so no sizing
+was needed (run R23b).
+
+The spare plan of section 12.2 is repeated in the base's core: 64 groups of
+nine on the 200 um grid and the cluster of 280 beside the register block,
+856 spares with 260 tie cells. The route keeps Metal2 clear over each open
+spare output as in section 13.5, and ``make f140-check-spare-access`` finds
+0 of the 784 open outputs shut in. The last hold round on extracted wires
+keeps the floor of section 12.3.
+
+==============
+14.5 Sign-off
+==============
+
+``signoff/icf_f140.toml`` includes the grade's locked limits
+(``signoff/icf_f140.limits.toml``), the base's feed points and the common
+settings, reads the grade's design file, times ``func`` with
+``CLK_PERIOD=7.142`` and ``CLK_SETUP_UNCERTAINTY=0.2143``, and runs the power
+workload at 7.142 ns. The goals of the limits are 8 taps, the update bound
+scaled to 12 taps at most 450 cycles, latency 6 with spread 0, acceptance 4,
+power at most 38.0 mW, and the die area of ``icf``, 3,304,000 um2.
+``make f140-signoff-run`` runs it, and ``make f140-all-signoff`` runs it
+with the proofs, ``check-routed``, ``check-same-place``,
+``check-spare-access``, scan shift and four-state reset on the routed
+netlist. ``make signoff`` runs it after the derivative. The figures are
+those of run R26.
+
+The figures of the recorded sign-off are listed in the following table.
+
+================================ ==================================
+Figure                           R26, 7.142 ns
+================================ ==================================
+Verdict                          SIGNOFF PASS, 30 checks
+Setup WNS, slow corner, ``func`` +0.536 ns, a 512x32 read
+Hold WNS, fast, ``func``         +0.086 ns
+Hold WNS, fast, ``shift``        +0.073 ns
+Static IR drop, % of the supply  0.056
+Workload power                   35.5 mW (goal 38.0 mW)
+Cells at synthesis (sign-off)    45,017
+Routed standard-cell area        862,419 um2, 53.3%
+Die area                         3,226,206 um2 (goal 3,304,000 um2)
+Update interval at 8 taps        191 cycles, 429.75 scaled to 12
+================================ ==================================

@@ -62,6 +62,11 @@ R20c  (d0ca74a)    12   route fails  --       --       --              --       
 R20d  (d0ca74a)    12   routed       +1.377   0        +1.038, 0       +0.119   0        0     1,053,954  r20
 R21a  (a74b4df)    12   sign-off T   +1.313   0        +0.974, 0       +0.078   0        0     1,053,954  r21
 R21b  (a74b4df)    12   sign-off T   +1.313   0        +0.974 B, 0     +0.078   0        0     1,053,954  r21
+R23a  (baf3b11)    8    base, 7.142  -0.196 G -6.851   --              --       --       --    853,594    r23
+R24a  (78353f8)    8    tree trial   -0.302 G -0.946   --              -0.031   --       --    852,311    r24
+R24f  (78353f8)    8    tree trial   -0.302 G -1.042   --              +0.040   --       --    852,358    r24
+R25   (a147ed7)    8    routed G     +0.532 G 0        --              +0.107   0        0     862,419    r25
+R26   (a147ed7)    8    sign-off G   +0.536 G 0        --              +0.073   0        0     862,419    r26
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -85,6 +90,14 @@ R21b (marked B), from one database; R21a's 8.511 ns figure is R21b's.
 "route fails" is a route stage that ended with the router's violations. R05c ended with SIGNOFF PASS, with lock not applicable in its
 clone, which had no locked limits beside it; lock passes in the project's own
 checkout.
+
+Rows marked G are the 140 MHz grade ``icf_f140`` and its start: WNS and
+TNS at 7.142 ns with 0.2143 ns of uncertainty. R23a is the routed base of
+release 1.2 timed by sign-off at that period; R24a and R24f are the tree
+stage before repair, on placement estimates, with the branches from the
+probe clock gate alone and with the gate lifted three levels (R24b to R24e
+in ``r24_f140_tree_trials.rst`` are trials of the lead alone). R26's hold
+is ``shift``'s at the fast corner, ``func``'s being +0.086 ns.
 
 2 Records
 =========
@@ -115,10 +128,16 @@ Record                                   Subject
 ``r20_t12_closure.rst``                  Closure at 8.511 ns and spare pin access
 ``r21_t12_signoff.rst``                  Recorded sign-off of the derivative at both periods
 ``r22_release.rst``                      Release 1.3, every design with the release bars
-``signoff.csv``                          Figures of R17a to R17d and R21a, R21b, written by
+``r23_f140_start.rst``                   140 MHz grade: the base timed at 7.142 ns, synthesis
+``r24_f140_tree_trials.rst``             140 MHz grade: placed trials of the 512x32 lead
+``r25_f140_closure.rst``                 140 MHz grade: closure, SRAM leads, own scripts
+``r26_f140_signoff.rst``                 Recorded sign-off of the 140 MHz grade
+``signoff.csv``                          Figures of R17a to R17d, R21a, R21b and R26, written by
                                          ``signoff run --record``
 ``icf_layout.png``                       Revision A1 of R17 with its spares, drawn by
                                          ``make readme-picture``
 ``icf_t12_layout.png``                   The derivative of R21 with its spares, drawn by
                                          ``make t12-picture``
+``icf_f140_layout.png``                  The 140 MHz grade of R26 with its spares, drawn by
+                                         ``make f140-picture``
 ======================================== ================================================

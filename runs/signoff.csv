@@ -57,6 +57,25 @@ icf_b1,synth_cells,43677
 icf_b1,timed_endpoints,35792
 icf_b1,update_cycles_at_12_taps,429.75
 icf_b1,wire_length_um,2.94281e+06
+icf_f140,bench_accept_cycles,4
+icf_f140,bench_latency_cycles,6
+icf_f140,bench_taps,8
+icf_f140,bench_update_cycles,191
+icf_f140,cell_area_um2,862419
+icf_f140,core_area_um2,3.13986e+06
+icf_f140,die_area_um2,3.22621e+06
+icf_f140,excepted_endpoints,486
+icf_f140,exceptions,24
+icf_f140,hold_slack_ns,0.072905
+icf_f140,latency_spread_cycles,0
+icf_f140,max_delays_ns,40.992
+icf_f140,period_ns,7.142
+icf_f140,power_mw,35.5215
+icf_f140,setup_slack_ns,0.535887
+icf_f140,synth_cells,45017
+icf_f140,timed_endpoints,35789
+icf_f140,update_cycles_at_12_taps,429.75
+icf_f140,wire_length_um,2.97016e+06
 icf_revb,bench_accept_cycles,4
 icf_revb,bench_latency_cycles,6
 icf_revb,bench_taps,8
