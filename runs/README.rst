@@ -66,7 +66,7 @@ R23a  (baf3b11)    8    base, 7.142  -0.196 G -6.851   --              --       
 R24a  (78353f8)    8    tree trial   -0.302 G -0.946   --              -0.031   --       --    852,311    r24
 R24f  (78353f8)    8    tree trial   -0.302 G -1.042   --              +0.040   --       --    852,358    r24
 R25   (a147ed7)    8    routed G     +0.532 G 0        --              +0.107   0        0     862,419    r25
-R26   (a147ed7)    8    sign-off G   +0.536 G 0        --              +0.073   0        0     862,419    r26
+R26   a147ed7      8    sign-off G   +0.536 G 0        --              +0.073   0        0     862,419    r26
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its

@@ -10,8 +10,9 @@ R26 Recorded Sign-off of the 140 MHz Grade
 =====
 
 ``make f140-signoff-run SIGNOFF_FLAGS=--record`` ran in the project's
-checkout, in the working tree that commit a147ed7 and the next one took in
-(the committed feed file naming its source without the build folder), on
+checkout on commit a147ed7, whose working tree held only documents not yet
+committed (the committed feed file names its source without the build
+folder from that commit on), on
 the grade's database of R25, with 8 threads and the kit's extra DRC rules.
 It took 28 minutes, for which DRC ran beside the other checks.
 ``runs/signoff.csv`` holds the 19 figures that it recorded.
