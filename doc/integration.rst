@@ -478,8 +478,8 @@ register, slow
 registers, slow
 Other SRAMs ahead of their capture    1.20 to 1.32 ns              1.11 to 1.26 ns
 registers, slow
-Workload power                        28.4 mW (A1), 29.5 mW (B1)   see section 14.5 of the
-                                                                   specification
+Workload power                        28.4 mW (A1), 29.5 mW (B1)   35.5 mW at 7.142 ns (run R26)
+Static IR drop in the block           0.050% (A1)                  0.056% (run R26)
 ===================================== ============================ ============================
 
 The 512x32 banks are clocked further ahead in the grade because their
