@@ -67,6 +67,7 @@ R24a  (78353f8)    8    tree trial   -0.302 G -0.946   --              -0.031   
 R24f  (78353f8)    8    tree trial   -0.302 G -1.042   --              +0.040   --       --    852,358    r24
 R25   (a147ed7)    8    routed G     +0.532 G 0        --              +0.107   0        0     862,419    r25
 R26   a147ed7      8    sign-off G   +0.536 G 0        --              +0.073   0        0     862,419    r26
+R27g  03b268d      8    release G    +0.536 G 0        --              +0.073   0        0     862,419    r27
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -132,6 +133,7 @@ Record                                   Subject
 ``r24_f140_tree_trials.rst``             140 MHz grade: placed trials of the 512x32 lead
 ``r25_f140_closure.rst``                 140 MHz grade: closure, SRAM leads, own scripts
 ``r26_f140_signoff.rst``                 Recorded sign-off of the 140 MHz grade
+``r27_release.rst``                      Release 1.4, every design with the release bars
 ``signoff.csv``                          Figures of R17a to R17d, R21a, R21b and R26, written by
                                          ``signoff run --record``
 ``icf_layout.png``                       Revision A1 of R17 with its spares, drawn by
