@@ -41,8 +41,9 @@ export CTS_BUFFER_DISTANCE ?= 300
 export CTS_MAX_SKEW        ?= 0.15
 export CTS_BARE_BUFFER     ?= sg13g2_buf_4
 
-# SRAMs whose clock branch starts at their clock gate's output, by master,
-# and the tree levels by which such a gate is lifted (flow/cts.tcl)
+# SRAMs whose clock branch starts at their clock gate's output, by master
+# or instance pattern, and the tree levels by which such a gate is lifted
+# (flow/cts.tcl)
 export SRAM_GATE_BRANCH    ?=
 export SRAM_GATE_LIFT      ?= 0
 export SRAM_GATE_LIFT_TOLERANCE ?= 0.05

@@ -150,17 +150,27 @@ proc mark_clock_output {buffer} {
 }
 
 # Clock pins of each SRAM, grouped by the top of their tree. The macros
-# named in SRAM_GATE_BRANCH start at their clock gate's output, one tree
-# buffer earlier.
-set gate_branch_masters {}
+# that SRAM_GATE_BRANCH names, by master or by an instance pattern, start
+# at their clock gate's output, one tree buffer earlier.
+set gate_branch_patterns {}
 if {[info exists ::env(SRAM_GATE_BRANCH)]} {
-    set gate_branch_masters $::env(SRAM_GATE_BRANCH)
+    set gate_branch_patterns $::env(SRAM_GATE_BRANCH)
 }
+
+proc on_gate_branch {inst} {
+    foreach pattern $::gate_branch_patterns {
+        if {[[$inst getMaster] getName] eq $pattern || [string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 lassign [macro_input_pins] macro_clock_pins
 set branches [dict create]
 foreach pin $macro_clock_pins {
     set iterm [$block findITerm [get_full_name $pin]]
-    set at_gate [expr {[lsearch -exact $gate_branch_masters [[[$iterm getInst] getMaster] getName]] >= 0}]
+    set at_gate [on_gate_branch [$iterm getInst]]
     set top [[tree_top [$iterm getNet] $at_gate] getName]
     dict lappend branches $top [list [[$iterm getInst] getName] [get_full_name $pin]]
 }

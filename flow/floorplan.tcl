@@ -91,18 +91,20 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # Macros
 # ---------------------------------------------------------------------------
 
-proc macros_of {master_name} {
+# Macros are found by use, from the unit that holds them, and sized from
+# their masters.
+proc macros_under {unit} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
+        if {[[$inst getMaster] isBlock] && [string match $unit.* [$inst getName]]} {
             lappend found [$inst getName]
         }
     }
     return [lsort -dictionary $found]
 }
 
-proc macro_size {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
+proc macro_size {name} {
+    set master [[$::block findInst $name] getMaster]
     return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
@@ -118,16 +120,27 @@ proc place_at {name x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set matrix_banks [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist]
-set probe_banks  [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
-set two_ports    [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-if {[llength $matrix_banks] != 2 || [llength $probe_banks] != 6 || [llength $two_ports] != 2} {
-    error "floorplan: expected 2, 6 and 2 macros, found [llength $matrix_banks], [llength $probe_banks] and [llength $two_ports]"
+set matrix_banks     [macros_under u_rls]
+set probe_banks      [macros_under u_probe]
+set prefix_buffer    [macros_under u_prefix]
+set difference_queue [macros_under u_diff_queue]
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+if {[llength $matrix_banks] != 2 || [llength $probe_banks] % 2 != 0 || [llength $probe_banks] == 0
+    || [llength $prefix_buffer] != 1 || [llength $difference_queue] != 1
+    || $macro_count != 4 + [llength $probe_banks]} {
+    error "floorplan: expected 2 matrix banks, probe banks in two equal buffers, one prefix buffer and one queue,\
+        found [llength $matrix_banks], [llength $probe_banks], [llength $prefix_buffer] and [llength $difference_queue]\
+        of $macro_count macros"
 }
 
-lassign [macro_size RM_IHPSG13_1P_256x48_c2_bm_bist] matrix_width matrix_height
-lassign [macro_size RM_IHPSG13_1P_512x32_c2_bm_bist] probe_width probe_height
-lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] two_port_width two_port_height
+lassign [macro_size [lindex $matrix_banks 0]] matrix_width matrix_height
+lassign [macro_size $prefix_buffer] prefix_width prefix_height
+lassign [macro_size $difference_queue] queue_width queue_height
 
 set halo    $::env(MACRO_HALO)
 set channel $::env(PROBE_CHANNEL)
@@ -139,25 +152,58 @@ place_at [lindex $matrix_banks 0] $matrix_x 0 MX
 place_at [lindex $matrix_banks 1] [expr {$matrix_x + $matrix_width + $gap}] 0 MX
 
 # Probe buffer A on the west edge and B on the east edge, each stacked from
-# the south with its pins north into the channel above.
-set probe_pitch [expr {ceil(($probe_height + $channel) / $row_height) * $row_height}]
-foreach bank [lrange $probe_banks 0 2] level {0 1 2} {
-    place_at $bank 0 [expr {$level * $probe_pitch}] MX
+# the south with its pins north into the channel above. The banks of a
+# buffer go up in the order of their names, or with the master named in
+# PROBE_SOUTH_BANK at the south end where the banks differ in size.
+set buffer_size [expr {[llength $probe_banks] / 2}]
+set buffer_a [lrange $probe_banks 0 [expr {$buffer_size - 1}]]
+set buffer_b [lrange $probe_banks $buffer_size end]
+
+proc stack_order {banks} {
+    if {![info exists ::env(PROBE_SOUTH_BANK)] || $::env(PROBE_SOUTH_BANK) eq ""} {
+        return $banks
+    }
+    set south {}
+    set rest {}
+    foreach bank $banks {
+        if {[[[$::block findInst $bank] getMaster] getName] eq $::env(PROBE_SOUTH_BANK)} {
+            lappend south $bank
+        } else {
+            lappend rest $bank
+        }
+    }
+    return [concat $south $rest]
 }
-foreach bank [lrange $probe_banks 3 5] level {0 1 2} {
-    place_at $bank [expr {$core_width - $probe_width}] [expr {$level * $probe_pitch}] MX
+set buffer_a [stack_order $buffer_a]
+set buffer_b [stack_order $buffer_b]
+
+# Each bank starts on a whole row at least a channel above the one below.
+set probe_width 0.0
+set probe_levels {}
+set level_y 0.0
+foreach bank $buffer_a {
+    lassign [macro_size $bank] width height
+    set probe_width [expr {max($probe_width, $width)}]
+    lappend probe_levels $level_y $height
+    set level_y [expr {$level_y + ceil(($height + $channel) / $row_height) * $row_height}]
+}
+foreach bank $buffer_a {level_y -} $probe_levels {
+    place_at $bank 0 $level_y MX
+}
+foreach bank $buffer_b {level_y height} $probe_levels {
+    lassign [macro_size $bank] width_b height_b
+    if {$height_b != $height} {
+        error "floorplan: probe bank $bank is not the size of its west twin"
+    }
+    place_at $bank [expr {$core_width - $width_b}] $level_y MX
 }
 
 # Prefix buffer in the north-west corner next to the ingress, difference
 # queue in the north-east corner, both with pins south.
-set prefix_buffer [lsearch -inline -glob $two_ports *prefix*]
-if {$prefix_buffer eq ""} {
-    set prefix_buffer [lindex $two_ports 0]
-}
-set difference_queue [lsearch -inline -exact -not $two_ports $prefix_buffer]
-set top_y [expr {floor(($core_height - $two_port_height) / $row_height) * $row_height}]
-place_at $prefix_buffer 0 $top_y R0
-place_at $difference_queue [expr {$core_width - $two_port_width}] $top_y R0
+set prefix_y [expr {floor(($core_height - $prefix_height) / $row_height) * $row_height}]
+set queue_y  [expr {floor(($core_height - $queue_height) / $row_height) * $row_height}]
+place_at $prefix_buffer 0 $prefix_y R0
+place_at $difference_queue [expr {$core_width - $queue_width}] $queue_y R0
 
 # ---------------------------------------------------------------------------
 # Macro checks
@@ -197,9 +243,9 @@ set depth     $::env(MOUTH_DEPTH)
 set density   $::env(MOUTH_DENSITY)
 set west_edge [expr {$margin_x + $probe_width + $halo}]
 set east_edge [expr {$margin_x + $core_width - $probe_width - $halo}]
-foreach level {0 1} {
-    set channel_low  [expr {$margin_y + $level * $probe_pitch + $probe_height}]
-    set channel_high [expr {$margin_y + ($level + 1) * $probe_pitch}]
+foreach {level_y height} [lrange $probe_levels 0 end-2] {next_y -} [lrange $probe_levels 2 end] {
+    set channel_low  [expr {$margin_y + $level_y + $height}]
+    set channel_high [expr {$margin_y + $next_y}]
     create_blockage -region [list $west_edge $channel_low [expr {$west_edge + $depth}] $channel_high] -max_density $density
     create_blockage -region [list [expr {$east_edge - $depth}] $channel_low $east_edge $channel_high] -max_density $density
 }
@@ -276,8 +322,8 @@ set north_pins [north_pin_order $::env(PIN_ORDER_DOC)]
 if {[llength $north_pins] == 0} {
     error "floorplan: no north-pin-order block in $::env(PIN_ORDER_DOC)"
 }
-set north_low  [expr {$margin_x + $two_port_width + $halo}]
-set north_high [expr {$margin_x + $core_width - $two_port_width - $halo}]
+set north_low  [expr {$margin_x + $prefix_width + $halo}]
+set north_high [expr {$margin_x + $core_width - $queue_width - $halo}]
 spread_pins $north_pins $north_low $north_high $die_height $layer
 
 # Register port through the gap between probe buffer A and the matrix banks,

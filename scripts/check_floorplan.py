@@ -13,12 +13,14 @@ import sys
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 
-MATRIX = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-PROBE = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# DEF names MX as FS and R0 as N.
-ORIENTATION = {MATRIX: "FS", PROBE: "FS", TWO_PORT: "N"}
+# Macros by use, from the unit that holds them. DEF names MX as FS and R0
+# as N.
+USES = (
+    ("matrix", "u_rls.", "FS"),
+    ("probe", "u_probe.", "FS"),
+    ("prefix", "u_prefix.", "N"),
+    ("queue", "u_diff_queue.", "N"),
+)
 
 REGISTER_PORTS = ("reg_",)
 TEST_PORTS = ("scan_",)
@@ -200,24 +202,38 @@ class Report:
                 print("    and %d more" % (len(faults) - 10))
 
 
-def macros_of(design, master):
-    return sorted((name for name, component in design.components.items() if component[0] == master))
+def macros_by_use(design):
+    found = {use: [] for use, _, _ in USES}
+    others = []
+    for name, component in design.components.items():
+        if not component[0].startswith("RM_"):
+            continue
+        uses = [use for use, unit, _ in USES if name.startswith(unit)]
+        if uses:
+            found[uses[0]].append(name)
+        else:
+            others.append(name)
+    return {use: sorted(names) for use, names in found.items()}, sorted(others)
 
 
 def check_macros(design, sizes, settings, report):
     halo = float(settings["MACRO_HALO"])
     channel = float(settings["PROBE_CHANNEL"])
     core = core_of(design.die, float(settings["CORE_MARGIN"]))
-    counts = {MATRIX: 2, PROBE: 6, TWO_PORT: 2}
+    uses, others = macros_by_use(design)
+    probe_count = int(settings.get("PROBE_BANKS") or 6)
+    counts = {"matrix": 2, "probe": probe_count, "prefix": 1, "queue": 1}
+    orientation = {use: turned for use, _, turned in USES}
+    report.check("macros", not others, "macros of no known use: %s" % ", ".join(others))
 
     boxes = {}
-    for master, count in counts.items():
-        names = macros_of(design, master)
-        report.check("macros", len(names) == count, "%d of %s, expected %d" % (len(names), master, count))
+    for use, count in counts.items():
+        names = uses[use]
+        report.check("macros", len(names) == count, "%d %s macros, expected %d" % (len(names), use, count))
         for name in names:
             component = design.components[name]
-            report.check("macros", component[3] == ORIENTATION[master],
-                         "%s is %s, expected %s" % (name, component[3], ORIENTATION[master]))
+            report.check("macros", component[3] == orientation[use],
+                         "%s is %s, expected %s" % (name, component[3], orientation[use]))
             box = box_of(component, sizes)
             report.check("macros", box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6
                          and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6, "%s lies outside the core" % name)
@@ -230,11 +246,12 @@ def check_macros(design, sizes, settings, report):
                          "%s is within the halo of %s" % (other, name))
 
     # Matrix banks on the south edge, probe buffers A west and B east, the
-    # two-port macros in the north corners.
-    for name in macros_of(design, MATRIX):
+    # prefix buffer and queue in the north corners.
+    for name in uses["matrix"]:
         report.check("macros", abs(boxes[name][1] - core[1]) < ROW_HEIGHT, "%s is off the south edge" % name)
-    probes = macros_of(design, PROBE)
-    for side, bank_names in (("west", probes[:3]), ("east", probes[3:])):
+    probes = uses["probe"]
+    half = len(probes) // 2
+    for side, bank_names in (("west", probes[:half]), ("east", probes[half:])):
         bank_names = sorted(bank_names, key=lambda bank: boxes[bank][1])
         for name in bank_names:
             edge = boxes[name][0] - core[0] if side == "west" else core[2] - boxes[name][2]
@@ -247,8 +264,12 @@ def check_macros(design, sizes, settings, report):
                      if box[1] <= boxes[lower][3] + 1e-6 and box[3] >= boxes[upper][1] - 1e-6
                      and (abs(box[0] - mouth_x) < 1 or abs(box[2] - mouth_x) < 1)]
             report.check("keepouts", bool(found), "no partial blockage at the mouth of the channel above %s" % lower)
-    for name in macros_of(design, TWO_PORT):
+    for name in uses["prefix"] + uses["queue"]:
         report.check("macros", core[3] - boxes[name][3] < ROW_HEIGHT, "%s is off the north edge" % name)
+    for name in uses["prefix"]:
+        report.check("macros", boxes[name][0] - core[0] < SITE_WIDTH + 1e-6, "prefix buffer %s is off the west corner" % name)
+    for name in uses["queue"]:
+        report.check("macros", core[2] - boxes[name][2] < SITE_WIDTH + 1e-6, "queue %s is off the east corner" % name)
     return boxes
 
 
