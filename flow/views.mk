@@ -15,10 +15,11 @@ VIEWS_DIR ?= build/views
 # Revisions
 # ---------------------------------------------------------------------------
 
-# The derivative's views are written at 8.850 ns, the period of its
-# locked limits, from the database that also serves 8.511 ns. The 140 MHz
-# grade's are written at 7.142 ns.
-VIEWS_REVISIONS = reva revb a1 b1 t12 f140
+# The 12-tap derivative's views are written at 8.850 ns, the period of
+# its locked limits, from the database that also serves 8.511 ns. The
+# 140 MHz grade's are written at 7.142 ns. The eight-macro derivative has
+# views at both of its periods, from one database.
+VIEWS_REVISIONS = reva revb a1 b1 t12 f140 m8 m8b
 
 VIEWS_FINAL_reva  ?= $(FLOW)/final
 VIEWS_FINAL_revb  ?= $(REVB)/final
@@ -26,12 +27,16 @@ VIEWS_FINAL_a1    ?= $(FIX)/a1
 VIEWS_FINAL_b1    ?= $(FIX)/b1
 VIEWS_FINAL_t12   ?= $(T12)/flow/final
 VIEWS_FINAL_f140  ?= $(F140)/flow/final
+VIEWS_FINAL_m8    ?= $(M8)/flow/final
+VIEWS_FINAL_m8b   ?= $(M8)/flow/final
 VIEWS_PERIOD_reva  = 8.850
 VIEWS_PERIOD_revb  = $(REVISION_B_PERIOD)
 VIEWS_PERIOD_a1    = 8.850
 VIEWS_PERIOD_b1    = $(REVISION_B_PERIOD)
 VIEWS_PERIOD_t12   = 8.850
 VIEWS_PERIOD_f140  = 7.142
+VIEWS_PERIOD_m8    = 8.850
+VIEWS_PERIOD_m8b   = 8.511
 
 # Setup uncertainty: 3% of 8.850 ns, and 3% of 7.142 ns for the grade
 VIEWS_UNCERTAINTY_reva = 0.2655
@@ -40,6 +45,12 @@ VIEWS_UNCERTAINTY_a1   = 0.2655
 VIEWS_UNCERTAINTY_b1   = 0.2655
 VIEWS_UNCERTAINTY_t12  = 0.2655
 VIEWS_UNCERTAINTY_f140 = 0.2143
+VIEWS_UNCERTAINTY_m8   = 0.2655
+VIEWS_UNCERTAINTY_m8b  = 0.2655
+
+# SRAM masters, where a revision has others than icf
+VIEWS_MACROS_m8  = $(M8_MACROS)
+VIEWS_MACROS_m8b = $(M8_MACROS)
 
 # ---------------------------------------------------------------------------
 # Corners
@@ -48,13 +59,18 @@ VIEWS_UNCERTAINTY_f140 = 0.2143
 # The SRAMs have no view at -40 C, so the fast corner takes their -55 C one,
 # as the layout stages do.
 TYP_LIB        ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MACRO_TYP_LIBS ?= $(foreach m,$(MACROS),$(call platform_or_kit,lib/$(m)_typ_1p20V_25C.lib,sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib))
 
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-VIEW_LIBS_typ_1p20V_25C   = $(TYP_LIB) $(MACRO_TYP_LIBS)
-VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB) $(MACRO_FAST_LIBS)
+VIEW_CELL_LIB_slow_1p08V_125C = $(SLOW_LIB)
+VIEW_CELL_LIB_typ_1p20V_25C   = $(TYP_LIB)
+VIEW_CELL_LIB_fast_1p32V_m40C = $(FAST_LIB)
+VIEW_MACRO_CORNER_slow_1p08V_125C = slow_1p08V_125C
+VIEW_MACRO_CORNER_typ_1p20V_25C   = typ_1p20V_25C
+VIEW_MACRO_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
+
+# The Liberty files of a revision's corner, $(call view_libs,REVISION,CORNER)
+view_libs = $(VIEW_CELL_LIB_$(2)) $(foreach m,$(or $(VIEWS_MACROS_$(1)),$(MACROS)),$(call platform_or_kit,lib/$(m)_$(VIEW_MACRO_CORNER_$(2)).lib,sg13g2_sram/lib/$(m)_$(VIEW_MACRO_CORNER_$(2)).lib))
 
 # Extraction writes DESIGN_slow.spef (max RC), _typ.spef and _fast.spef
 # (min RC) into EXTRACT_DIR.
@@ -134,13 +150,13 @@ define corner_view
 $(VIEWS_DIR)/$(1)/work/$(2)_inputs.sha: FORCE $(VIEWS_DIR)/$(1)/work/$(DESIGN_NAME)_func_no_drivers.sdc \
         | $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(call view_spef,$(1),$(2))
 	@$$(STAMP) $$@ $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(call view_spef,$(1),$(2)) \
-	    $(VIEWS_DIR)/$(1)/work/$(DESIGN_NAME)_func_no_drivers.sdc $$(VIEW_LIBS_$(2)) flow/views.tcl tools/views_tools.mk
+	    $(VIEWS_DIR)/$(1)/work/$(DESIGN_NAME)_func_no_drivers.sdc $$(call view_libs,$(1),$(2)) flow/views.tcl tools/views_tools.mk
 
 $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).lib $(VIEWS_DIR)/$(1)/work/$(2)_latency.txt &: \
         $(VIEWS_DIR)/$(1)/work/$(2)_inputs.sha | $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(call view_spef,$(1),$(2))
 	STAGE_INPUT_DB=$(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb VIEW_SPEF=$(call view_spef,$(1),$(2)) \
 	    VIEW_SDC=$(VIEWS_DIR)/$(1)/work/$(DESIGN_NAME)_func_no_drivers.sdc VIEW_CORNER=$(2) \
-	    VIEW_LIBS="$$(VIEW_LIBS_$(2))" VIEW_OUTPUT=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).lib \
+	    VIEW_LIBS="$$(call view_libs,$(1),$(2))" VIEW_OUTPUT=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).lib \
 	    VIEW_LATENCY=$(VIEWS_DIR)/$(1)/work/$(2)_latency.txt \
 	    $$(call view_layout,flow/views.tcl,$(VIEWS_DIR)/$(1)/work/$(2).log)
 endef

@@ -671,7 +671,7 @@ def read_netlist_cells(path):
     return counts, ties, macros
 
 
-def check_ties(ties, macros, report):
+def check_ties(ties, macros, settings, report):
     def values(text):
         text = text.strip()
         bits = [bit.strip() for bit in text.strip("{}").split(",")] if text.startswith("{") else [text]
@@ -684,7 +684,8 @@ def check_ties(ties, macros, report):
                 result.append(ties.get(bit, "?"))
         return set(result)
 
-    report.check("ties", len(macros) == 10, "%d macros in the netlist" % len(macros))
+    expected = 4 + int(settings.get("PROBE_BANKS") or 6)
+    report.check("ties", len(macros) == expected, "%d macros in the netlist, expected %d" % (len(macros), expected))
     for name, pins in macros.items():
         for pin, text in pins.items():
             if pin.endswith("_DLY") or pin.endswith("_BM") and "BIST" not in pin:
@@ -752,7 +753,7 @@ def main():
     if arguments.netlist:
         netlist_cells, ties, macros = read_netlist_cells(arguments.netlist)
         if "ties" in groups:
-            check_ties(ties, macros, report)
+            check_ties(ties, macros, settings, report)
     elif "ties" in groups:
         groups.remove("ties")
 
