@@ -7,14 +7,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 
-# The 12-tap derivative and the 140 MHz grade are built by the same rules,
-# each in a make of its own: DERIVATIVE=t12 with the settings of
-# flow/t12.mk, DERIVATIVE=f140 with those of flow/f140.mk.
+# The 12-tap derivative, the 140 MHz grade and the eight-macro derivative
+# are built by the same rules, each in a make of its own: DERIVATIVE=t12
+# with the settings of flow/t12.mk, DERIVATIVE=f140 with those of
+# flow/f140.mk and DERIVATIVE=m8 with those of flow/m8.mk.
 ifeq ($(DERIVATIVE),t12)
 include flow/t12.mk
 endif
 ifeq ($(DERIVATIVE),f140)
 include flow/f140.mk
+endif
+ifeq ($(DERIVATIVE),m8)
+include flow/m8.mk
 endif
 
 FLOW        ?= build/flow
@@ -36,6 +40,8 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/fix.mk
 include flow/derivative.mk
+include flow/m8_design.mk
+include flow/m8_lockstep.mk
 include flow/grade.mk
 include flow/views.mk
 
@@ -258,7 +264,8 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
 
 ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
-    t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early
+    t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
+    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-flow m8-equiv m8-early
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \
