@@ -536,3 +536,91 @@ at the capture registers against fast-corner access of 1.9 ns to 2.4 ns;
 the area allowances of about 883,000 um2 in the base's outline and
 892,000 um2 in the locked die; the IR drop, the clock-crossing bounds, the
 reset recovery, the update bound and scan shift.
+
+***********************
+7 Review of Release 1.5
+***********************
+
+The plan of release 1.5, the derivative ``icf_m8`` on eight macros (each
+probe buffer on one 1P 1024x32 and one 1P 512x32 bank, the prefix buffer
+and the difference queue on one 1P 256x32 each), closed at 8.511 ns and
+signed off at both periods, was reviewed once, by reading, against the
+requirements, the plan, the RTL, the run records and the SRAM LEF and
+Liberty files. No serious fault was found. Three medium and one minor
+finding were corrected, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-36
+     - Writes go only to the open half of the queue and the engine reads
+       only the locked half. After the last load of a window at cycle x,
+       the next take comes at x + 6 at the earliest and the first read of
+       the new half at x + 8. At most three writes are held at the end of
+       a run of nine reads and two more arrive in the six free cycles, so
+       a bypass from the hold to the read port could never be used. It
+       would be logic that no test reaches.
+     - Medium
+     - No bypass, and a hold of three writes. The specification states
+       both from the RTL, cycle by cycle (15.2), and the comparison
+       testbench asserts that no read meets a held word.
+     - The lockstep comparison on every bench entry and its failing cases
+       (run R28), the queue unit testbench
+   * - DR-37
+     - The floorplan script counted the macros by master and stopped with
+       "expected 2, 6 and 2 macros". It stacked three banks a column at the
+       512x32 pitch, placed mouth blockages for two channels a column and
+       sized the north pin field from the two-port width. The floorplan
+       check required six probe banks and two two-port macros, and the
+       grade's chain setting named only the 512x32, so the 1024x32 banks,
+       which carry the worst path, would have stayed on the base's tree.
+     - Medium
+     - The scripts find the macros by the unit that holds them and size
+       each from its own master. Every probe bank is on the chains from
+       the probe clock gate (``SRAM_GATE_BRANCH = u_probe.*``). The
+       released layouts rebuild unchanged.
+     - The derivative's floorplan check, its SRAM lead report (runs R30
+       and R31) and the release run's byte comparison of the earlier
+       layouts
+   * - DR-38
+     - A parameter can choose between macro instances only through a
+       generate block, which adds a scope, so ``u_prefix.u_buffer``,
+       ``u_diff_queue.u_queue`` and the probe banks would gain a block
+       name. The netlists, DEF, SPEF and GDS of releases 1.0 to 1.4, and
+       every script that names those instances, would change.
+     - Medium
+     - The derivative's memories are a patch on a copy of the fixed
+       sources (15.1), so the released sources and names stay as they
+       are.
+     - The release run's byte comparison of the earlier layouts
+   * - DR-39
+     - Four figures of the plan were wrong: the memory list of the
+       requirements is that of ``icf`` and the plan did not say that the
+       derivative departs from it; the two-port 256x32 takes 11.75 um2 a
+       bit, not more than twice every single-port macro (the 1P 64x64
+       takes 12.33); the north pin field as built is 1,111 um, not 984 um;
+       and 860,000 um2 of routed cells give a die of 2,449.44 x 1,224.72 um
+       on whole rows, so the reserve has 2.0% to spare, not 2.4%, and is
+       missed above about 886,000 um2.
+     - Low
+     - The plan states each figure as computed.
+     - The derivative's routed utilization and die area goal (runs R31
+       and R32)
+
+The review also found sound: the macro areas (680,482 against
+812,552 um2) and access times (7.25, 6.38, 5.13 and 5.26 ns at the slow
+corner); that the prefix unit never writes and reads its buffer in one
+cycle; queue writes at least four cycles apart; that a held write drains
+before a kill or a new start writes the same index and before a take; that
+resets, aborts, reseeds and an abandoned source never touch the queue
+port; that a capture and an engine read go to different probe buffers, so
+the split of 1,024 and 512 words is safe; the 1024x32 read with a 0.6 ns
+lead; hold at the capture registers against a fast-corner access of
+2.66 ns; the outline, the fit of a probe column (607.8 um) and the corner
+macros in a core of about 1,202 um; the pin fields; power and IR drop.

@@ -1534,3 +1534,256 @@ Routed standard-cell area        862,419 um2, 53.3%
 Die area                         3,226,206 um2 (goal 3,304,000 um2)
 Update interval at 8 taps        191 cycles, 429.75 scaled to 12
 ================================ ==================================
+
+**********************************************
+15 Release 1.5, the Eight-Macro Derivative
+**********************************************
+
+Release 1.5 adds the derivative ``icf_m8`` for a cost-reduced chip. It is
+the fixed RTL of revisions A1 and B1 at 8 taps on eight macros instead of
+ten, with the same function at every port, cycle for cycle. Its ports, pin
+order and sides, clocks, modes, budgets, tap count, latency and update
+schedule are those of revisions A1 and B1. The macros took a quarter of
+the die, and the two-port 256x32 takes 11.75 um2 a bit against 6.04 for the
+1P 256x32, 4.87 for the 1P 512x32 and 4.28 for the 1P 1024x32, so the
+derivative drops both two-port macros and two of the six probe banks. Its
+outline is its own and smaller. Releases 1.0 to 1.4 and their designs stay
+as they are.
+
+================================
+15.1 Memories and Sources
+================================
+
+The memories of the derivative are listed in the following table, with the
+sizes from the LEF files and the read access at the slow corner from the
+Liberty files (smallest slew and load). The memory list of section 8.1
+holds for ``icf`` and its grade. The derivative departs from it by design,
+with the same words and widths.
+
+==================== ======================== ======================= ============== ===========
+Use                  ``icf``                  ``icf_m8``              Size (um)      Access, slow
+==================== ======================== ======================= ============== ===========
+Matrix banks         2 x 1P 256x48            unchanged               596.48 x       5.26 ns
+                                                                      118.78
+Probe buffer A       3 x 1P 512x32            1P 1024x32, words 0 to  416.64 x       7.25 ns
+                                              1,023                   336.46
+                                              1P 512x32, words 1,024  416.64 x       6.38 ns
+                                              to 1,535                191.34
+Probe buffer B       3 x 1P 512x32            as buffer A             as buffer A    as buffer A
+Prefix buffer        2P 256x32                1P 256x32               416.64 x       5.13 ns
+                                                                      118.78
+Difference queue     2P 256x32                1P 256x32               as prefix      5.13 ns
+Macro area           812,552 um2 (10)         680,482 um2 (8)
+==================== ======================== ======================= ============== ===========
+
+The memories are chosen by a patch on a copy of the fixed sources
+(``m8/icf_m8.patch``), not by a parameter. A parameter could choose between
+macro instances only through a generate block, which would rename
+``u_prefix.u_buffer``, ``u_diff_queue.u_queue`` and the probe banks in
+every released design. ``make m8-src`` copies the fixed sources into
+``build/m8/src``, applies the patch and writes the derivative's design
+file, which names the two new wrappers (``icf_sram_1p_1024x32`` and
+``icf_sram_1p_256x32``) and the four single-port macros. The wrappers have
+the input registers, ties and read data register of the 512x32 wrapper,
+with ``A_DLY`` tied high and the BIST pins tied off.
+
+Each probe buffer is ``g_buffer[0]`` (A) or ``g_buffer[1]`` (B) with two
+banks, ``u_low`` (1024x32) and ``u_high`` (512x32), chosen by bit 10 of
+the word index, each with its own enable. A capture and an engine read
+still go to different buffers in one cycle, the read select keeps its three
+stages, and the read word reaches ``p_rd_data`` in the cycle it did.
+
+The layout is built by the rules of the base in a make of its own with
+``DERIVATIVE=m8``, which reads ``flow/m8.mk`` after ``flow/config.mk`` and
+writes into ``build/m8``. Each target is also reached from the top with the
+prefix ``m8-``.
+
+==============================================
+15.2 Single-Port Prefix Buffer and Queue
+==============================================
+
+On one port a read and a write cannot share a cycle. Every read of the
+derivative keeps the cycle that it has in the two-port designs, so the read
+data and every output are unchanged. The requests of the two memories are
+listed in the following table.
+
+==================== ======================================= =====================================
+Memory               Write request                           Read request
+==================== ======================================= =====================================
+Prefix buffer        ``prefix_sample``, address 0 at a       ``tail_now``, address ``tail_addr``
+                     symbol start, else ``position[7:0]``
+Difference queue     ``start | fill``, address               ``q_rd_en``, address
+                     ``{new_half, 0}`` or                    ``{lock_half_now, q_rd_addr}``
+                     ``{open_half, wr_index}``
+==================== ======================================= =====================================
+
+Both wrappers keep ``A_REN`` low on writes, so the read data register holds
+the last word read through writes and idle cycles, as the two-port macro's
+read port did.
+
+**Prefix buffer.** The two-port designs never write and read the prefix
+buffer in one cycle. A write is a prefix sample and a read is a tail, and
+no sample is both. A window is armed two cycles after the sample at which
+``in_prefix`` falls, and only a symbol start sets ``in_prefix`` again, which
+also returns the window to idle. The word read for a tail is used three
+cycles later, and samples come at least four cycles apart, so no write
+falls between a read and the use of its word. The buffer needs no hold.
+
+**Queue reads.** Each ``load_issue`` of the sequencer at cycle c gives
+``q_rd_en`` at c + 1. A load is issued only while the words held and in
+flight number fewer than N + 1, and only a consume lowers that count, so a
+run of back-to-back reads is at most N + 1 = 9 reads long, from the first
+loads after a take. After the run, one read follows each consume.
+
+**Queue writes.** Writes follow their tail samples by four cycles, so they
+come at least four cycles apart, and they go only to the open half. In the
+two-port designs a write meets a read in the cases listed in the following
+table, for a take at cycle t.
+
+==================================== ======================= ====================
+Reads                                ``q_rd_en`` cycles      Writes on the reads
+==================================== ======================= ====================
+First run of a window                t + 2 to t + 10         3 at most
+One read after a consume             one cycle               1 at most
+==================================== ======================= ====================
+
+A write that meets a read, or finds older writes waiting, is held
+(``hold_valid``, ``hold_addr_0`` to ``hold_addr_2``, ``hold_data_0`` to
+``hold_data_2``), and in every cycle without a read the oldest held write
+goes to the macro. Writes reach the macro in the order of their requests.
+A hold of three writes is enough at 8 taps. The queue has no tap count of
+its own, and at 12 taps a run of 13 reads could meet four writes, so the
+single-port queue serves 8 taps only. The densest case is listed in the
+following table.
+
+===== =============== ================= =====================================
+Cycle ``q_rd_en``     Write request     Port and hold
+===== =============== ================= =====================================
+t     0               none              take
+t+2   1, read 1 of 9  W1                read, W1 held, 1 entry
+t+6   1, read 5       W2                read, W2 held, 2 entries
+t+10  1, read 9       W3                read, W3 held, 3 entries
+t+11  0               none              W1 written, 2 entries
+t+12  0               none              W2 written, 1 entry
+t+13  0               none              W3 written, hold empty
+t+14  0               W4                W4 written
+===== =============== ================= =====================================
+
+**No read meets a held word.** The engine reads only a locked half, and a
+take needs the previous source to have left. In the shortest case the last
+read of the old half is at x + 1 for a last load at x, the source is
+abandoned at x + 5, the new half is taken at x + 6 and first read at x + 8.
+The first read of a newly taken half thus comes at least seven cycles
+after the last read of the half before, with six cycles between without a
+read. At most three writes are held at the last read and two more can
+arrive, so the hold is empty before the new half is read, and the queue
+has no bypass. A core reset clears the hold with the window state, and a
+held write lost that way belongs to a window that the reset has discarded.
+
+The lockstep comparison (``make m8-lockstep``) runs every entry of the
+locked testbench on a stand-in top that holds the fixed sources of
+revisions A1 and B1 and the derivative side by side. It compares every
+output of the two, four-state, at every edge of ``clk`` and ``reg_clk``,
+and asserts that ``prefix_sample`` and ``tail_now`` are never high in one
+cycle, that no queue read meets a held write, and that no write meets a
+read with three writes held. ``make m8-lockstep-negative`` sees it fail on
+five faulty derivatives: a dropped held write and a read one cycle late
+(both by the output comparison), a hold that drains only on a new write, a
+hold that never drains and a prefix read during the prefix. The locked
+testbench holds at most one write at a time, so the unit testbench of the
+queue (``make m8-queue-unit``) drives runs of nine reads against writes and
+fills the hold to three.
+
+==============================
+15.3 Synthesis and Outline
+==============================
+
+Synthesis targets 8.511 ns, as the derivative is closed at that period
+from its first placement. It gives 44,047 cells and 664,236 um2 of standard
+cells, against 43,687 cells (43,677 counted by sign-off) and 664,032 um2
+for the fixed RTL at 8.850 ns, with 5,834 registers against 5,875. The hold
+adds 123 registers, the two banks and the two-port wrappers that go take
+away 164 (run R29).
+
+The outline is derived as in section 13.2, at 53% in a 2:1 rectangle on
+whole rows and sites. The first trial took the base's growth of 12.5% from
+the scan-swapped area, 749,140 um2, to the routed cell area, and the
+routed layout came out at 842,854 um2, a growth of 12.51% (run R31), so
+the trial's outline is the derivative's: a die of 2,434.32 x 1,217.16 um
+(2,962,925 um2) and a core of 2,411.04 x 1,194.48 um. That is 8.2% less
+than the die of ``icf`` and 3.2% under the chip top's reserve of
+3,060,000 um2, which would be missed above about 886,000 um2 of routed
+cells. Routed utilization is 52.9%.
+
+================
+15.4 Floorplan
+================
+
+The floorplan is that of section 8.2. The matrix banks stay on the south
+edge, and each probe column holds its two banks with one 80 um channel and
+a partial blockage at its mouth. The 1P 256x32 prefix buffer and queue take
+the north corners, with pins south. The north pin field lies between the
+corner macros' halos and spans 1,499 um, from 468.00 to 1,966.08 um, so
+the 76 north pins stand about 20 um apart. The floorplan script, its check
+and the clock chain setting find the macros by the unit that holds them
+(``u_rls``, ``u_probe``, ``u_prefix``, ``u_diff_queue``) and size each from
+its master, and the released designs' layouts rebuild unchanged.
+
+The 1024x32 bank of each buffer is placed at the south end of its column
+(``PROBE_SOUTH_BANK``), with its pins into the channel at 348 to 431 um,
+and the 512x32 bank above it, with its pins into the open core at 622 um.
+The nets decide it. The engine's registers lie around 446 um (median, 10%
+to 90% at 242 to 699 um), and the sequencer's read address registers
+around 510 um, so the channel of the south bank opens level with the
+engine. The 1024x32 bank holds words 0 to 1,023, which every pass over a
+probe reads first and most, and it has the slower access and the worst
+path of the block. The 512x32 bank's pins open above the engine, towards
+the ingress that writes both banks.
+
+The congestion of the first global route was in the engine, on the
+vector and lane operand nets near (1,510, 365) and (1,650, 875) um, and not
+at the probe channels, whose placement density stays at 0.41 (run R31).
+
+==================================
+15.5 Clock Tree and 1024x32 Reads
+==================================
+
+The 1024x32 read takes about 7.6 ns at the slow corner with the 5% OCV
+derate, 0.9 ns more than a 512x32 read, so its bank must be clocked well
+ahead of the register that captures the read data. Every probe bank's
+branch starts at the probe clock gate's output (``SRAM_GATE_BRANCH`` is
+``u_probe.*``), and the gate takes its clock three levels up the tree, as
+in section 14.3. Two delay buffers bring the gate's own tree back to
+0.092 ns before its old arrival, and a third would make it later, so the
+tolerance is 0.10 ns for the derivative. The registers behind the gate are
+then clocked slightly earlier, never later.
+
+The placed trials at 8.511 ns are listed in the following table (run R30),
+as the least lead of the banks over their capture registers and the least
+1024x32 read slack, at the slow corner on placement wires.
+
+================================= =============== =============== ==========================
+Tree                              Least lead,     1024x32 read    Outcome
+                                  1024x32         slack
+================================= =============== =============== ==========================
+Branches at the gate, no lift     0.610 ns        +0.783 ns       lead at the bound
+Lifted one level                  --              --              tree 0.095 ns early
+Lifted two levels                 --              --              tree 0.075 ns early
+Lifted three levels, 0.05 ns      --              --              tree 0.092 ns early
+Lifted three levels, 0.10 ns      0.807 ns        +0.973 ns       kept
+================================= =============== =============== ==========================
+
+The routed figures on extracted wires are listed in the following table
+(run R31, ``make m8-sram-leads``).
+
+=============================== =====================
+Item                            ``icf_m8``, routed
+=============================== =====================
+1024x32 lead, slow corner       0.815 and 0.897 ns
+512x32 lead, slow corner        0.787 and 0.919 ns
+1024x32 read setup, slow        +0.986 ns or more
+512x32 read setup, slow         +1.258 ns or more
+Probe bank input setup, slow    +5.087 ns or more
+Probe bank input hold, fast     +0.152 ns or more
+Other macros' lead, slow        1.250 to 1.407 ns
+=============================== =====================
