@@ -12,11 +12,13 @@ include tools/backend_tools.mk
 # Views
 # ---------------------------------------------------------------------------
 
-# Fast views and layouts follow the slow views: the platform's first.
+# Fast views and layouts follow the slow views: the platform's first. The
+# macros' views follow MACROS, which a derivative's make changes, so they
+# are set here and never taken from the calling make's environment.
 export FAST_LIB        ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export MACRO_FAST_LIBS ?= $(foreach m,$(MACROS),$(call platform_or_kit,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib))
+export MACRO_FAST_LIBS  = $(foreach m,$(MACROS),$(call platform_or_kit,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib))
 export SC_GDS          ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
-export MACRO_GDS       ?= $(foreach m,$(MACROS),$(call platform_or_kit,gds/$(m).gds,sg13g2_sram/gds/$(m).gds))
+export MACRO_GDS        = $(foreach m,$(MACROS),$(call platform_or_kit,gds/$(m).gds,sg13g2_sram/gds/$(m).gds))
 export RCX_RULES       ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export KLAYOUT_TECH    ?= $(PLATFORM_DIR)/sg13g2.lyt
 export KLAYOUT_MAP     ?= $(PLATFORM_DIR)/sg13g2.map
