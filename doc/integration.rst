@@ -279,8 +279,9 @@ Two clock revisions of the block ship. Revision B raises the core clock for
 the next stepping's clock plan, which awaits the customer's approval. From
 release 1.2, each ships with the error counter fix made in metal only, as
 revisions A1 and B1, on the base layers of revisions A and B. The
-revisions and their views, with those of the derivative ``icf_t12``
-(section 8), are listed in the following table.
+revisions and their views, with those of the derivatives ``icf_t12``
+(section 8) and ``icf_m8`` (section 10), are listed in the following
+table.
 
 =========== ============== ================================ =========================== ==========================
 Revision    ``clk``        Origin                           Views                       Made from
@@ -296,6 +297,9 @@ B1          117.5 MHz      Revision B with the counter fix  ``build/views/b1/`` 
             (8.511 ns)     in Metal1 to Metal5 and vias
 ``icf_t12`` 113 MHz or     Its own routed database at 12    ``build/views/t12/``        ``build/t12/flow/final/``
             117.5 MHz      taps, closed at 8.511 ns, with
+                           the counter fix in its RTL
+``icf_m8``  113 MHz or     Its own routed database on eight ``build/views/m8/`` and     ``build/m8/flow/final/``
+            117.5 MHz      macros, closed at 8.511 ns, with ``build/views/m8b/``
                            the counter fix in its RTL
 =========== ============== ================================ =========================== ==========================
 
@@ -370,6 +374,10 @@ for them are kept.
 Release 1.4 adds the 140 MHz grade ``icf_f140`` (section 9) in the place of
 ``icf``, with the same outline, pins, straps and feed points, and changes
 nothing in revisions A, B, A1 and B1 or in the derivative.
+
+Release 1.5 adds the eight-macro derivative ``icf_m8`` (section 10) in an
+outline of its own, and changes nothing in revisions A, B, A1 and B1, in
+``icf_t12`` or in ``icf_f140``.
 
 ********************
 8 Derivative icf_t12
@@ -492,3 +500,84 @@ above, as in section 3.2.
 from ``build/f140/flow/final/``: the GDS, the LEF, the routed netlists, the
 SPEF and Liberty views at the three corners and the SDC files, with the
 names and contents of section 5.
+
+************************
+10 Derivative icf_m8
+************************
+
+The derivative ``icf_m8`` is the block on eight SRAM macros instead of
+ten, for a cost-reduced chip. It is the fixed RTL of revisions A1 and B1
+at 8 taps with the same function at every port, cycle for cycle, so its
+``INFO``, ports, pin order and sides, clocks, modes, resets, scan chains
+and port budgets are those of ``icf`` (sections 2 and 3), and its error
+counters follow the rule of revisions A1 and B1 (PAREDES-ICF Interface
+Datasheet, section 5.5). One routed database serves both clock plans. It
+was closed at 8.511 ns and is signed off at 8.850 ns and at 8.511 ns
+(PAREDES-ICF Block Specification, section 15).
+
+The derivative's views keep the cell name ``icf`` and the file names of
+section 5, so the views of ``icf``, ``icf_t12``, ``icf_f140`` and
+``icf_m8`` must not be mixed in one chip, and a chip built with the
+derivative places it for both channels, in R0 as in section 1.
+
+The die is smaller than that of ``icf``, and the chip top reserves
+3,060,000 um2 for each instance of the derivative. The die of
+2,962,925 um2 is 3.2% under that reserve. The figures that differ from
+those of ``icf`` are listed in the following table, with positions from
+the block's west edge as in sections 2 and 4.
+
+================================ ============================ ============================
+Item                             ``icf``, release 1.2         ``icf_m8``, release 1.5
+================================ ============================ ============================
+Die outline                      2,540.16 um x 1,270.08 um    2,434.32 um x 1,217.16 um
+Die area                         3,226,206 um2                2,962,925 um2
+Core                             2,517.12 um x 1,247.40 um    2,411.04 um x 1,194.48 um
+North pins (sample and flags)    748.32 to 1,791.84 um        468.00 to 1,966.08 um
+``reg_*`` and ``reg_clk``        452.64 to 629.28 um          451.20 to 577.44 um
+``scan_*``                       1,916.16 to 2,082.24 um      1,860.48 to 1,979.04 um
+TopMetal1 straps, VDD and VSS    33 and 33                    31 and 32
+Feed points, VDD and VSS         297 and 264                  248 and 256
+================================ ============================ ============================
+
+The core lies 11.52 um inside the die east and west and 11.34 um north and
+south. The north pins lie at a pitch of about 20 um between the corner
+macros, in the order of section 2. The TopMetal1 straps are 3.2 um wide, at
+a pitch of 75.6 um for each net, with ``VDD`` centres from 87.12 um to
+2,355.12 um and ``VSS`` centres from 49.32 um to 2,392.92 um.
+
+The feed points follow the rule of section 4. The top's TopMetal2 straps
+of each net cross the block at a pitch of 150 um, ``VDD`` from 50 um and
+``VSS`` from 125 um above the south edge. ``VDD`` is fed at 50 to
+1,100 um and ``VSS`` at 125 to 1,175 um, 8 heights each.
+``signoff/icf_m8.feeds.toml`` holds every feed point, and the block's drop
+is analysed with the supply applied there.
+
+The clock figures of the derivative's views (``make views-m8``), read as
+in section 3.2, and its power are listed in the following table.
+
+===================================== ============================ ============================
+Item                                  ``icf``, release 1.2         ``icf_m8``, release 1.5
+===================================== ============================ ============================
+``clk`` insertion, slow, ns           1.972 (1.854 to 2.095)       2.029 (1.882 to 2.109)
+``clk`` insertion, typical, ns        1.237 (1.152 to 1.300)       1.273 (1.185 to 1.328)
+``clk`` insertion, fast, ns           0.828 (0.771 to 0.861)       0.854 (0.799 to 0.889)
+``reg_clk`` insertion, slow, ns       0.216                        0.219
+SRAMs ahead of the earliest           0.506 ns                     0.742 ns
+register, slow
+Probe banks ahead of their capture    0.60 to 0.82 ns              0.79 to 0.92 ns
+registers, slow
+Other SRAMs ahead of their capture    1.20 to 1.32 ns              1.25 to 1.41 ns
+registers, slow
+Workload power                        28.4 mW (A1), 29.5 mW (B1)   28.4 mW at 8.850 ns,
+                                                                   29.6 mW at 8.511 ns
+Static IR drop in the block           0.050% (A1)                  0.043% at 8.850 ns, 0.045%
+                                                                   at 8.511 ns
+===================================== ============================ ============================
+
+``make views-m8`` writes the derivative's views at 8.850 ns into
+``build/views/m8/`` and ``make views-m8b`` those at 8.511 ns into
+``build/views/m8b/``, both from ``build/m8/flow/final/``: the GDS, the LEF,
+the routed netlists, the SPEF and Liberty views at the three corners and
+the SDC files, with the names and contents of section 5. They differ only
+in the period of ``icf_func.sdc`` and of the Liberty models, so a top built
+for 117.5 MHz takes the views of ``build/views/m8b/``.

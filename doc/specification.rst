@@ -1787,3 +1787,64 @@ Probe bank input setup, slow    +5.087 ns or more
 Probe bank input hold, fast     +0.152 ns or more
 Other macros' lead, slow        1.250 to 1.407 ns
 =============================== =====================
+
+=============================
+15.6 Closure at 8.511 ns
+=============================
+
+Placement, the tree, repair and routing target 8.511 ns with a repair
+setup margin of 0.05 ns, as for ``icf_t12``, and the flow has no revision
+B step. The routed layout has +0.986 ns of setup at the slow corner and
++0.107 ns of hold at the fast corner in the flow's timing, no overflow and
+no router violation (run R31). No path class needed a fix of its own. The
+worst setup path is the 1024x32 read of buffer B, at +0.986 ns.
+
+The spare plan of section 12.2 is repeated in the derivative's core:
+56 groups of nine on the 200 um grid and the cluster of 280 beside the
+register block, 784 spares with 236 tie cells. The route keeps Metal2 clear
+over each open spare output as in section 13.5, and ``make
+m8-check-spare-access`` finds none of the 720 open outputs shut in. The
+last hold round on extracted wires keeps the floor of section 12.3.
+
+==============
+15.7 Sign-off
+==============
+
+``signoff/icf_m8.toml`` includes the derivative's locked limits
+(``signoff/icf_m8.limits.toml``), its feed points and the common settings,
+adds the 1024x32 and 1P 256x32 macros, reads the derivative's design file
+and times ``func`` at 8.850 ns. ``signoff/icf_m8_b.toml`` times the same
+database at 8.511 ns, runs the power workload at that period, and adds a
+goal on the period. The goals of the limits are 8 taps, the update bound
+scaled to 12 taps at most 450 cycles, latency 6 with spread 0, acceptance
+4, power at most 31.0 mW at both periods and a die of at most
+3,060,000 um2. ``make m8-all-signoff`` runs both with the proofs,
+``check-routed``, ``check-spare-access``, scan shift and four-state reset on
+the routed netlist, and ``make signoff`` runs it after the grade, with the
+lockstep comparison and the queue unit testbench. The figures of the
+recorded sign-off runs are listed in the following table.
+
+================================ ========================= =========================
+Figure                           R32a, 8.850 ns            R32b, 8.511 ns
+================================ ========================= =========================
+Verdict                          SIGNOFF PASS, 30 checks   SIGNOFF PASS, 30 checks
+Setup WNS, slow corner, ``func`` +1.313 ns, a 1024x32 read +0.974 ns, the same read
+Hold WNS, fast, ``func``         +0.084 ns                 +0.084 ns
+Hold WNS, fast, ``shift``        +0.069 ns                 +0.069 ns
+Static IR drop, % of the supply  0.043                     0.045
+Workload power                   28.4 mW (goal 31.0 mW)    29.6 mW (goal 31.0 mW)
+Cells at synthesis (sign-off)    44,039                    44,039
+Routed standard-cell area        842,854 um2, 52.9%        the same database
+Die area                         2,962,925 um2 (goal       the same database
+                                 3,060,000 um2)
+Update interval at 8 taps        191 cycles, 429.75 scaled the same RTL
+                                 to 12
+================================ ========================= =========================
+
+The mutant check drew two survivors, both in the engine and both among
+those of the base since run R04: the ``ST_STEP4`` term of
+``first_cycle`` and ``sq_valid`` stuck at 1 in the scaler. No mutant of the
+derivative's own logic survived. Coverage is 97.2% of lines and 96.6% of
+branches. The pushes into the second and third entries of the queue's hold
+are not reached by the locked testbench, which holds at most one write at
+a time, and the queue unit testbench of section 15.2 covers them.

@@ -68,6 +68,12 @@ R24f  (78353f8)    8    tree trial   -0.302 G -1.042   --              +0.040   
 R25   (a147ed7)    8    routed G     +0.532 G 0        --              +0.107   0        0     862,419    r25
 R26   a147ed7      8    sign-off G   +0.536 G 0        --              +0.073   0        0     862,419    r26
 R27g  03b268d      8    release G    +0.536 G 0        --              +0.073   0        0     862,419    r27
+R29   (5ccb1e9)    8    placed M     +0.616   0        +0.277, 0       -0.70    --       --    792,209    r29
+R30b  (5ccb1e9)    8    tree trial M --       --       +0.315, 0       -0.017   --       --    835,147    r30
+R30e  (5ccb1e9)    8    tree trial M --       --       +0.315, 0       +0.027   --       --    835,194    r30
+R31   (5ccb1e9)    8    routed M     +1.325   0        +0.986, 0       +0.107   0        0     842,854    r31
+R32a  (50168e8)    8    sign-off M   +1.313   0        +0.974, 0       +0.069   0        0     842,854    r32
+R32b  (50168e8)    8    sign-off M   +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r32
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -99,6 +105,16 @@ stage before repair, on placement estimates, with the branches from the
 probe clock gate alone and with the gate lifted three levels (R24b to R24e
 in ``r24_f140_tree_trials.rst`` are trials of the lead alone). R26's hold
 is ``shift``'s at the fast corner, ``func``'s being +0.086 ns.
+
+Rows marked M are the eight-macro derivative ``icf_m8``, which is placed,
+repaired and routed at 8.511 ns, as ``icf_t12`` is. R29's placed figures
+are at both periods with ideal clocks. R30b and R30e are the tree stage
+before repair, on placement estimates, with the probe banks' branches from
+the probe clock gate alone and with the gate lifted three levels (R30a,
+R30c and R30d in ``r30_m8_lead_trials.rst`` stopped in the tree stage).
+R31's WNS at 8.850 ns is its 8.511 ns figure plus 0.339 ns. "sign-off M"
+is the derivative's sign-off, at 8.850 ns in R32a and at 8.511 ns in R32b
+(marked B), from one database.
 
 2 Records
 =========
@@ -134,7 +150,15 @@ Record                                   Subject
 ``r25_f140_closure.rst``                 140 MHz grade: closure, SRAM leads, own scripts
 ``r26_f140_signoff.rst``                 Recorded sign-off of the 140 MHz grade
 ``r27_release.rst``                      Release 1.4, every design with the release bars
-``signoff.csv``                          Figures of R17a to R17d, R21a, R21b and R26, written by
+``r28_m8_single_port.rst``               Eight-macro derivative: single-port cases, lockstep
+                                         comparison and queue unit bench
+``r29_m8_synthesis.rst``                 Eight-macro derivative: synthesis, outline, facing bank
+``r30_m8_lead_trials.rst``               Eight-macro derivative: placed trials of the 1024x32 lead
+``r31_m8_closure.rst``                   Eight-macro derivative: closure, SRAM leads, own scripts
+``r32_m8_signoff.rst``                   Recorded sign-off of the eight-macro derivative at both
+                                         periods
+``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
+                                         written by
                                          ``signoff run --record``
 ``icf_layout.png``                       Revision A1 of R17 with its spares, drawn by
                                          ``make readme-picture``
@@ -142,4 +166,6 @@ Record                                   Subject
                                          ``make t12-picture``
 ``icf_f140_layout.png``                  The 140 MHz grade of R26 with its spares, drawn by
                                          ``make f140-picture``
+``icf_m8_layout.png``                    The eight-macro derivative of R32 with its spares,
+                                         drawn by ``make m8-picture``
 ======================================== ================================================

@@ -33,8 +33,9 @@ repaired          +0.973       +0.056       51,528    841,207       --
 routed, final     +0.986       +0.107       51,768    842,854       0
 ================= ============ ============ ========= ============= ==========
 
-The worst setup path of the routed layout is a recovery check, the core
-reset synchronizer into a predictor accumulator. The first global route
+The worst setup path of the routed layout is the read of buffer B's
+1024x32 bank into its capture register, at the +0.986 ns that the SRAM
+lead report gives (section 3). The first global route
 overflowed on 3,516 edges, with the worst in the engine's vector and lane
 operand nets, and ended with none. The router ended with no violation, and
 no antenna was found.

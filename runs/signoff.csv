@@ -76,6 +76,44 @@ icf_f140,synth_cells,45017
 icf_f140,timed_endpoints,35789
 icf_f140,update_cycles_at_12_taps,429.75
 icf_f140,wire_length_um,2.97016e+06
+icf_m8,bench_accept_cycles,4
+icf_m8,bench_latency_cycles,6
+icf_m8,bench_taps,8
+icf_m8,bench_update_cycles,191
+icf_m8,cell_area_um2,842854
+icf_m8,core_area_um2,2.87994e+06
+icf_m8,die_area_um2,2.96296e+06
+icf_m8,excepted_endpoints,484
+icf_m8,exceptions,24
+icf_m8,hold_slack_ns,0.069264
+icf_m8,latency_spread_cycles,0
+icf_m8,max_delays_ns,33.85
+icf_m8,period_ns,8.85
+icf_m8,power_mw,28.422
+icf_m8,setup_slack_ns,1.3128
+icf_m8,synth_cells,44039
+icf_m8,timed_endpoints,35692
+icf_m8,update_cycles_at_12_taps,429.75
+icf_m8,wire_length_um,2.81023e+06
+icf_m8_b,bench_accept_cycles,4
+icf_m8_b,bench_latency_cycles,6
+icf_m8_b,bench_taps,8
+icf_m8_b,bench_update_cycles,191
+icf_m8_b,cell_area_um2,842854
+icf_m8_b,core_area_um2,2.87994e+06
+icf_m8_b,die_area_um2,2.96296e+06
+icf_m8_b,excepted_endpoints,484
+icf_m8_b,exceptions,24
+icf_m8_b,hold_slack_ns,0.069264
+icf_m8_b,latency_spread_cycles,0
+icf_m8_b,max_delays_ns,42.361
+icf_m8_b,period_ns,8.511
+icf_m8_b,power_mw,29.5611
+icf_m8_b,setup_slack_ns,0.973803
+icf_m8_b,synth_cells,44039
+icf_m8_b,timed_endpoints,35692
+icf_m8_b,update_cycles_at_12_taps,429.75
+icf_m8_b,wire_length_um,2.81023e+06
 icf_revb,bench_accept_cycles,4
 icf_revb,bench_latency_cycles,6
 icf_revb,bench_taps,8
