@@ -74,6 +74,7 @@ R30e  (5ccb1e9)    8    tree trial M --       --       +0.315, 0       +0.027   
 R31   (5ccb1e9)    8    routed M     +1.325   0        +0.986, 0       +0.107   0        0     842,854    r31
 R32a  (50168e8)    8    sign-off M   +1.313   0        +0.974, 0       +0.069   0        0     842,854    r32
 R32b  (50168e8)    8    sign-off M   +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r32
+R33h  1f0d6fa      8    release M    +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r33
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -157,6 +158,7 @@ Record                                   Subject
 ``r31_m8_closure.rst``                   Eight-macro derivative: closure, SRAM leads, own scripts
 ``r32_m8_signoff.rst``                   Recorded sign-off of the eight-macro derivative at both
                                          periods
+``r33_release.rst``                      Release 1.5, every design with the release bars
 ``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
                                          written by
                                          ``signoff run --record``
