@@ -14,6 +14,7 @@ LOCKSTEP_NEGATIVE = $(CHECKS)/m8_lockstep_negative
 LOCKSTEP_SCRIPT   = tests/m8_lockstep/lockstep_sources.py
 LOCKSTEP_TOP      = tests/m8_lockstep/icf_lockstep.sv
 LOCKSTEP_CASES    = tests/cases/m8_lockstep
+QUEUE_RULES       = tests/queue/queue_rules.sv
 
 # The derivative's copy. The fixed copy may stand in for it, which must
 # then pass with an empty hold.
@@ -22,22 +23,24 @@ LOCKSTEP_NEEDS      = fix-src $(if $(filter $(M8_SRC),$(LOCKSTEP_DERIVATIVE)),m8
 
 # Failing cases, each run on one entry and expected to fail on one check
 # of the stand-in top. The output comparison must catch a dropped held
-# write and a late read, and each check of the hold and the prefix buffer
-# is seen to fail once. Of all entries, only windows reads a word that
-# waited in the hold, so the hold cases run there.
-LOCKSTEP_FAILING = dropped_hold late_read stuck_hold full_hold prefix_read
+# write and a late read, and each check of the hold, the prefix buffer and
+# the queue's input rules is seen to fail once. Of all entries, only
+# windows reads a word that waited in the hold, so the hold cases run there.
+LOCKSTEP_FAILING = dropped_hold late_read stuck_hold full_hold prefix_read long_read_run
 
-LOCKSTEP_TEST_dropped_hold   = windows
-LOCKSTEP_TEST_late_read      = workload
-LOCKSTEP_TEST_stuck_hold     = windows
-LOCKSTEP_TEST_full_hold      = windows
-LOCKSTEP_TEST_prefix_read    = workload
+LOCKSTEP_TEST_dropped_hold  = windows
+LOCKSTEP_TEST_late_read     = workload
+LOCKSTEP_TEST_stuck_hold    = windows
+LOCKSTEP_TEST_full_hold     = windows
+LOCKSTEP_TEST_prefix_read   = workload
+LOCKSTEP_TEST_long_read_run = workload
 
-LOCKSTEP_EXPECT_dropped_hold = MISMATCH
-LOCKSTEP_EXPECT_late_read    = MISMATCH
-LOCKSTEP_EXPECT_stuck_hold   = HOLD
-LOCKSTEP_EXPECT_full_hold    = OVERFLOW
-LOCKSTEP_EXPECT_prefix_read  = PREFIX
+LOCKSTEP_EXPECT_dropped_hold  = MISMATCH
+LOCKSTEP_EXPECT_late_read     = MISMATCH
+LOCKSTEP_EXPECT_stuck_hold    = HOLD
+LOCKSTEP_EXPECT_full_hold     = OVERFLOW
+LOCKSTEP_EXPECT_prefix_read   = PREFIX
+LOCKSTEP_EXPECT_long_read_run = RULE
 
 .PHONY: m8-lockstep m8-lockstep-negative
 
@@ -63,7 +66,7 @@ endef
 lockstep_files = $(CELL_MODELS) \
     $(foreach macro,$(shell cat $(1)/macros.txt),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
     $(filter-out $(foreach macro,$(MACROS),%/$(macro).v),$(MEMORY_MODELS)) \
-    $(shell cat $(1)/rtl.txt) $(LOCKSTEP_TOP) $(shell cat $(1)/bench.txt)
+    $(shell cat $(1)/rtl.txt) $(QUEUE_RULES) $(LOCKSTEP_TOP) $(shell cat $(1)/bench.txt)
 
 $(LOCKSTEP)/sources/rtl.txt: $(LOCKSTEP_NEEDS) FORCE
 	$(call lockstep_sources,$(@D))

@@ -257,19 +257,58 @@ module icf #(
     end
 
     // =======================================================================
+    // Queue input rules
+    // =======================================================================
+
+    // The rules that the queue proof assumes, checked on the engine's own
+    // traffic at the derivative's queue.
+    longint unsigned rule_breaks;
+
+    wire write_spacing_ok;
+    wire read_run_ok;
+    wire read_gap_ok;
+
+    icf_queue_rules u_queue_rules (
+        .clk              (clk),
+        .rst_n            (u_derivative.core_rst_n),
+        .wr_en            (u_derivative.u_diff_queue.wr_en),
+        .q_rd_en          (u_derivative.u_diff_queue.q_rd_en),
+        .write_spacing_ok (write_spacing_ok),
+        .read_run_ok      (read_run_ok),
+        .read_gap_ok      (read_gap_ok)
+    );
+
+    function automatic void rule_check(input logic ok, input string rule);
+        if (ok !== 1'b1) begin
+            rule_breaks++;
+            if (rule_breaks <= MAX_REPORTS)
+                $error("LOCKSTEP RULE at %.3f ns: %s", $realtime, rule);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if ($sampled(u_derivative.core_rst_n) === 1'b1) begin
+            rule_check($sampled(write_spacing_ok), "queue writes closer than the write spacing");
+            rule_check($sampled(read_run_ok), "queue read run longer than its limit");
+            rule_check($sampled(read_gap_ok), "queue read run starts before the read gap has passed");
+        end
+    end
+
+    // =======================================================================
     // Summary
     // =======================================================================
 
     final begin
-        $display("LOCKSTEP edges %0d, mismatches %0d, prefix conflicts %0d, reads of held words %0d, overflows %0d",
-                 edges_compared, mismatches, prefix_conflicts, held_reads, overflows);
+        $display("LOCKSTEP edges %0d, mismatches %0d, prefix conflicts %0d, reads of held words %0d, overflows %0d, rule breaks %0d",
+                 edges_compared, mismatches, prefix_conflicts, held_reads, overflows, rule_breaks);
         $display("LOCKSTEP hold: writes held %0d, largest occupancy %0d", writes_held, largest_occupancy);
         if (mismatches != 0) begin
             $display("LOCKSTEP first mismatch at %.3f ns", first_mismatch_ns);
             foreach (port_mismatches[port])
                 $display("LOCKSTEP mismatches of %s: %0d", port, port_mismatches[port]);
         end
-        if (edges_compared != 0 && mismatches == 0 && prefix_conflicts == 0 && held_reads == 0 && overflows == 0)
+        if (edges_compared != 0 && mismatches == 0 && prefix_conflicts == 0 && held_reads == 0 && overflows == 0
+                && rule_breaks == 0)
             $display("LOCKSTEP PASS");
         else
             $display("LOCKSTEP FAIL");
