@@ -1680,19 +1680,54 @@ arrive, so the hold is empty before the new half is read, and the queue
 has no bypass. A core reset clears the hold with the window state, and a
 held write lost that way belongs to a window that the reset has discarded.
 
+
+**Input rules.** The argument above rests on three rules of the queue's
+inputs, which the prefix block and the engine's sequencer keep. The write
+spacing is the least number of cycles from one ``wr_en`` to the next, and
+every write request comes with a ``wr_en``. A read run is a series of
+back-to-back cycles with ``q_rd_en``, and the read gap is the least number
+of cycles without ``q_rd_en`` before a run starts. The rules are listed in
+the following table.
+
+============= ======== ======================================================
+Rule          Value    Reason in the RTL
+============= ======== ======================================================
+Write spacing 4        ``wr_en`` follows ``tail_now`` by four cycles, and the
+                       ingress takes a sample once in four cycles at most
+Read run      9 reads  ``load_issue`` needs fewer than N + 1 samples held and
+                       in flight, and only a consume lowers that count
+Read gap      6        a take needs ``inflight`` at zero, so a source is first
+                       read seven cycles after the last read of the one before
+============= ======== ======================================================
+
 The lockstep comparison (``make m8-lockstep``) runs every entry of the
 locked testbench on a stand-in top that holds the fixed sources of
 revisions A1 and B1 and the derivative side by side. It compares every
 output of the two, four-state, at every edge of ``clk`` and ``reg_clk``,
 and asserts that ``prefix_sample`` and ``tail_now`` are never high in one
 cycle, that no queue read meets a held write, and that no write meets a
-read with three writes held. ``make m8-lockstep-negative`` sees it fail on
-five faulty derivatives: a dropped held write and a read one cycle late
-(both by the output comparison), a hold that drains only on a new write, a
-hold that never drains and a prefix read during the prefix. The locked
-testbench holds at most one write at a time, so the unit testbench of the
-queue (``make m8-queue-unit``) drives runs of nine reads against writes and
-fills the hold to three.
+read with three writes held. It also checks the three input rules at the
+derivative's queue, from the rules file that the queue proof reads
+(``tests/queue/queue_rules.sv``). ``make m8-lockstep-negative`` sees it
+fail on six faulty derivatives: a dropped held write and a read one cycle
+late (both by the output comparison), a hold that drains only on a new
+write, a hold that never drains, a prefix read during the prefix and an
+engine that loads a tenth sample (a read run of ten). The locked testbench
+holds at most one write at a time, so the unit testbench of the queue
+(``make m8-queue-unit``) drives runs of nine reads against writes and fills
+the hold to three.
+
+The queue proof (``make m8-queue-proof``) takes the derivative's queue with
+free inputs, the three rules as assumptions and the memory wrapper left
+out. It proves by k-induction that no write meets a read with three writes
+held, that the hold is filled in order and holds exactly the writes not yet
+taken by the memory port, that writes reach that port in the order of their
+requests, and that every read keeps its cycle. The induction closes at
+length 12 in about 20 s. The rules leave some margin, as the proof also
+closes with writes three cycles apart, with read runs of 12 or with a read
+gap of three cycles, though not of two. A read run of 13, which the engine would give at 12
+taps, lets the write at the 13th read meet three held writes, and ``make
+m8-queue-proof-negative`` sees the proof fail there on that property alone.
 
 ==============================
 15.3 Synthesis and Outline
