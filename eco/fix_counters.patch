@@ -12,10 +12,10 @@ index d39cda7..9fc53ba 100644
        "+test=resets +seed=7"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 80b2cf3..cc4fdc9 100644
+index d826ff3..5c5f5ff 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -547,7 +547,9 @@ def write_run(job):
+@@ -563,7 +563,9 @@ def write_run(job):
      folder = os.path.join(ROOT, 'tests', 'cases', 'n%d' % taps, name)
      os.makedirs(folder, exist_ok=True)
      flags = (int(robust) | int(robust) << 1 | int(paced) << 2 | int(phase and robust) << 3)
@@ -26,7 +26,7 @@ index 80b2cf3..cc4fdc9 100644
      info = [len(stream['real']), len(block.weight_sets), len(stim.ops),
              counters[icf_model.CNT_UPDATE], counters[icf_model.CNT_RESEED],
              counters[icf_model.CNT_DROP_WIN], counters[icf_model.CNT_DROP_PROBE],
-@@ -576,7 +578,6 @@ def write_run(job):
+@@ -592,7 +594,6 @@ def write_run(job):
      power_out = np.mean(out_real[first:last].astype(float) ** 2 +
                          out_imag[first:last].astype(float) ** 2)
  

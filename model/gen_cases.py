@@ -474,14 +474,29 @@ def run_probes(taps):
     s12 = stim.symbol(fft, 32)
     stim.wait(s12 + 10)
 
+    # A capture of 1,100 samples into buffer A, which the idle engine takes
+    # from a window kept waiting with CTRL.PFX_SRC clear. The two symbols
+    # before it are long, so its own window is still armed when the next
+    # symbol starts. That start drops the armed window in the same cycle
+    # as the probe take drops the waiting one, and CNT_DROP_WIN adds 2.
+    window = taps + 6
+    stim.write(s12 + 20, icf_model.CTRL, 0x5)
+    stim.write(s12 + 20, icf_model.WIN_LEN, window)
+    stim.symbol(LONG_SYMBOL, 32)
+    stim.symbol(LONG_SYMBOL, 32)
+    s15 = stim.symbol(fft, 32, quiet=True, body=LONG_PROBE)
+    stim.write(s15 + 100, icf_model.WIN_LEN, 1)
+    s16 = stim.symbol(fft, 32)
+    stim.wait(s16 + 10)
+    stim.write(s16 + 20, icf_model.CTRL, 0x7)
+
     # A probe of two and a half windows, then three windows each followed by
     # a stretch. The third stretch would pass the end of the probe and starts
     # again at its first sample.
-    window = taps + 6
-    stim.write(s12 + 20, icf_model.WIN_LEN, window)
+    stim.write(s16 + 20, icf_model.WIN_LEN, window)
     stim.symbol(fft, 32, quiet=True, body=window * 5 // 2)
-    s14 = stim.symbol(fft, 32)
-    stim.wait(s14)
+    s18 = stim.symbol(fft, 32)
+    stim.wait(s18)
     stim.symbol(fft, 32)
     for _ in range(3):
         start = stim.symbol(fft, 32)
@@ -492,6 +507,7 @@ def run_probes(taps):
 
 
 LONG_PROBE = 1100
+LONG_SYMBOL = 1200
 
 
 RUNS = (
@@ -694,8 +710,10 @@ Run            Contents
 ``probes``     A channel of four taps, probes captured after their prefix, a
                probe that drops the waiting window, both buffers busy, a new
                capture replaced by a newer one, a capture of 1,100 samples into
-               buffer B trained whole, and a probe of two and a half windows
-               whose third stretch starts again at its first sample
+               buffer B trained whole, then one into buffer A trained whole,
+               whose take drops two windows in one cycle (below), and a probe
+               of two and a half windows whose third stretch starts again at
+               its first sample
 ============== ===================================================================
 
 The measurement phase of ``abort`` and ``reseed`` follows a wait, with
@@ -706,6 +724,15 @@ later, after that update has loaded its samples, so it meets the first update
 of the second probe. The first sample of the phase completes the second capture. The phase
 holds one-sample symbols of random samples, long enough for both probes at
 the slowest update time of the sweep.
+
+The capture into buffer A of ``probes`` follows two symbols of 1,200 samples
+after their prefix, with ``CTRL.PFX_SRC`` cleared, so the window of the
+second waits in the queue. The tail of the probe symbol's own window would
+start after the last of its 1,132 samples, so that window is still armed
+when the next symbol starts. The first sample of that symbol completes the
+capture, and the idle engine takes the probe in the cycle in which the armed
+window is dropped, which also drops the waiting window. ``CNT_DROP_WIN`` then
+adds 2 in one cycle.
 
 The results of the model are listed in the following table, for the update
 time of 300 cycles at 12 taps.
