@@ -43,6 +43,7 @@ include flow/derivative.mk
 include flow/m8_design.mk
 include flow/m8_lockstep.mk
 include flow/queue_unit.mk
+include flow/bench_trace.mk
 include flow/grade.mk
 include flow/views.mk
 
@@ -267,7 +268,8 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 
 ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
     t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
-    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-flow m8-equiv m8-early
+    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-flow m8-equiv m8-early \
+    bench-trace-compare bench-trace-compare-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \
