@@ -42,6 +42,7 @@ include flow/fix.mk
 include flow/derivative.mk
 include flow/m8_design.mk
 include flow/m8_lockstep.mk
+include flow/macro_use.mk
 include flow/queue_unit.mk
 include flow/grade.mk
 include flow/views.mk
@@ -256,7 +257,7 @@ signoff:
 	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
 	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
 	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff \
-	    m8-all-signoff m8-lockstep m8-queue-unit views check-clocks
+	    m8-all-signoff m8-lockstep m8-queue-unit macro-use views check-clocks
 
 # The small picture of the README: revision A1 with its spare cells marked,
 # the used ones red and the free ones white, in 64 colours.
@@ -267,7 +268,8 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 
 ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
     t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
-    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-flow m8-equiv m8-early
+    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-flow m8-equiv m8-early \
+    macro-use macro-use-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \
