@@ -624,3 +624,100 @@ the split of 1,024 and 512 words is safe; the 1024x32 read with a 0.6 ns
 lead; hold at the capture registers against a fast-corner access of
 2.66 ns; the outline, the fit of a probe column (607.8 um) and the corner
 macros in a core of about 1,202 um; the pin fields; power and IR drop.
+
+8 Review of Release 1.6
+***********************
+
+The plan of release 1.6 (self-contained hand-off constraints, testbench
+coverage of the probe banks, the queue hold and the counters, and the
+record of the mutant survivors) was reviewed once, by reading, against the
+requirements, the plan, the sign-off command's help, the RTL, the
+testbench, the fix patch and the run records. Five serious faults and four
+minor ones were found, and the plan was corrected as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-40
+     - A count of each bank's writes and reads in the testbench reaches
+       inside the design, which the bench must not do. Bank activity shows
+       at no port, and the hierarchical names differ between ``icf``,
+       ``icf_m8`` (``u_probe.g_buffer[1].u_low``) and the netlists. The
+       bench also holds the twelve runs that it may have.
+     - Serious
+     - The bench only supplies the stimulus, in existing runs. A harness
+       outside the sign-off bench binds a monitor to every SRAM macro and
+       counts its accesses over all bench entries (16.3).
+     - ``make macro-use``, which passes on the base, the fixed sources,
+       ``icf_t12`` and ``icf_m8``, and ``make macro-use-negative``, which
+       sees it fail on release 1.5's bench at buffer A's third bank (run
+       R34)
+   * - DR-41
+     - A committed equivalence proof of survivors 19, 20, 27 and 92, seen
+       to fail on an altered mutant, is the mutant check again and a test
+       of it. The check already replaces a mutant that its proof shows
+       harmless and sets aside reads that no output uses.
+     - Serious
+     - No proof of a mutant is written. Each survivor's argument is stated
+       from the RTL with exactly what was run for it and whether that was
+       kept (16.4), in place of the former wording of scratch traces and
+       proofs.
+     - The mutant check, unchanged, in every configuration of the release
+       run, and the record of run R36
+   * - DR-42
+     - ``clk`` arrives 1.972 ns late at the slow corner and 0.828 ns at the
+       fast, so one arrival offset per mode in a hand-off SDC is 1.14 ns
+       wrong at the other corner, and a check of modes without corners
+       passes with hold wrong at the fast corner.
+     - Serious
+     - The hand-off SDC names the reference pin that the sign-off
+       command's helper chooses, and the check compares ``-max`` and
+       ``-min`` times at both corners in both modes. The helper chooses
+       another pin at each corner, and one pin for both corners misses
+       the other corner's output times by up to 0.119 ns, so each mode has
+       one file per corner (16.2).
+     - ``make check-standalone-sdc`` and its failing case of a 0.1 ns
+       input delay change at each corner (run R35)
+   * - DR-43
+     - ``CNT_DROP_PROBE`` cannot add 2. An event in a read's take cycle is
+       already covered by the fixed bench. The fixed bench is a patch
+       (``eco/fix_counters.patch``) that a change of the base bench can
+       stop applying, so that revisions A1 and B1 and every derivative
+       fail to build. The plan took saturation and wrap as beyond the
+       bench's time.
+     - Serious
+     - A +2 step of ``CNT_DROP_WIN`` by a named legal route, and the patch
+       regenerated with its RTL hunks unchanged. Saturation of the drop
+       counters takes about 262,000 cycles and fits the bench, so the
+       fixed bench reaches it (16.3). Wrap of ``CNT_UPDATE`` takes 65,536
+       updates and stays with the register block's unit bench.
+     - The fix patch applying and the fixed netlists rebuilding byte for
+       byte in the release run R37
+   * - DR-44
+     - The record holds 429.75 update cycles at 12 taps within 2%, so the
+       longest interval at 8 taps may rise only to 194 cycles, and the
+       locked goal fails at 201. The plan's alternative of recording every
+       design again would move the power of nine configurations.
+     - Serious
+     - The ceiling of 194 cycles is stated, the alternative is dropped,
+       and the workload's port trace is compared before and after.
+     - ``make bench-trace-compare`` and its failing case, and the bench,
+       power and record checks of every configuration in run R37
+
+The minor findings were that the plan named no route for the queue hold
+at the top level (a window whose writes start within the read run after a
+take), that the coverage of ``icf_m8`` ran only in ``make signoff`` and
+not in CI, where it now runs as well, that a generated SDC carries the one-line banner and its
+generator's name and no longer header, and that each extra probe capture
+adds about 352,000 cycles to a run, inside the bench's limit of 40 s. The
+review also found sound the designs that carry each survivor (27 is not
+drawn in ``icf_m8``), the queue hold's rules against the single-port
+record, the project's constraints keeping the helper, and the byte for
+byte rebuild as long as the patches apply.

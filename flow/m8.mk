@@ -12,9 +12,9 @@ FLOW_CONFIG  = flow/config.mk flow/m8.mk flow/m8_macros.mk
 CHECKS       = $(M8)/checks
 FEEDS_FILE   = signoff/icf_m8.feeds.toml
 
-# Sign-off at 8.850 ns, and the bench's checks alone in CI
+# Sign-off at 8.850 ns, and the bench and its coverage in CI
 SIGNOFF_CONFIG    = icf_m8
-SIGNOFF_CI_CHECKS = lock,design,bench
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage
 
 # ---------------------------------------------------------------------------
 # Views
