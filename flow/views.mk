@@ -226,3 +226,63 @@ check-clocks: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_DIR)/$(revision)/$(D
 check-clocks-test:
 	python3 scripts/check_clocks.py --expect-fail tests/cases/clocks/late_sram.txt $(CLOCK_LIMITS)
 
+# ---------------------------------------------------------------------------
+# Constraints for the chip's timer, checked
+# ---------------------------------------------------------------------------
+
+# Every port's arrival and required times, -max and -min, rise and fall, are
+# read from the hand-off netlist under the views' SDC and again under the
+# standalone SDC, in a session of their own for each mode and corner, as
+# sign-off reads them. Any value more than 1 ps apart fails.
+PORT_TIMES_TOLERANCE = 0.001
+
+port_times_report = $(VIEWS_DIR)/$(1)/work/port_times/$(2)_$(3)_$(4).txt
+
+# $(call port_times,REVISION,MODE,CORNER,CONSTRAINTS,SDC)
+define port_times
+$(call port_times_report,$(1),$(2),$(3),$(4)): $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(call view_spef,$(1),$(3)) $(5) \
+        $(call view_libs,$(1),$(3)) flow/port_times.tcl tools/views_tools.mk
+	@mkdir -p $$(@D)
+	VIEW_NAME=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CONSTRAINTS=$(4) VIEW_SDC=$(5) \
+	    VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v VIEW_SPEF=$(call view_spef,$(1),$(3)) \
+	    VIEW_LIBS="$(call view_libs,$(1),$(3))" VIEW_OUTPUT=$$@ \
+	    $$(call view_layout,flow/port_times.tcl,$$(basename $$@).log)
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(STANDALONE_CORNERS),\
+    $(eval $(call port_times,$(revision),$(mode),$(corner),project,$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode).sdc)) \
+    $(eval $(call port_times,$(revision),$(mode),$(corner),standalone,$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode)_standalone.sdc)))))
+
+# Pairs of reports, the project's constraints first
+PORT_TIMES_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(STANDALONE_CORNERS),\
+    $(call port_times_report,$(revision),$(mode),$(corner),project) $(call port_times_report,$(revision),$(mode),$(corner),standalone))))
+
+.PHONY: check-standalone-sdc check-standalone-sdc-negative check-standalone-sdc-test
+
+check-standalone-sdc: $(PORT_TIMES_PAIRS)
+	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) $(PORT_TIMES_PAIRS)
+
+# The base's functional SDC with the -max input delay of scan_in[0] raised
+# by 0.1 ns must fail at both corners.
+NEGATIVE_SDC = $(VIEWS_DIR)/reva/work/negative/$(DESIGN_NAME)_func_standalone.sdc
+
+$(NEGATIVE_SDC): $(VIEWS_DIR)/reva/$(DESIGN_NAME)_func_standalone.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_input_delay .* -max .*{scan_in\[0\]}/s/ -max \[expr {\([^}]*\)}\]/ -max [expr {\1 + 0.1}]/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+	grep -q '^set_input_delay .* -max \[expr {.* + 0.1}\] \[get_ports {scan_in\[0\]}\]$$' $@
+
+$(foreach corner,$(STANDALONE_CORNERS),$(eval $(call port_times,reva,func,$(corner),negative,$(NEGATIVE_SDC))))
+
+NEGATIVE_PAIRS = $(foreach corner,$(STANDALONE_CORNERS),\
+    $(call port_times_report,reva,func,$(corner),project) $(call port_times_report,reva,func,$(corner),negative))
+
+check-standalone-sdc-negative: $(NEGATIVE_PAIRS)
+	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) \
+	    $(foreach corner,$(STANDALONE_CORNERS),--expect-fail 'scan_in[0]@$(corner)') $(NEGATIVE_PAIRS)
+
+# The comparer alone, on reports of a few ports
+check-standalone-sdc-test:
+	python3 scripts/compare_port_times.py tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/standalone_pass.txt
+	python3 scripts/compare_port_times.py --expect-fail 'in_valid@slow_1p08V_125C' \
+	    tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/standalone_fail.txt
