@@ -256,7 +256,7 @@ signoff:
 	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
 	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
 	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff \
-	    m8-all-signoff m8-lockstep m8-queue-unit views check-clocks
+	    m8-all-signoff m8-lockstep m8-queue-unit views check-clocks check-standalone-sdc check-standalone-sdc-negative
 
 # The small picture of the README: revision A1 with its spare cells marked,
 # the used ones red and the free ones white, in 64 colours.
@@ -265,7 +265,7 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 	    --def $(FIX)/a1/$(DESIGN_NAME).def --lef $(SC_LEF) --output $(FIX)/a1/readme.png
 	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
 
-ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test early scan-shift scan-shift-negative xprop xprop-negative \
+ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test check-standalone-sdc-test early scan-shift scan-shift-negative xprop xprop-negative \
     t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
     m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-flow m8-equiv m8-early
 
