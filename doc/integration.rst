@@ -246,6 +246,9 @@ File                            Contents
 ``icf_func.sdc``                Functional constraints with the revision's ``clk``
                                 period written in
 ``icf_shift.sdc``               Scan shift constraints
+``icf_func_standalone.sdc``     Functional constraints with the reference pins of the
+                                port budgets written in, for the chip's timer
+``icf_shift_standalone.sdc``    Scan shift constraints with the reference pins written in
 ``icf_clock_latency.txt``       Clock insertion delay at each corner (section 3.2)
 =============================== =========================================================
 
@@ -262,6 +265,42 @@ A timing model holds no clock period. Its arcs depend on the layout alone, so
 the period of a revision reaches the top through ``icf_func.sdc``. Both SDC
 files rely on the sign-off helper for port delays against the mean clock
 arrival (``at_mean_arrival``), which the top's timer must load.
+
+The chip's timer reads ``icf_func_standalone.sdc`` and
+``icf_shift_standalone.sdc`` instead, which need no helper. They hold the
+same constraints, with the revision's period and setup uncertainty written in
+and every port delay counted from a register clock pin named in the file
+(``-reference_pin``). For each clock the pin is that of the register nearest
+the mean clock arrival at the slow and the fast corner together, picked on
+the routed database and its parasitics by ``make views``. The pins of release
+1.5 are the same in both modes and are listed in the following table.
+
+============== =========== ===================================================================
+Design         Clock       Reference pin
+============== =========== ===================================================================
+A, B, A1, B1   ``clk``     ``u_prefix.fft_len[9]$_DFFE_PP0P_/CLK``
+A, B, A1, B1   ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+``icf_t12``    ``clk``     ``u_rls.sc_s[7]$_DFFE_PP0P_/CLK``
+``icf_t12``    ``reg_clk`` ``u_reg_port.u_ack_sync.stable$_DFF_PP0_/CLK``
+``icf_f140``   ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.shadow[141]$_DFFE_PP0P_/CLK``
+``icf_f140``   ``reg_clk`` ``u_port_reset.meta$_DFF_PN0_/CLK``
+``icf_m8``     ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.acc_re[9]$_DFFE_PP0P_/CLK``
+``icf_m8``     ``reg_clk`` ``u_reg_port.u_ack_sync.stable$_DFF_PP0_/CLK``
+============== =========== ===================================================================
+
+``make check-standalone-sdc`` times every port of the routed netlist with its
+parasitics in both modes at the slow and the fast corner, once under the
+views' SDC and once under the standalone SDC, each in a session of its own as
+sign-off reads them. It fails where an arrival or required time, early or
+late, rising or falling, differs by more than 1 ps, and ``make
+check-standalone-sdc-negative`` shows it fail on an input delay moved by
+0.1 ns. On the views of release 1.5 the check fails. In a session with one
+corner the helper takes the register nearest that corner's mean, which is not
+always the pin of the file. Input arrivals then differ by 1.8 ps at most, but
+output required times by up to 0.119 ns (``icf_m8`` at the slow corner),
+because the clock pessimism removed on the path shared with the launching
+register depends on where the reference register sits in the tree. With each
+corner's own pin written in, every time agrees exactly.
 
 Every port has a buffer of its own next to its pin, and no two ports share a
 net, so the abstract has one pin for each net and every port's load and drive
