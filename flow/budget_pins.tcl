@@ -1,27 +1,26 @@
 # ===========================================================================
-# budget_pins.tcl  -  reference pins of the port budgets
+# budget_pins.tcl  -  reference pins of the port budgets at one corner
 # ===========================================================================
 
-# The slow and the fast corner are loaded together, so that at_mean_arrival
-# picks the register nearest the mean clock arrival at both. A chip's timer
-# reads the written pin at either corner.
+# One corner a session, as sign-off reads the SDC, because the helper picks
+# the register nearest the mean clock arrival of the corners loaded.
 
 if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
 
-set corners $::env(VIEW_CORNERS)
-
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(VIEW_LIBS_$corner) {
-        read_liberty -corner $corner $lib
+# The router links the netlist from Liberty alone. OpenROAD needs the LEF.
+if {[info exists ::env(VIEW_LEFS)]} {
+    foreach lef $::env(VIEW_LEFS) {
+        read_lef $lef
     }
 }
-read_db $::env(STAGE_INPUT_DB)
-foreach corner $corners {
-    read_spef -corner $corner $::env(VIEW_SPEF_$corner)
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
 }
+read_verilog $::env(VIEW_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_spef $::env(VIEW_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

@@ -9,6 +9,11 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
 
+if {[info exists ::env(VIEW_LEFS)]} {
+    foreach lef $::env(VIEW_LEFS) {
+        read_lef $lef
+    }
+}
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
@@ -23,6 +28,46 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
+
+# {rise {early late} fall {early late}} of every clock edge that the report
+# lists, from OpenSTA's report_arrival or report_required
+proc port_delays {command port} {
+    with_output_to_variable text [list $command -digits 6 $port]
+    set found {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(?:\(\S+ [v^]\) )?r (\S+):(\S+) f (\S+):(\S+)\s*$} $line -> rise_early rise_late fall_early fall_late]} {
+            error "$command [get_full_name $port]: cannot read '$line'"
+        }
+        lappend found [list rise [list $rise_early $rise_late] fall [list $fall_early $fall_late]]
+    }
+    return $found
+}
+
+# Arrivals take the latest late and earliest early value, requireds the
+# tightest of each. A side without a path is INF, as the comparer expects.
+proc port_columns {port} {
+    set values {}
+    foreach kind {arrival required} {
+        set lines [port_delays report_$kind $port]
+        foreach side {max min} index {1 0} {
+            foreach edge {rise fall} {
+                set times {}
+                foreach line $lines {
+                    set time [lindex [dict get $line $edge] $index]
+                    if {$time ne "---"} { lappend times $time }
+                }
+                set latest [expr {($kind eq "arrival") == ($side eq "max")}]
+                if {![llength $times]} {
+                    lappend values [expr {$latest ? "-INF" : "INF"}]
+                } else {
+                    lappend values [format %.6f [tcl::mathfunc::[expr {$latest ? "max" : "min"}] {*}$times]]
+                }
+            }
+        }
+    }
+    return $values
+}
 
 set columns {}
 foreach kind {arrival required} {
@@ -47,11 +92,7 @@ puts $report "port direction $columns"
 set ports [lsort -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]]
 foreach entry $ports {
     lassign $entry name port
-    set values {}
-    foreach column $columns {
-        lappend values [get_property $port $column]
-    }
-    puts $report "$name [get_property $port direction] $values"
+    puts $report "$name [get_property $port direction] [port_columns $port]"
 }
 puts $report "# ports [llength $ports]"
 close $report

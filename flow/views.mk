@@ -84,16 +84,30 @@ view_spef = $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(firstword $(subst _, ,$(2))).spef
 # Constraints for the chip's timer
 # ---------------------------------------------------------------------------
 
-# Each mode's SDC is written once more with the reference pins of its port
-# budgets by name, so that a timer reads it without the sign-off helper.
-# The pins are chosen with the slow and the fast corner loaded together.
-STANDALONE_MODES   = func shift
-STANDALONE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+# Each mode's SDC is written once more for every corner, with the reference
+# pins of its port budgets by name, so that a timer reads it without the
+# sign-off helper. The helper picks the register nearest the mean clock
+# arrival of the corners loaded, and sign-off loads one, so each corner
+# gets the pins of a session of its own. Both modes give the same pins.
+STANDALONE_MODES = func shift
 
 STANDALONE_DESCRIPTION_func  = functional constraints for the chip's timer
 STANDALONE_DESCRIPTION_shift = scan shift constraints for the chip's timer
 STANDALONE_SOURCE_func  = constraints/icf_func.sdc, clk period $(VIEWS_PERIOD_$(1)) ns, setup uncertainty $(VIEWS_UNCERTAINTY_$(1)) ns
 STANDALONE_SOURCE_shift = constraints/icf_shift.sdc
+
+# The pins and the port times are read in OpenROAD, which sign-off runs,
+# because the router's helper picks other clk pins (tools/README.rst).
+VIEWS_STA = openroad -no_init -threads $(THREADS) -exit
+
+# $(call view_sta,SCRIPT,LOG) with the view's variables set by the caller
+define view_sta
+	/usr/bin/time -f "wall_s %e\npeak_kb %M" -o $(basename $(2))_resources.txt \
+	    $(VIEWS_STA) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# The LEF files that OpenROAD links a revision's netlist with
+view_lefs = $(TECH_LEF) $(SC_LEF) $(foreach m,$(or $(VIEWS_MACROS_$(1)),$(MACROS)),$(call platform_or_kit,lef/$(m).lef,sg13g2_sram/lef/$(m).lef))
 
 # ---------------------------------------------------------------------------
 # Views of one revision
@@ -104,7 +118,7 @@ define revision_views
 .PHONY: views-$(1)
 
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/$(DESIGN_NAME),.gds .lef .v _power.v _func.sdc _shift.sdc _clock_latency.txt) \
-            $(foreach mode,$(STANDALONE_MODES),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(mode)_standalone.sdc) \
+            $(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(mode)_$(corner).sdc)) \
             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(corner).lib)
 	@cat $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_clock_latency.txt
 
@@ -161,26 +175,24 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_clock_latency.txt: \
 	  cat $$^; } > $$@
 endef
 
-# $(call standalone_view,REVISION,MODE)
+# $(call budget_pins,REVISION,CORNER)
+define budget_pins
+$(VIEWS_DIR)/$(1)/work/budget_pins_$(2).txt: $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(call view_spef,$(1),$(2)) \
+        $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc $(call view_libs,$(1),$(2)) flow/budget_pins.tcl
+	@mkdir -p $$(@D)
+	VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v VIEW_SPEF=$(call view_spef,$(1),$(2)) \
+	    VIEW_SDC=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc VIEW_LIBS="$(call view_libs,$(1),$(2))" \
+	    VIEW_LEFS="$(call view_lefs,$(1))" VIEW_OUTPUT=$$@ \
+	    $$(call view_sta,flow/budget_pins.tcl,$$(basename $$@).log)
+endef
+
+# $(call standalone_view,REVISION,MODE,CORNER)
 define standalone_view
-$(VIEWS_DIR)/$(1)/work/standalone_$(2)_inputs.sha: FORCE $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).sdc \
-        | $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(foreach corner,$(STANDALONE_CORNERS),$(call view_spef,$(1),$(corner)))
-	@$$(STAMP) $$@ $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(foreach corner,$(STANDALONE_CORNERS),$(call view_spef,$(1),$(corner))) \
-	    $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).sdc $(foreach corner,$(STANDALONE_CORNERS),$$(call view_libs,$(1),$(corner))) \
-	    flow/budget_pins.tcl tools/views_tools.mk
-
-$(VIEWS_DIR)/$(1)/work/standalone_$(2)_pins.txt: $(VIEWS_DIR)/$(1)/work/standalone_$(2)_inputs.sha \
-        | $(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb $(foreach corner,$(STANDALONE_CORNERS),$(call view_spef,$(1),$(corner)))
-	STAGE_INPUT_DB=$(VIEWS_FINAL_$(1))/$(DESIGN_NAME).odb VIEW_SDC=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).sdc \
-	    VIEW_CORNERS="$(STANDALONE_CORNERS)" VIEW_OUTPUT=$$@ \
-	    $(foreach corner,$(STANDALONE_CORNERS),VIEW_LIBS_$(corner)="$$(call view_libs,$(1),$(corner))" VIEW_SPEF_$(corner)=$(call view_spef,$(1),$(corner))) \
-	    $$(call view_layout,flow/budget_pins.tcl,$(VIEWS_DIR)/$(1)/work/standalone_$(2)_pins.log)
-
-$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2)_standalone.sdc: $(VIEWS_DIR)/$(1)/work/standalone_$(2)_pins.txt \
+$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2)_$(3).sdc: $(VIEWS_DIR)/$(1)/work/budget_pins_$(3).txt \
         $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).sdc scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_$(2).sdc $$< $$@ \
 	    --description "$(STANDALONE_DESCRIPTION_$(2))" \
-	    --generated "generated by flow/budget_pins.tcl and scripts/standalone_sdc.py from $(STANDALONE_SOURCE_$(2))"
+	    --generated "generated by flow/budget_pins.tcl and scripts/standalone_sdc.py from $(STANDALONE_SOURCE_$(2)), reference pins at $(3)"
 endef
 
 # $(call corner_view,REVISION,CORNER)
@@ -205,7 +217,9 @@ views: $(foreach revision,$(VIEWS_REVISIONS),views-$(revision))
 
 $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call revision_views,$(revision))))
 $(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(revision),$(corner)))))
-$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(eval $(call standalone_view,$(revision),$(mode)))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call budget_pins,$(revision),$(corner)))))
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call standalone_view,$(revision),$(mode),$(corner))))))
 
 # ---------------------------------------------------------------------------
 # Clock insertion and spread
@@ -232,8 +246,8 @@ check-clocks-test:
 
 # Every port's arrival and required times, -max and -min, rise and fall, are
 # read from the hand-off netlist under the views' SDC and again under the
-# standalone SDC, in a session of their own for each mode and corner, as
-# sign-off reads them. Any value more than 1 ps apart fails.
+# standalone SDC of the same corner, in a session of their own for each mode
+# and corner, as sign-off reads them. Any value more than 1 ps apart fails.
 PORT_TIMES_TOLERANCE = 0.001
 
 port_times_report = $(VIEWS_DIR)/$(1)/work/port_times/$(2)_$(3)_$(4).txt
@@ -241,48 +255,66 @@ port_times_report = $(VIEWS_DIR)/$(1)/work/port_times/$(2)_$(3)_$(4).txt
 # $(call port_times,REVISION,MODE,CORNER,CONSTRAINTS,SDC)
 define port_times
 $(call port_times_report,$(1),$(2),$(3),$(4)): $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(call view_spef,$(1),$(3)) $(5) \
-        $(call view_libs,$(1),$(3)) flow/port_times.tcl tools/views_tools.mk
+        $(call view_libs,$(1),$(3)) flow/port_times.tcl
 	@mkdir -p $$(@D)
 	VIEW_NAME=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CONSTRAINTS=$(4) VIEW_SDC=$(5) \
 	    VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v VIEW_SPEF=$(call view_spef,$(1),$(3)) \
-	    VIEW_LIBS="$(call view_libs,$(1),$(3))" VIEW_OUTPUT=$$@ \
-	    $$(call view_layout,flow/port_times.tcl,$$(basename $$@).log)
+	    VIEW_LIBS="$(call view_libs,$(1),$(3))" VIEW_LEFS="$(call view_lefs,$(1))" VIEW_OUTPUT=$$@ \
+	    $$(call view_sta,flow/port_times.tcl,$$(basename $$@).log)
 endef
 
-$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(STANDALONE_CORNERS),\
+$(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(eval $(call port_times,$(revision),$(mode),$(corner),project,$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode).sdc)) \
-    $(eval $(call port_times,$(revision),$(mode),$(corner),standalone,$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode)_standalone.sdc)))))
+    $(eval $(call port_times,$(revision),$(mode),$(corner),standalone,$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode)_$(corner).sdc)))))
 
 # Pairs of reports, the project's constraints first
-PORT_TIMES_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(STANDALONE_CORNERS),\
+PORT_TIMES_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(call port_times_report,$(revision),$(mode),$(corner),project) $(call port_times_report,$(revision),$(mode),$(corner),standalone))))
 
-.PHONY: check-standalone-sdc check-standalone-sdc-negative check-standalone-sdc-test
+# Pairs of a report under the project's constraints and the standalone SDC
+# of its mode and corner, whose pins must be those that the helper picked
+BUDGET_PIN_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(call port_times_report,$(revision),$(mode),$(corner),project) $(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode)_$(corner).sdc)))
+
+.PHONY: check-standalone-sdc check-standalone-sdc-negative check-standalone-sdc-test check-budget-pins
 
 check-standalone-sdc: $(PORT_TIMES_PAIRS)
 	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) $(PORT_TIMES_PAIRS)
 
-# The base's functional SDC with the -max input delay of scan_in[0] raised
-# by 0.1 ns must fail at both corners.
-NEGATIVE_SDC = $(VIEWS_DIR)/reva/work/negative/$(DESIGN_NAME)_func_standalone.sdc
+check-budget-pins: $(BUDGET_PIN_PAIRS)
+	python3 scripts/compare_budget_pins.py $(BUDGET_PIN_PAIRS)
 
-$(NEGATIVE_SDC): $(VIEWS_DIR)/reva/$(DESIGN_NAME)_func_standalone.sdc
-	@mkdir -p $(@D)
-	sed -e '/^set_input_delay .* -max .*{scan_in\[0\]}/s/ -max \[expr {\([^}]*\)}\]/ -max [expr {\1 + 0.1}]/' $< > $@
-	test "$$(diff $< $@ | grep -c '^>')" -eq 1
-	grep -q '^set_input_delay .* -max \[expr {.* + 0.1}\] \[get_ports {scan_in\[0\]}\]$$' $@
+# The base's functional SDC of the slow and of the fast corner, each with
+# the -max input delay of scan_in[0] raised by 0.1 ns, must fail at its
+# own corner.
+NEGATIVE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 
-$(foreach corner,$(STANDALONE_CORNERS),$(eval $(call port_times,reva,func,$(corner),negative,$(NEGATIVE_SDC))))
+negative_sdc = $(VIEWS_DIR)/reva/work/negative/$(DESIGN_NAME)_func_$(1).sdc
 
-NEGATIVE_PAIRS = $(foreach corner,$(STANDALONE_CORNERS),\
+# $(call negative_case,CORNER)
+define negative_case
+$(call negative_sdc,$(1)): $(VIEWS_DIR)/reva/$(DESIGN_NAME)_func_$(1).sdc
+	@mkdir -p $$(@D)
+	sed -e '/^set_input_delay .* -max .*{scan_in\[0\]}/s/ -max \[expr {\([^}]*\)}\]/ -max [expr {\1 + 0.1}]/' $$< > $$@
+	test "$$$$(diff $$< $$@ | grep -c '^>')" -eq 1
+	grep -q '^set_input_delay .* -max \[expr {.* + 0.1}\] \[get_ports {scan_in\[0\]}\]$$$$' $$@
+endef
+
+$(foreach corner,$(NEGATIVE_CORNERS),$(eval $(call negative_case,$(corner))) \
+    $(eval $(call port_times,reva,func,$(corner),negative,$(call negative_sdc,$(corner)))))
+
+NEGATIVE_PAIRS = $(foreach corner,$(NEGATIVE_CORNERS),\
     $(call port_times_report,reva,func,$(corner),project) $(call port_times_report,reva,func,$(corner),negative))
 
 check-standalone-sdc-negative: $(NEGATIVE_PAIRS)
 	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) \
-	    $(foreach corner,$(STANDALONE_CORNERS),--expect-fail 'scan_in[0]@$(corner)') $(NEGATIVE_PAIRS)
+	    $(foreach corner,$(NEGATIVE_CORNERS),--expect-fail 'scan_in[0]@$(corner)') $(NEGATIVE_PAIRS)
 
-# The comparer alone, on reports of a few ports
+# The comparers alone, on reports of a few ports
 check-standalone-sdc-test:
 	python3 scripts/compare_port_times.py tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/standalone_pass.txt
 	python3 scripts/compare_port_times.py --expect-fail 'in_valid@slow_1p08V_125C' \
 	    tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/standalone_fail.txt
+	python3 scripts/compare_budget_pins.py tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/pins_pass.sdc
+	python3 scripts/compare_budget_pins.py --expect-fail clk \
+	    tests/cases/standalone_sdc/project.txt tests/cases/standalone_sdc/pins_fail.sdc
