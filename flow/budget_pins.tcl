@@ -5,15 +5,8 @@
 # One corner a session, as sign-off reads the SDC, because the helper picks
 # the register nearest the mean clock arrival of the corners loaded.
 
-if {[info exists ::env(LAYOUT_HOOK)]} {
-    source $::env(LAYOUT_HOOK)
-}
-
-# The router links the netlist from Liberty alone. OpenROAD needs the LEF.
-if {[info exists ::env(VIEW_LEFS)]} {
-    foreach lef $::env(VIEW_LEFS) {
-        read_lef $lef
-    }
+foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
 }
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib

@@ -5,14 +5,8 @@
 # One mode and one corner, read from the hand-off netlist as the chip's
 # timer reads it.
 
-if {[info exists ::env(LAYOUT_HOOK)]} {
-    source $::env(LAYOUT_HOOK)
-}
-
-if {[info exists ::env(VIEW_LEFS)]} {
-    foreach lef $::env(VIEW_LEFS) {
-        read_lef $lef
-    }
+foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
 }
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
