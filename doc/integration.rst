@@ -246,9 +246,11 @@ File                            Contents
 ``icf_func.sdc``                Functional constraints with the revision's ``clk``
                                 period written in
 ``icf_shift.sdc``               Scan shift constraints
-``icf_func_standalone.sdc``     Functional constraints with the reference pins of the
-                                port budgets written in, for the chip's timer
-``icf_shift_standalone.sdc``    Scan shift constraints with the reference pins written in
+``icf_func_CORNER.sdc``         Functional constraints of one corner for the chip's
+                                timer, with the reference pins of the port budgets
+                                written in (one file for each Liberty corner)
+``icf_shift_CORNER.sdc``        Scan shift constraints of one corner for the chip's
+                                timer (one file for each Liberty corner)
 ``icf_clock_latency.txt``       Clock insertion delay at each corner (section 3.2)
 =============================== =========================================================
 
@@ -262,45 +264,86 @@ without their driving-cell lines, so that the clock port's driver is not
 counted into every arc.
 
 A timing model holds no clock period. Its arcs depend on the layout alone, so
-the period of a revision reaches the top through ``icf_func.sdc``. Both SDC
-files rely on the sign-off helper for port delays against the mean clock
-arrival (``at_mean_arrival``), which the top's timer must load.
+the period of a revision reaches the top through the SDC. ``icf_func.sdc`` and
+``icf_shift.sdc`` count every port delay from the mean clock arrival at the
+registers (``at_mean_arrival``) through the sign-off helper. They are kept for
+the block's own timing and sign-off, which load the helper.
 
-The chip's timer reads ``icf_func_standalone.sdc`` and
-``icf_shift_standalone.sdc`` instead, which need no helper. They hold the
-same constraints, with the revision's period and setup uncertainty written in
-and every port delay counted from a register clock pin named in the file
-(``-reference_pin``). For each clock the pin is that of the register nearest
-the mean clock arrival at the slow and the fast corner together, picked on
-the routed database and its parasitics by ``make views``. The pins of release
-1.5 are the same in both modes and are listed in the following table.
+The chip's timer reads the standalone SDC of its mode and corner instead,
+which needs no helper, together with the Liberty view and the parasitics of
+the same corner. The files that go together are listed in the following
+table.
 
-============== =========== ===================================================================
-Design         Clock       Reference pin
-============== =========== ===================================================================
-A, B, A1, B1   ``clk``     ``u_prefix.fft_len[9]$_DFFE_PP0P_/CLK``
-A, B, A1, B1   ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
-``icf_t12``    ``clk``     ``u_rls.sc_s[7]$_DFFE_PP0P_/CLK``
-``icf_t12``    ``reg_clk`` ``u_reg_port.u_ack_sync.stable$_DFF_PP0_/CLK``
-``icf_f140``   ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.shadow[141]$_DFFE_PP0P_/CLK``
-``icf_f140``   ``reg_clk`` ``u_port_reset.meta$_DFF_PN0_/CLK``
-``icf_m8``     ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.acc_re[9]$_DFFE_PP0P_/CLK``
-``icf_m8``     ``reg_clk`` ``u_reg_port.u_ack_sync.stable$_DFF_PP0_/CLK``
-============== =========== ===================================================================
+=================== =========================== ================= ================================ =================================
+Corner              Liberty view                Parasitics        Functional mode                  Scan shift mode
+=================== =========================== ================= ================================ =================================
+``slow_1p08V_125C`` ``icf_slow_1p08V_125C.lib`` ``icf_slow.spef`` ``icf_func_slow_1p08V_125C.sdc`` ``icf_shift_slow_1p08V_125C.sdc``
+``typ_1p20V_25C``   ``icf_typ_1p20V_25C.lib``   ``icf_typ.spef``  ``icf_func_typ_1p20V_25C.sdc``   ``icf_shift_typ_1p20V_25C.sdc``
+``fast_1p32V_m40C`` ``icf_fast_1p32V_m40C.lib`` ``icf_fast.spef`` ``icf_func_fast_1p32V_m40C.sdc`` ``icf_shift_fast_1p32V_m40C.sdc``
+=================== =========================== ================= ================================ =================================
+
+Each standalone file holds the constraints of its mode, with the revision's
+period and setup uncertainty written in, and counts every port delay from a
+register clock pin named in the file (``-reference_pin``). The helper takes
+the register nearest the mean clock arrival of the corners loaded in a
+session, and sign-off times one corner a session, so each corner has a pin of
+its own. ``make views`` picks it in an OpenROAD session with that corner
+alone, on the routed netlist and its parasitics. Both modes give the same
+pins, which are listed for release 1.5 in the following table.
+
+============ =============== =========== =======================================================================
+Design       Corner          Clock       Reference pin
+============ =============== =========== =======================================================================
+A, B         slow_1p08V_125C ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.prod_ri_low[11]$_DFFE_PP0P_/CLK``
+A, B         slow_1p08V_125C ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+A, B         typ_1p20V_25C   ``clk``     ``u_probe.g_bank[0].u_sram.rdata[9]$_DFF_P_/CLK``
+A, B         typ_1p20V_25C   ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+A, B         fast_1p32V_m40C ``clk``     ``u_probe.g_bank[2].u_sram.rdata[11]$_DFF_P_/CLK``
+A, B         fast_1p32V_m40C ``reg_clk`` ``u_reg_port.hold_wdata[11]$_DFFE_PP_/CLK``
+A1, B1       slow_1p08V_125C ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.prod_ri_low[16]$_DFFE_PP0P_/CLK``
+A1, B1       slow_1p08V_125C ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+A1, B1       typ_1p20V_25C   ``clk``     ``u_probe.g_bank[0].u_sram.mem_din[12]$_DFF_P_/CLK``
+A1, B1       typ_1p20V_25C   ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+A1, B1       fast_1p32V_m40C ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.op_weight[7]$_DFFE_PP0P_/CLK``
+A1, B1       fast_1p32V_m40C ``reg_clk`` ``u_reg_port.reg_rdata[10]$_DFFE_PP0P_/CLK``
+``icf_t12``  slow_1p08V_125C ``clk``     ``u_probe.g_bank[3].u_sram.mem_din[19]$_DFF_P_/CLK``
+``icf_t12``  slow_1p08V_125C ``reg_clk`` ``u_reg_port.hold_wdata[11]$_DFFE_PP_/CLK``
+``icf_t12``  typ_1p20V_25C   ``clk``     ``u_rls.sample[0][28]$_DFFE_PP0P_/CLK``
+``icf_t12``  typ_1p20V_25C   ``reg_clk`` ``u_reg_port.reg_rdata[1]$_DFFE_PP0P_/CLK``
+``icf_t12``  fast_1p32V_m40C ``clk``     ``u_rls.pi_value[46]$_DFFE_PP0P_/CLK``
+``icf_t12``  fast_1p32V_m40C ``reg_clk`` ``u_reg_port.hold_addr[1]$_DFFE_PP_/CLK``
+``icf_f140`` slow_1p08V_125C ``clk``     ``u_rls.u_seq.s5_count[3]$_DFFE_PP0P_/CLK``
+``icf_f140`` slow_1p08V_125C ``reg_clk`` ``u_reg_port.hold_addr[2]$_DFFE_PP_/CLK``
+``icf_f140`` typ_1p20V_25C   ``clk``     ``u_predictor.delay[145]$_DFFE_PP0P_/CLK``
+``icf_f140`` typ_1p20V_25C   ``reg_clk`` ``u_reg_port.hold_wdata[4]$_DFFE_PP_/CLK``
+``icf_f140`` fast_1p32V_m40C ``clk``     ``u_predictor.g_lane[0].g_used.u_lane.acc_re[4]$_DFFE_PP0P_/CLK``
+``icf_f140`` fast_1p32V_m40C ``reg_clk`` ``u_reg_port.hold_wdata[8]$_DFFE_PP_/CLK``
+``icf_m8``   slow_1p08V_125C ``clk``     ``u_rls.u_lane.product_re[0]$_DFFE_PP0P_/CLK``
+``icf_m8``   slow_1p08V_125C ``reg_clk`` ``u_reg_port.reg_rdata[12]$_DFFE_PP0P_/CLK``
+``icf_m8``   typ_1p20V_25C   ``clk``     ``u_rls.vector[0][63]$_DFFE_PP0P_/CLK``
+``icf_m8``   typ_1p20V_25C   ``reg_clk`` ``u_reg_port.hold_wdata[0]$_DFFE_PP_/CLK``
+``icf_m8``   fast_1p32V_m40C ``clk``     ``u_predictor.delay[121]$_DFFE_PP0P_/CLK``
+``icf_m8``   fast_1p32V_m40C ``reg_clk`` ``u_reg_port.u_ack_sync.stable$_DFF_PP0_/CLK``
+============ =============== =========== =======================================================================
 
 ``make check-standalone-sdc`` times every port of the routed netlist with its
-parasitics in both modes at the slow and the fast corner, once under the
-views' SDC and once under the standalone SDC, each in a session of its own as
-sign-off reads them. It fails where an arrival or required time, early or
-late, rising or falling, differs by more than 1 ps, and ``make
-check-standalone-sdc-negative`` shows it fail on an input delay moved by
-0.1 ns. On the views of release 1.5 the check fails. In a session with one
-corner the helper takes the register nearest that corner's mean, which is not
-always the pin of the file. Input arrivals then differ by 1.8 ps at most, but
-output required times by up to 0.119 ns (``icf_m8`` at the slow corner),
-because the clock pessimism removed on the path shared with the launching
-register depends on where the reference register sits in the tree. With each
-corner's own pin written in, every time agrees exactly.
+parasitics in both modes at the slow, typical and fast corners, once under the
+views' SDC and once under the standalone SDC of that mode and corner, each in
+an OpenROAD session of its own as sign-off reads them. It fails where an
+arrival or required time, early or late, rising or falling, differs by more
+than 1 ps, and where a port, a file or a report is missing or a line cannot be
+read. ``make check-budget-pins`` fails where a written pin is not the one
+that the helper picks in that mode and corner. ``make
+check-standalone-sdc-negative`` moves the input delay of ``scan_in[0]`` by
+0.1 ns in the slow and in the fast functional file of revision A, and the check
+must fail at each corner. On the views of release 1.5 every time of the 48
+view, mode and corner cases agrees exactly.
+
+A single file with pins picked at the slow and fast corners together does
+not serve. Input arrivals then differ by up to 1.8 ps, but output required
+times by up to 0.119 ns (``icf_m8`` at the slow corner), because the clock
+pessimism removed on the path shared with the launching register depends on
+where the reference register sits in the tree.
 
 Every port has a buffer of its own next to its pin, and no two ports share a
 net, so the abstract has one pin for each net and every port's load and drive
