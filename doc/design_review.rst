@@ -654,7 +654,8 @@ following table.
      - Serious
      - The bench only supplies the stimulus, in existing runs. A harness
        outside the sign-off bench binds a monitor to every SRAM macro and
-       counts its accesses over all bench entries (16.3).
+       counts its accesses over all bench entries
+       (specification, section 16.2).
      - ``make macro-use``, which passes on the base, the fixed sources,
        ``icf_t12`` and ``icf_m8``, and ``make macro-use-negative``, which
        sees it fail on release 1.5's bench at buffer A's third bank (run
@@ -667,8 +668,8 @@ following table.
      - Serious
      - No proof of a mutant is written. Each survivor's argument is stated
        from the RTL with exactly what was run for it and whether that was
-       kept (16.4), in place of the former wording of scratch traces and
-       proofs.
+       kept (specification, section 16.3), in place of the former
+       wording of scratch traces and proofs.
      - The mutant check, unchanged, in every configuration of the release
        run, and the record of run R36
    * - DR-42
@@ -682,7 +683,7 @@ following table.
        ``-min`` times at both corners in both modes. The helper chooses
        another pin at each corner, and one pin for both corners misses
        the other corner's output times by up to 0.119 ns, so each mode has
-       one file per corner (16.2).
+       one file per corner (specification, section 16.1).
      - ``make check-standalone-sdc`` and its failing case of a 0.1 ns
        input delay change at each corner (run R35)
    * - DR-43
@@ -694,12 +695,15 @@ following table.
        bench's time.
      - Serious
      - A +2 step of ``CNT_DROP_WIN`` by a named legal route, and the patch
-       regenerated with its RTL hunks unchanged. Saturation of the drop
-       counters takes about 262,000 cycles and fits the bench, so the
-       fixed bench reaches it (16.3). Wrap of ``CNT_UPDATE`` takes 65,536
-       updates and stays with the register block's unit bench.
-     - The fix patch applying and the fixed netlists rebuilding byte for
-       byte in the release run R37
+       regenerated with its RTL hunks unchanged. Saturation of a drop
+       counter would take about 262,000 cycles by the fastest legal route,
+       within the bench's time, but every mutant reruns the bench, so
+       saturation and wrap stay with the register block's unit bench and
+       their branches stay uncovered at the top level (specification,
+       section 16.2).
+     - The +2 step in the ``probes`` run (run R34), ``make regs-unit``,
+       and the fix patch applying and the fixed netlists rebuilding byte
+       for byte in the release run R37
    * - DR-44
      - The record holds 429.75 update cycles at 12 taps within 2%, so the
        longest interval at 8 taps may rise only to 194 cycles, and the

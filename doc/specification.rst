@@ -1883,3 +1883,162 @@ derivative's own logic survived. Coverage is 97.2% of lines and 96.6% of
 branches. The pushes into the second and third entries of the queue's hold
 are not reached by the locked testbench, which holds at most one write at
 a time, and the queue unit testbench of section 15.2 covers them.
+
+****************************************************
+16 Release 1.6, Hand-Off Constraints and Test Reach
+****************************************************
+
+Release 1.6 changes no design. The RTL, netlists and layouts of revisions
+A, B, A1 and B1, ``icf_t12``, ``icf_f140`` and ``icf_m8`` are those of
+release 1.5. It adds constraints that a chip's timer reads without the
+sign-off helper, widens the testbench so that every SRAM macro instance is
+written and read, and records what was run for each mutant survivor.
+
+=====================================
+16.1 Constraints for the Chip's Timer
+=====================================
+
+The project's SDC counts every port delay from the mean clock arrival at
+the registers, through the helper's ``at_mean_arrival``, which returns
+``-clock CLOCK -reference_pin PIN`` for the register clock pin nearest that
+mean. Sign-off loads the helper, but a chip's timer does not. The views
+therefore carry, for each design, period, mode and corner, an SDC with the
+pin written by name (``icf_MODE_CORNER.sdc``). ``flow/budget_pins.tcl``
+reads the routed netlist with the corner's parasitics and Liberty files
+under the views' SDC, in a session of that corner alone, and
+``scripts/standalone_sdc.py`` writes the pins into a copy of each mode's
+SDC. The period and the setup uncertainty of the view are already written
+in the views' functional SDC.
+
+One file for both corners was tried first, with the pin of a session that
+loaded the slow and the fast corner together. The helper then takes the
+register nearest the mean of both corners, while sign-off times one corner
+a session and takes that corner's own. Input arrivals moved by up to
+1.8 ps, and output required times by up to 0.119 ns (``icf_m8``, slow
+corner), because the clock reconvergence pessimism removed on the path
+that the reference register shares with a launching register depends on
+where the reference sits in the tree. A file for each corner gives the
+same times as sign-off.
+
+The reference pins are read in the timer that sign-off runs. The router's
+own timer gives clock arrivals about 0.5 ps apart and counts the SRAM
+clock pins among the tree's sinks, which moves the mean of ``clk`` by
+about 1.5 ps and picks another register in every design.
+
+``make check-standalone-sdc`` reads every routed netlist of the views with
+its parasitics twice, under the views' SDC with the helper and under the
+standalone SDC of the same mode and corner, in a session for each, and
+compares the arrival and required times of every port, ``-max`` and
+``-min``, rising and falling, in both modes at the slow, typical and fast
+corners. Any time more than 1 ps apart, a port missing from either side,
+a missing report or a line that cannot be read fails it. ``make
+check-budget-pins`` fails where a written pin is not the one that the
+helper picks in that session. ``make check-standalone-sdc-negative`` moves
+the input delay of ``scan_in[0]`` in revision A's functional file by
+0.1 ns at the slow and at the fast corner, and passes only if the check
+fails at both. The three run in ``make signoff``. CI builds no routed
+database, so it runs only the comparers on short reports with their
+failing inputs (``make check-standalone-sdc-test``). The results are
+recorded in run R35.
+
+=====================
+16.2 Testbench Reach
+=====================
+
+The testbench supplies stimulus at the ports only and keeps its twelve
+runs, so each addition goes into a run that it already has. The additions
+are listed in the following table.
+
+=================== ================ ==========================================================
+Addition            Run              Route
+=================== ================ ==========================================================
+Capture into        ``probes``       ``CTRL.PFX_SRC`` is cleared, two symbols of 1,200 samples
+buffer A of 1,100                    follow, and the window of the second waits. A quiet probe
+samples                              symbol of 1,100 samples is captured into buffer A and
+                                     trained whole by the idle engine, so bank 2 of ``icf``
+                                     and the 512x32 bank of buffer A in ``icf_m8`` are
+                                     written and read
+Step of two of      ``probes``       the same route. The probe symbol's own window is still
+``CNT_DROP_WIN``                     armed when the next symbol starts. The first sample of
+                                     that symbol (edge E) completes the capture. At E + 1 the
+                                     armed window is dropped and the engine takes the probe,
+                                     which drops the waiting window in the same cycle. The
+                                     increment of 2 is registered at E + 2 and the counter
+                                     steps from 11 to 13 at E + 3
+=================== ================ ==========================================================
+
+The step of two comes 15,427 cycles after the write of ``CTRL`` that
+starts the route, at 8 taps and 8.850 ns in the simulator (15,432 in the
+simulator of the sign-off command, 15,424 at 12 taps). ``CNT_DROP_PROBE``
+cannot add two, since one probe is taken at a time. The probes run grows
+from 356,837 to 532,157 cycles at 8 taps and from 647,541 to 965,185 at
+12 taps, and all twelve runs still end in about 6 s together. The longest
+update interval that a run prints stays 191 cycles at 8 taps and 331 at
+12 taps.
+
+Saturation and wrap of the error counters need 65,535 events of one kind
+without a read. At one sample a symbol, back to back, the fastest legal
+route would take about 262,000 cycles. Every mutant of the mutant check
+reruns the testbench, so the run is not added, and the unit testbench of
+the register block (``make regs-unit``) stays the evidence for both. The
+saturating branches of ``CNT_RESEED``, ``CNT_DROP_WIN`` and
+``CNT_DROP_PROBE`` in the fixed designs therefore stay uncovered at the
+top level.
+
+Only the model's vectors of the ``probes`` run change, at 8, 12 and 16
+taps. The workload run that gives sign-off its power activity keeps its
+port trace. ``make bench-trace-compare`` runs the workload entry of the
+release 1.5 testbench and of this one on the same RTL behind a top that
+records every port of ``icf`` at every edge of ``clk`` and ``reg_clk``,
+and the two traces of 462,528 edges are equal. ``make
+bench-trace-compare-negative`` compares the workload trace with that of
+another entry and must fail. The counter fix's patch of the testbench,
+``eco/fix_counters.patch``, is regenerated against the new vectors, and
+its RTL hunks are unchanged, so the fixed netlists rebuild byte for byte.
+
+Line and branch coverage do not move, because the banks of a probe buffer
+are instances of the same source lines. The macro use harness (``make
+macro-use``) shows each instance instead. It runs every entry of the
+testbench, outside the sign-off command, on the RTL of the base, the fixed
+sources, ``icf_t12`` and ``icf_m8``, with a monitor bound to each SRAM
+macro, and fails on an instance without a write or a read, a run that does
+not end with ``BENCH PASS`` or a missing count. ``make macro-use-negative``
+runs it with the testbench of release 1.5, which never reaches buffer A's
+third bank, and passes only if the harness fails on that bank in the base
+and in ``icf_m8``, and on three spoiled runs. The counts are recorded in
+run R34.
+
+==========================
+16.3 Mutant Survivors
+==========================
+
+The mutant check proves what it can and sets aside RAM reads that no
+output uses, so the project writes no proof of a mutant of its own. Four
+survivors stay, and the widened testbench catches none of them. They are
+listed in the following table with the reason that no output can show
+them, which run R36 works out from the RTL together with what was run for
+each and whether it was kept. The numbers are those of the base's draw,
+and ``icf_m8`` numbers mutant 19 as 20.
+
+======================= ============ ==================================================
+Mutant                  Designs      Reason
+======================= ============ ==================================================
+19, ``state[2]`` at 1   every design the step 4 term of ``first_cycle`` in the engine's
+in the compare                       sequencer is never true, so ``count_i`` ends step 4
+                                     at ``LAST_TAP`` + 1 and keeps it through the gain
+                                     state, where no register that an output reads
+                                     takes it
+20, ``count_i[3]`` at 0 ``icf_t12``  the same term at 12 taps, where ``LAST_TAP`` is 11,
+                                     so it is the function of mutant 19. At 8 taps the
+                                     check proves it equivalent
+27, ``read_hit`` of     ten-macro    bank 5 reads in every cycle without a write, but
+bank 5 at 1             designs      holds the same words, and the engine loads the read
+                                     data only after a read that the design also makes
+92, ``sq_valid`` at 1   every design the scaler reloads ``scaled_im`` with the value that
+in the scaler                        it already holds
+======================= ============ ==================================================
+
+The hold of the ``icf_m8`` queue would drop a write that met a read with
+three writes held. The queue proof of section 15.2 shows by k-induction
+that no such write occurs under the queue's input rules, which the
+lockstep comparison asserts on every entry of the testbench.
