@@ -259,7 +259,7 @@ signoff:
 	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
 	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
 	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff \
-	    m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use views check-clocks \
+	    m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use standalone-sessions views check-clocks \
 	    check-standalone-sdc check-standalone-sdc-negative check-budget-pins
 
 # The small picture of the README: revision A1 with its spare cells marked,

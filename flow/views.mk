@@ -98,7 +98,8 @@ STANDALONE_SOURCE_shift = constraints/icf_shift.sdc
 
 # The pins and the port times are read in OpenROAD, which sign-off runs,
 # because the router's helper picks other clk pins (tools/README.rst).
-VIEWS_STA = openroad -no_init -threads $(THREADS) -exit
+VIEWS_STA_THREADS ?= 2
+VIEWS_STA = openroad -no_init -threads $(VIEWS_STA_THREADS) -exit
 
 # $(call view_sta,SCRIPT,LOG) with the view's variables set by the caller
 define view_sta
@@ -276,7 +277,21 @@ PORT_TIMES_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDA
 BUDGET_PIN_PAIRS = $(foreach revision,$(VIEWS_REVISIONS),$(foreach mode,$(STANDALONE_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(call port_times_report,$(revision),$(mode),$(corner),project) $(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode)_$(corner).sdc)))
 
-.PHONY: check-standalone-sdc check-standalone-sdc-negative check-standalone-sdc-test check-budget-pins
+.PHONY: check-standalone-sdc check-standalone-sdc-negative check-standalone-sdc-test check-budget-pins \
+        views-timing-inputs standalone-sessions
+
+# Each timing session takes about 40 s, mostly reading the parasitics and
+# the helper's mean over every register, and make signoff would otherwise
+# run the 122 of them one after another. The netlists, SDC files and
+# parasitics are made first, then the sessions six at a time.
+STANDALONE_JOBS ?= 6
+
+views-timing-inputs: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME).v \
+    $(foreach mode,$(STANDALONE_MODES),$(VIEWS_DIR)/$(revision)/$(DESIGN_NAME)_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(revision),$(corner))))
+
+standalone-sessions: views-timing-inputs
+	$(MAKE) -j$(STANDALONE_JOBS) $(sort $(PORT_TIMES_PAIRS) $(NEGATIVE_PAIRS))
 
 check-standalone-sdc: $(PORT_TIMES_PAIRS)
 	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) $(PORT_TIMES_PAIRS)
