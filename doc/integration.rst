@@ -461,6 +461,12 @@ Release 1.5 adds the eight-macro derivative ``icf_m8`` (section 10) in an
 outline of its own, and changes nothing in revisions A, B, A1 and B1, in
 ``icf_t12`` or in ``icf_f140``.
 
+Release 1.6 changes no design. Its views are those of release 1.5 with the
+standalone SDC of each mode and corner added (section 5), which a chip's
+timer reads in place of the two SDC files that need the sign-off helper.
+The GDS, LEF, Liberty, netlists and parasitics of every design are
+unchanged.
+
 ********************
 8 Derivative icf_t12
 ********************
