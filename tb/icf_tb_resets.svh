@@ -227,6 +227,7 @@
     for (int kind = 0; kind < 2; kind++)
       for (int position = 0; position < positions; position++)
         core_reset_case(kind == 0, position);
+    run_hold_sweep();
     read_all_registers();
     wait_accepts(8);
   endtask
@@ -432,4 +433,133 @@
 
     read_all_registers();
     wait_accepts(8);
+  endtask
+
+  // =========================================================================
+  // Queue hold sweep
+  // =========================================================================
+
+  // Short symbols at full rate with one weight update per window. A window
+  // that closes while CTRL.PFX_SRC is clear waits in the queue until the
+  // next window's first difference replaces it. Each attempt holds the
+  // stream just before the next window's first tail sample, writes CTRL
+  // with PFX_SRC set, and offers that sample a whole number of clk periods
+  // after the reg_clk edge at which the core takes the write. Both then act
+  // at the first clk edge after their own time, so they stay exactly that
+  // many cycles apart whatever the phase of reg_clk. Offsets of HOLD_FIRST
+  // to HOLD_LAST periods put the take 0 to 4 cycles before the next
+  // window's first write. On a single-port queue each of them holds two
+  // writes, and a take 2 cycles before holds three.
+  localparam int HOLD_PREFIX  = 20;
+  localparam int HOLD_BODY    = 32;
+  localparam int HOLD_SYMBOL  = HOLD_PREFIX + HOLD_BODY;
+  localparam int HOLD_WIN_END = 2;
+  localparam int HOLD_FIRST   = -3;
+  localparam int HOLD_LAST    = 1;
+
+  int hold_staged;
+
+  task automatic hold_stage_samples(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      sample_words[hold_staged] = {1'b0, 1'b0, 1'(i < HOLD_PREFIX), 1'(i == 0), next_random(test_rng)};
+      hold_staged++;
+    end
+  endtask
+
+  task automatic hold_wait_accepted();
+    sample_count = hold_staged;
+    while (drive_index < sample_count)
+      @(posedge clk);
+  endtask
+
+  // The engine finishes what it holds, and the window of the last symbol
+  // waits untaken.
+  task automatic hold_wait_window();
+    logic [15:0] value;
+    real         give_up;
+    give_up = $realtime + 20000.0;
+    read_register(ADDR_STATUS, value);
+    while (value[0] && $realtime < give_up)
+      read_register(ADDR_STATUS, value);
+    if (value != 16'h0004)
+      fail($sformatf("STATUS reads %h with a window closed and CTRL.PFX_SRC clear, expected 0004", value));
+  endtask
+
+  function automatic bit near_clk_edge(input real when);
+    real d;
+    d = when - clk_half * $floor(when / clk_half);
+    return d < 0.3 || clk_half - d < 0.3;
+  endfunction
+
+  task automatic hold_attempt(input real offset);
+    real start;
+    int  tail;
+    tail = HOLD_PREFIX - HOLD_WIN_END - (taps + 1) + HOLD_BODY;
+
+    hold_stage_samples(0, HOLD_SYMBOL);
+    hold_stage_samples(0, tail);
+    hold_wait_accepted();
+    hold_wait_window();
+    hold_stage_samples(tail, HOLD_SYMBOL - tail);
+
+    // The request raised at start is taken by the core at the next reg_clk
+    // edge, which is kept 0.3 ns clear of clk edges so that every simulator
+    // puts it in the same clk cycle.
+    start = next_reg_edge($realtime + REG_PERIOD - (offset < 0.0 ? offset : 0.0));
+    while (near_clk_edge(start + REG_PERIOD))
+      start = start + REG_PERIOD;
+    fork
+      begin
+        wait_until(start - 1.0);
+        write_register(ADDR_CTRL, 16'h0007);
+      end
+      begin
+        wait_until(start + REG_PERIOD + offset);
+        sample_count = hold_staged;
+      end
+    join
+    write_register(ADDR_CTRL, 16'h0005);
+  endtask
+
+  task automatic run_hold_sweep();
+    source_mode = SOURCE_OFF;
+    while (offering)
+      @(posedge clk);
+    @(negedge clk);
+    data_check = 1'b0;
+    engine_quiet = 1'b0;
+    model_known[ADDR_STATUS] = 1'b0;
+    for (int addr = ADDR_CNT_UPDATE; addr <= ADDR_CNT_DROP_PROBE; addr++)
+      model_known[addr] = 1'b0;
+    hold_staged = 0;
+    sample_count = 0;
+    drive_index = 0;
+    wait_indices.delete();
+    next_wait = 0;
+    waits_released = 0;
+    source_paced = 1'b0;
+    hold_max = 0;
+    hold_left = 0;
+    deadline_ns = $realtime + 1.0e6;
+
+    write_register(ADDR_CTRL, 16'h0005);
+    write_register(ADDR_WIN_LEN, 16'(taps + 1));
+    write_register(ADDR_WIN_END, 16'(HOLD_WIN_END));
+    check_rw_registers();
+    source_mode = SOURCE_VECTORS;
+    hold_stage_samples(0, HOLD_SYMBOL);
+
+    for (int offset = HOLD_FIRST; offset <= HOLD_LAST; offset++)
+      hold_attempt(0.05 + 2.0 * clk_half * offset);
+    hold_wait_accepted();
+
+    // back to an idle engine with zero weights
+    source_mode = SOURCE_FLAT;
+    wait_accepts(2);
+    core_reset_pulse($realtime + 10.0, RESET_MIN_NS);
+    wait (core_pulse_done);
+    engine_quiet = 1'b1;
+    model_reset();
+    data_check = 1'b1;
+    read_all_registers();
   endtask
