@@ -1712,10 +1712,19 @@ derivative's queue, from the rules file that the queue proof reads
 fail on six faulty derivatives: a dropped held write and a read one cycle
 late (both by the output comparison), a hold that drains only on a new
 write, a hold that never drains, a prefix read during the prefix and an
-engine that loads a tenth sample (a read run of ten). The locked testbench
-holds at most one write at a time, so the unit testbench of the queue
-(``make m8-queue-unit``) drives runs of nine reads against writes and fills
-the hold to three.
+engine that loads a tenth sample (a read run of ten).
+
+The locked testbench fills the hold at the end of its core reset entry. A
+closed window waits while ``CTRL.PFX_SRC`` is clear, and five attempts then
+set the bit so that the engine takes the window 0 to 4 cycles before the
+next window's first difference write. The ``CTRL`` write is timed in whole
+``clk`` periods from the ``reg_clk`` edge at which the core takes it, so
+the cycle of the take does not depend on the phase of ``reg_clk``. Every
+attempt holds two writes, and the take 2 cycles before the write holds
+three, at 8.850 ns and at 8.511 ns. In the lockstep comparison that entry
+holds 14 writes with an occupancy of three. The unit testbench of the queue
+(``make m8-queue-unit``) also drives runs of nine reads against writes and
+fills the hold to three.
 
 The queue proof (``make m8-queue-proof``) takes the derivative's queue with
 free inputs, the three rules as assumptions and the memory wrapper left
@@ -1879,7 +1888,9 @@ Update interval at 8 taps        191 cycles, 429.75 scaled the same RTL
 The mutant check drew two survivors, both in the engine and both among
 those of the base since run R04: the ``ST_STEP4`` term of
 ``first_cycle`` and ``sq_valid`` stuck at 1 in the scaler. No mutant of the
-derivative's own logic survived. Coverage is 97.2% of lines and 96.6% of
-branches. The pushes into the second and third entries of the queue's hold
-are not reached by the locked testbench, which holds at most one write at
-a time, and the queue unit testbench of section 15.2 covers them.
+derivative's own logic survived. Coverage in those runs was 97.2% of lines
+and 96.6% of branches. The pushes into the second and third entries of the
+queue's hold were not reached, because the locked testbench then held at
+most one write at a time. Its core reset entry now fills the hold to three
+(section 15.2), which raises coverage to 97.7% of lines (1,275 of 1,305)
+and 96.9% of branches (565 of 583).
