@@ -1958,6 +1958,10 @@ Step of two of      ``probes``       the same route. The probe symbol's own wind
                                      which drops the waiting window in the same cycle. The
                                      increment of 2 is registered at E + 2 and the counter
                                      steps from 11 to 13 at E + 3
+Queue hold of two   ``core_reset``   a closed window waits with ``CTRL.PFX_SRC`` clear, and
+and three writes                     five attempts set the bit so that the engine takes it 0
+                                     to 4 cycles before the next window's first difference
+                                     write (section 15.2)
 =================== ================ ==========================================================
 
 The step of two comes 15,427 cycles after the write of ``CTRL`` that
@@ -1989,8 +1993,10 @@ another entry and must fail. The counter fix's patch of the testbench,
 ``eco/fix_counters.patch``, is regenerated against the new vectors, and
 its RTL hunks are unchanged, so the fixed netlists rebuild byte for byte.
 
-Line and branch coverage do not move, because the banks of a probe buffer
-are instances of the same source lines. The macro use harness (``make
+Line and branch coverage of the base, revision A1 and ``icf_t12`` do not
+move, because the banks of a probe buffer are instances of the same source
+lines, and that of ``icf_m8`` rises with the queue hold (section 15.7).
+The macro use harness (``make
 macro-use``) shows each instance instead. It runs every entry of the
 testbench, outside the sign-off command, on the RTL of the base, the fixed
 sources, ``icf_t12`` and ``icf_m8``, with a monitor bound to each SRAM
