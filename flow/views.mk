@@ -179,7 +179,7 @@ endef
 # $(call budget_pins,REVISION,CORNER)
 define budget_pins
 $(VIEWS_DIR)/$(1)/work/budget_pins_$(2).txt: $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(call view_spef,$(1),$(2)) \
-        $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc $(call view_libs,$(1),$(2)) flow/budget_pins.tcl
+        $(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc $(call view_libs,$(1),$(2)) flow/budget_pins.tcl flow/view_session.tcl
 	@mkdir -p $$(@D)
 	VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v VIEW_SPEF=$(call view_spef,$(1),$(2)) \
 	    VIEW_SDC=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME)_func.sdc VIEW_LIBS="$(call view_libs,$(1),$(2))" \
@@ -256,7 +256,7 @@ port_times_report = $(VIEWS_DIR)/$(1)/work/port_times/$(2)_$(3)_$(4).txt
 # $(call port_times,REVISION,MODE,CORNER,CONSTRAINTS,SDC)
 define port_times
 $(call port_times_report,$(1),$(2),$(3),$(4)): $(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v $(call view_spef,$(1),$(3)) $(5) \
-        $(call view_libs,$(1),$(3)) flow/port_times.tcl
+        $(call view_libs,$(1),$(3)) flow/port_times.tcl flow/view_session.tcl
 	@mkdir -p $$(@D)
 	VIEW_NAME=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CONSTRAINTS=$(4) VIEW_SDC=$(5) \
 	    VIEW_NETLIST=$(VIEWS_DIR)/$(1)/$(DESIGN_NAME).v VIEW_SPEF=$(call view_spef,$(1),$(3)) \
