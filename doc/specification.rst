@@ -1969,7 +1969,9 @@ starts the route, at 8 taps and 8.850 ns in the simulator (15,432 in the
 simulator of the sign-off command, 15,424 at 12 taps). ``CNT_DROP_PROBE``
 cannot add two, since one probe is taken at a time. The probes run grows
 from 356,837 to 532,157 cycles at 8 taps and from 647,541 to 965,185 at
-12 taps, and all twelve runs still end in about 6 s together. The longest
+12 taps. With the queue hold's attempts in ``core_reset``, the twelve
+runs of sign-off's bench take 6.8 s together on the base and 11.8 s on
+``icf_t12``, against the limit of 40 s (run R34). The longest
 update interval that a run prints stays 191 cycles at 8 taps and 331 at
 12 taps.
 
