@@ -1722,7 +1722,9 @@ next window's first difference write. The ``CTRL`` write is timed in whole
 the cycle of the take does not depend on the phase of ``reg_clk``. Every
 attempt holds two writes, and the take 2 cycles before the write holds
 three, at 8.850 ns and at 8.511 ns. In the lockstep comparison that entry
-holds 14 writes with an occupancy of three. The unit testbench of the queue
+holds 14 writes with an occupancy of three. The held writes belong to a
+window that is discarded, so this entry covers the hold's entries but not
+the data that they carry. The unit testbench of the queue
 (``make m8-queue-unit``) also drives runs of nine reads against writes and
 fills the hold to three.
 

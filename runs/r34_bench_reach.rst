@@ -48,10 +48,16 @@ The probes run was 356,837 cycles at 8 taps and 647,541 at 12 taps
 before, in the sign-off command's simulator. The final read of
 ``CNT_DROP_WIN`` returns 0x10, as the model's.
 
-The queue hold's five attempts take the window 0 to 4 cycles before the
-next window's first difference write. On ``icf_m8`` every attempt holds
-two writes and the take 2 cycles before holds three, at 8.850 ns and at
-8.511 ns. The lockstep comparison reports for that entry:
+The queue hold's five attempts place the ``CTRL`` write in whole ``clk``
+periods from the ``reg_clk`` edge that takes it, so that the engine takes
+the window 0 to 4 cycles before the next window's first difference write
+at every phase of ``reg_clk``. With a display in a scratch copy of the
+RTL, not kept, the attempts held 2, 2, 3, 2 and 2 writes, six pushes into
+the second entry and one into the third, at 8.850 ns and at 8.511 ns in
+both simulators. The gap was the same over 40 ``reg_clk`` phases (seeds)
+at both periods in the sign-off command's simulator and 12 in the
+project's. ``core_reset`` grew from 173 to 206 us of simulated time at
+8.850 ns. The lockstep comparison reports for that entry:
 
 .. code-block:: text
 
@@ -128,6 +134,13 @@ of this one: 462,528 edges, 0 differing. Its failing case, against the
 
 * The route to the step of two depends on the bench's timing, so its cycle
   counts are those of this bench and these simulators.
+* The writes that the queue hold's attempts hold belong to a window that
+  is discarded and never read, so the attempts cover the second and third
+  entries but would not see their data corrupted. With the lockstep
+  comparison's dropped-write fault applied, ``core_reset`` still passes
+  and the ``windows`` entry fails. The data path of a held write stays
+  checked by the queue unit testbench, the queue proof and the lockstep
+  comparison's other entries.
 * Saturation and wrap of the error counters are left to the register
   block's unit testbench, as the specification says in section 16.2.
 * Gate simulation and the record check of the new bench ran in the
