@@ -75,6 +75,7 @@ R31   (5ccb1e9)    8    routed M     +1.325   0        +0.986, 0       +0.107   
 R32a  (50168e8)    8    sign-off M   +1.313   0        +0.974, 0       +0.069   0        0     842,854    r32
 R32b  (50168e8)    8    sign-off M   +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r32
 R33h  1f0d6fa      8    release M    +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r33
+R37h  5b55f99      8    release M    +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r37
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -159,6 +160,12 @@ Record                                   Subject
 ``r32_m8_signoff.rst``                   Recorded sign-off of the eight-macro derivative at both
                                          periods
 ``r33_release.rst``                      Release 1.5, every design with the release bars
+``r34_bench_reach.rst``                  Testbench of release 1.6: buffer A's third bank, the
+                                         drop counter's step of two, the queue hold, macro use
+``r35_standalone_sdc.rst``               Standalone SDC of every view, mode and corner, checked
+                                         at every port
+``r36_mutant_survivors.rst``             The four mutant survivors and what was run for each
+``r37_release.rst``                      Release 1.6, every design with the release bars
 ``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
                                          written by
                                          ``signoff run --record``
