@@ -20,7 +20,9 @@ The parameter ``TAPS`` sets the number of predictor taps N. It is 8, the
 value that the Block Specification chooses from the cell counts, and takes
 only the values 8, 12 and 16. The derivative ``icf_t12`` of release 1.3 is
 built with N = 12, so its ``INFO`` reads 12, and its error counters follow
-the rule of revisions A1 and B1 (section 5.5).
+the rule of revisions A1 and B1 (section 5.5). Revisions A2 and B2 of
+release 1.7 are revisions A1 and B1 with a readback of the active weights
+(section 5.6), at N = 8, and ``INFO.WEIGHT_READ`` tells them apart.
 Symbols below use N for ``TAPS`` and L for the sample latency.
 
 2 Ports
@@ -363,7 +365,7 @@ and ignore writes, and writes to read-only registers are ignored.
 ======= ================== ===== ========= ==================================================
 Address Name               Type  Reset     Contents
 ======= ================== ===== ========= ==================================================
-0x00    ``INFO``           RO    N         [4:0] number of taps N, [15:5] zero
+0x00    ``INFO``           RO    N (+0x20) [4:0] number of taps N, [5] WEIGHT_READ, [15:6] zero
 0x01    ``CTRL``           RW    0x0007    [0] TRAIN, [1] PFX_SRC, [2] PROBE_SRC, [3] BYPASS
 0x02    ``LAMBDA``         RW    0xFD71    Forgetting factor, lambda = LAMBDA / 65536
 0x03    ``WIN_LEN``        RW    0x0040    [7:0] prefix window length W in samples
@@ -375,10 +377,20 @@ Address Name               Type  Reset     Contents
 0x09    ``CNT_RESEED``     RO    0x0000    Reseeds of P
 0x0A    ``CNT_DROP_WIN``   RO    0x0000    Dropped prefix windows
 0x0B    ``CNT_DROP_PROBE`` RO    0x0000    Dropped probe captures
+0x0C    ``TAP_SEL``        RW    0x0000    A2 and B2 only: [3:0] index t of the tap read
+0x0D    ``WEIGHT_I``       RO    0x0000    A2 and B2 only: bits 17:2 of Re w_(t+1)
+0x0E    ``WEIGHT_Q``       RO    0x0000    A2 and B2 only: bits 17:2 of Im w_(t+1), snapshot
+0x0F    ``WEIGHT_LOW``     RO    0x0000    A2 and B2 only: [1:0] Re bits 1:0, [3:2] Im bits
+                                           1:0, [11:4] commit count, snapshot
 ======= ================== ===== ========= ==================================================
 
 Unused bits read 0. The counters are 16 bits wide and are cleared by
 ``rst_n``. Their counting rule depends on the revision (section 5.5).
+
+``INFO.WEIGHT_READ`` is 1 in revisions A2 and B2, whose ``INFO`` therefore
+reads N + 0x20, and 0 in every other design. Addresses 0x0C to 0x0F exist
+only where it is 1 (section 5.6). Elsewhere they read 0 and ignore writes, as
+addresses 0x10 to 0x1F do in every design.
 
 5.3 Legal ranges
 ----------------
@@ -446,6 +458,76 @@ the drop counters) is:
 The saturation follows the carry of the 17-bit sum, so a drop counter at
 65,534 that adds 2 holds 65,535. Writes to a counter's address are ignored,
 as before.
+
+5.6 Weight readback (revisions A2 and B2)
+-----------------------------------------
+
+Revisions A2 and B2 let a host read the active weights w_1 to w_N of section
+3.3, the set that the forecast uses, never the shadow set. Each weight is read
+whole, with the commit count that it belongs to.
+
+The commit count is an 8-bit count of the copies of the shadow set to the
+active set (section 3.4). It steps by one in the ``clk`` cycle of each copy,
+is cleared by ``rst_n`` and wraps from 255 to 0. A frame boundary whose copy
+is skipped, because no shadow set was ever completed, does not step it. Once
+a set has been completed, every frame boundary copies one, so while the
+engine trains the count steps about once a symbol (41 to 50 us).
+
+The registers are read as follows.
+
+- ``TAP_SEL`` holds the index t of the tap read, from 0 for w_1. A write
+  stores bits 3:0 of the written value and ignores the rest, and a read
+  returns t. A write leaves the snapshot unchanged.
+- A read of ``WEIGHT_I`` returns bits 17:2 of the real part of w_(t+1) as it
+  stands in the cycle in which the core takes the read. In the same cycle it
+  loads the snapshot with that whole weight and the commit count. With t of
+  N or more, it returns 0 and loads a zero weight with the current count.
+- A read of ``WEIGHT_Q`` returns bits 17:2 of the imaginary part from the
+  snapshot. A read of ``WEIGHT_LOW`` returns the low bits of both parts and
+  the count from the snapshot, as the register map lists. Neither changes
+  the snapshot, and both always return it, whatever ``TAP_SEL`` holds.
+- Writes to ``WEIGHT_I``, ``WEIGHT_Q`` and ``WEIGHT_LOW`` are ignored.
+
+A weight is read as ``WEIGHT_I``, ``WEIGHT_Q`` and ``WEIGHT_LOW``, in that
+order, and the three always come from one weight and one count. The real part
+is ``{WEIGHT_I, WEIGHT_LOW[1:0]}`` and the imaginary part ``{WEIGHT_Q,
+WEIGHT_LOW[3:2]}``, each an 18-bit two's complement number with 16
+fractional bits, and the count is ``WEIGHT_LOW[11:4]``.
+
+A ``WEIGHT_I`` read that the core takes in the cycle of a copy returns the
+set from before the copy, with the count from before the copy. The copy's set
+and the stepped count are read from the next cycle. Every read therefore
+returns a weight together with the count of the set that it belongs to.
+
+A read of the whole vector takes 4N accesses, 32 at N = 8, which is about
+6.4 us at the port's full rate and often spans a copy. A host that needs a
+consistent vector therefore:
+
+1. writes ``TAP_SEL`` and reads ``WEIGHT_I``, ``WEIGHT_Q`` and
+   ``WEIGHT_LOW`` for each tap in turn, and
+2. compares the counts of all N taps, and reads the whole vector again
+   until they agree. The vector then comes from one set.
+
+Counts that agree modulo 256 come from one set as long as one read of the
+vector takes less than 255 copies, about 10 ms while the engine trains.
+
+Between the reads of one tap, a write of ``TAP_SEL`` changes no snapshot, so
+``WEIGHT_Q`` and ``WEIGHT_LOW`` still return the weight loaded by the last
+``WEIGHT_I`` read, and the next ``WEIGHT_I`` read takes the new index.
+
+``rst_n`` clears ``TAP_SEL``, the snapshot and the count, with the weights
+(section 7.1). After a core reset between the reads of one tap, ``WEIGHT_Q``
+and ``WEIGHT_LOW`` return 0, also when the ``WEIGHT_I`` read before it
+completed, and the host reads the tap again from ``WEIGHT_I``. A ``WEIGHT_I``
+read that the core took before ``rst_n`` fell completes, returning the value
+read before the reset, and the reset then clears the snapshot that it loaded.
+
+``reg_rst_n`` changes none of these registers. A ``WEIGHT_I`` read that the
+core has taken loads the snapshot even when ``reg_rst_n`` then stops its
+acknowledge, and one that the core never took loads nothing. The host cannot
+tell which, and after its own port reset it reads the tap again from
+``WEIGHT_I``. A ``reg_rst_n`` between the reads of one tap leaves the snapshot
+as it was.
 
 6 Engine Behaviour Seen at the Ports
 ====================================
@@ -560,6 +642,17 @@ Register access in a cycle of ``reg_rst_n``    Completes whole in the core or ne
 Counter read while it increments               Returns the value before the increment. In
                                                revisions A1 and B1 an error counter then holds
                                                the increment alone (section 5.5).
+``WEIGHT_I`` read in the cycle of a copy       Revisions A2 and B2: returns the old set with
+                                               the count from before the copy (section 5.6).
+``TAP_SEL`` written between a tap's reads      Revisions A2 and B2: the snapshot is kept, and
+                                               the next ``WEIGHT_I`` read takes the new index.
+``WEIGHT_I`` read with t of N or more          Revisions A2 and B2: returns 0 and loads a zero
+                                               weight with the current count.
+``rst_n`` between or during weight reads       Revisions A2 and B2: ``TAP_SEL``, the snapshot
+                                               and the count are cleared, and the host reads
+                                               the tap again from ``WEIGHT_I``.
+``reg_rst_n`` between or during weight reads   Revisions A2 and B2: the snapshot is kept, or
+                                               loaded by a ``WEIGHT_I`` read that the core took.
 ``reg_rst_n`` during an error counter read     Revisions A1 and B1: a read that the core has
                                                taken clears the counter even when ``reg_rst_n``
                                                then stops its acknowledge. ``reg_ack`` does
