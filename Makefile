@@ -87,14 +87,16 @@ $(FLOW)/synth_taps%/$(DESIGN_NAME).v: $(FLOW)/synth_taps%/inputs.sha
 # ---------------------------------------------------------------------------
 
 # Each stage reads the database of the one before and writes its own, with
-# a DEF beside it.
+# a DEF beside it. A stamp hashes the database before it, so that database
+# is an order-only prerequisite: hashed before it is built, the stamp would
+# change again at the next make call and redo the stage.
 floorplan: $(FLOW)/floorplan/$(DESIGN_NAME).odb
 scan:      $(FLOW)/scan/$(DESIGN_NAME).odb
 pdn:       $(FLOW)/pdn/$(DESIGN_NAME).odb
 place:     $(FLOW)/place/$(DESIGN_NAME).odb
 stitch:    $(FLOW)/stitch/$(DESIGN_NAME).odb
 
-$(FLOW)/floorplan/inputs.sha: FORCE
+$(FLOW)/floorplan/inputs.sha: FORCE | $(FLOW)/synth/$(DESIGN_NAME).v
 	@$(STAMP) $@ $(FLOW)/synth/$(DESIGN_NAME).v flow/open.tcl flow/floorplan.tcl $(FLOW_CONFIG) tools/tools.mk \
 	    constraints/icf_func.sdc doc/interface.rst
 
@@ -103,7 +105,7 @@ $(FLOW)/floorplan/$(DESIGN_NAME).odb: $(FLOW)/floorplan/inputs.sha $(FLOW)/synth
 	STAGE_DIR=$(@D) SYNTH_NETLIST=$(FLOW)/synth/$(DESIGN_NAME).v FLOW_SDC=constraints/icf_func.sdc \
 	    $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(FLOW)/scan/inputs.sha: FORCE
+$(FLOW)/scan/inputs.sha: FORCE | $(FLOW)/floorplan/$(DESIGN_NAME).odb
 	@$(STAMP) $@ $(FLOW)/floorplan/$(DESIGN_NAME).odb flow/open.tcl flow/scan_swap.tcl $(FLOW_CONFIG) tools/tools.mk
 
 $(FLOW)/scan/$(DESIGN_NAME).odb: $(FLOW)/scan/inputs.sha $(FLOW)/floorplan/$(DESIGN_NAME).odb
@@ -111,7 +113,7 @@ $(FLOW)/scan/$(DESIGN_NAME).odb: $(FLOW)/scan/inputs.sha $(FLOW)/floorplan/$(DES
 	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/floorplan/$(DESIGN_NAME).odb \
 	    $(call layout,flow/scan_swap.tcl,$(@D)/scan.log)
 
-$(FLOW)/pdn/inputs.sha: FORCE
+$(FLOW)/pdn/inputs.sha: FORCE | $(FLOW)/scan/$(DESIGN_NAME).odb
 	@$(STAMP) $@ $(FLOW)/scan/$(DESIGN_NAME).odb flow/open.tcl flow/pdn.tcl $(FLOW_CONFIG) tools/tools.mk
 
 $(FLOW)/pdn/$(DESIGN_NAME).odb: $(FLOW)/pdn/inputs.sha $(FLOW)/scan/$(DESIGN_NAME).odb
@@ -119,7 +121,7 @@ $(FLOW)/pdn/$(DESIGN_NAME).odb: $(FLOW)/pdn/inputs.sha $(FLOW)/scan/$(DESIGN_NAM
 	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/scan/$(DESIGN_NAME).odb \
 	    $(call layout,flow/pdn.tcl,$(@D)/pdn.log)
 
-$(FLOW)/place/inputs.sha: FORCE
+$(FLOW)/place/inputs.sha: FORCE | $(FLOW)/pdn/$(DESIGN_NAME).odb
 	@$(STAMP) $@ $(FLOW)/pdn/$(DESIGN_NAME).odb flow/open.tcl flow/place.tcl $(FLOW_CONFIG) tools/tools.mk \
 	    constraints/icf_func.sdc
 
@@ -128,7 +130,7 @@ $(FLOW)/place/$(DESIGN_NAME).odb: $(FLOW)/place/inputs.sha $(FLOW)/pdn/$(DESIGN_
 	STAGE_DIR=$(@D) STAGE_INPUT_DB=$(FLOW)/pdn/$(DESIGN_NAME).odb FLOW_SDC=constraints/icf_func.sdc \
 	    $(call layout,flow/place.tcl,$(@D)/place.log)
 
-$(FLOW)/stitch/inputs.sha: FORCE
+$(FLOW)/stitch/inputs.sha: FORCE | $(FLOW)/place/$(DESIGN_NAME).odb
 	@$(STAMP) $@ $(FLOW)/place/$(DESIGN_NAME).odb flow/open.tcl flow/scan_stitch.tcl $(FLOW_CONFIG) tools/tools.mk tools/hooks/timing_reported.tcl \
 	    constraints/icf_func.sdc
 
@@ -144,7 +146,7 @@ spares: $(FLOW)/spares/$(DESIGN_NAME).odb
 
 SPARE_SETTINGS = SPARE_KINDS SPARE_PITCH SPARE_CLUSTER SPARE_CLUSTER_NEAR SPARE_TIE SPARE_TIE_LOADS
 
-$(FLOW)/spares/inputs.sha: FORCE
+$(FLOW)/spares/inputs.sha: FORCE | $(FLOW)/stitch/$(DESIGN_NAME).odb
 	@$(STAMP) $@ $(FLOW)/stitch/$(DESIGN_NAME).odb flow/open.tcl flow/spares.tcl tools/tools.mk \
 	    constraints/icf_func.sdc -- $(foreach v,$(SPARE_SETTINGS),$(v)=$($(v)))
 
