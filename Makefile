@@ -41,6 +41,7 @@ include flow/eco.mk
 include flow/fix.mk
 include flow/derivative.mk
 include flow/m8_design.mk
+include flow/a2_design.mk
 include flow/m8_lockstep.mk
 include flow/queue_proof.mk
 include flow/macro_use.mk
