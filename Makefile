@@ -42,6 +42,7 @@ include flow/fix.mk
 include flow/derivative.mk
 include flow/m8_design.mk
 include flow/a2_design.mk
+include flow/a2_eco.mk
 include flow/m8_lockstep.mk
 include flow/queue_proof.mk
 include flow/macro_use.mk
