@@ -13,7 +13,7 @@ A2_PREFIX  = eco_
 
 # Fill is taken out within this reach, in microns, of the patch cells' first
 # places, and the legalizer may move them that far.
-A2_FILL_REACH ?= 60
+A2_FILL_REACH ?= 150
 
 .PHONY: a2-patch a2-place a2-hookup a2-repair
 
@@ -176,3 +176,80 @@ $(A2)/final/$(DESIGN_NAME).gds: $(A2)/final/$(DESIGN_NAME).def
 
 a2-route: $(A2)/route/output.def
 a2: $(addprefix $(A2)/final/$(DESIGN_NAME),.odb .def .v _power.v .gds)
+
+# ---------------------------------------------------------------------------
+# Proofs
+# ---------------------------------------------------------------------------
+
+# The routed netlist against A2's synthesized netlist, which is proved equal
+# to A2's RTL, and against the RTL's reference directly
+.PHONY: a2-equiv a2-equiv-rtl
+
+a2-equiv: $(A2)/equiv/result.txt
+a2-equiv-rtl: $(A2)/equiv_rtl/result.txt
+
+$(A2)/equiv/result.txt: $(A2)/final/$(DESIGN_NAME).v $(A2)/synth/$(DESIGN_NAME).v tools/equiv_netlists.yaml
+	$(call prove_netlists,$<,$(A2)/synth/$(DESIGN_NAME).v,$(@D))
+
+$(A2)/equiv_rtl/result.txt: $(A2)/final/$(DESIGN_NAME).v $(A2)/synth/$(DESIGN_NAME).v tools/equiv.yaml
+	$(call prove,$<,$(A2)/synth,$(@D))
+
+# ---------------------------------------------------------------------------
+# Frozen tables
+# ---------------------------------------------------------------------------
+
+# The sign-off configurations include these tables, whose exceptions follow
+# the patch. The committed copies in signoff/ must equal the built ones.
+A2_SINKS = u_regs.snap_* u_regs.tap_sel* u_predictor.commit_count*
+
+$(A2)/frozen/icf_a2.frozen.toml: $(A2)/patch/patch.json scripts/frozen_table.py
+	@mkdir -p $(@D)
+	python3 scripts/frozen_table.py --patch $< --leaf-buffers '$(A2_PREFIX)clock_leaf_*' --sinks $(A2_SINKS) \
+	    --start '$$fix/a1/icf.def' --revision A2 --output $@
+
+$(A2)/frozen/icf_b2.frozen.toml: $(A2)/patch/patch.json scripts/frozen_table.py
+	@mkdir -p $(@D)
+	python3 scripts/frozen_table.py --patch $< --leaf-buffers '$(A2_PREFIX)clock_leaf_*' --sinks $(A2_SINKS) \
+	    --start '$$fix/b1/icf.def' --revision B2 --output $@
+
+.PHONY: a2-frozen-tables
+
+a2-frozen-tables: $(A2)/frozen/icf_a2.frozen.toml $(A2)/frozen/icf_b2.frozen.toml
+
+# ---------------------------------------------------------------------------
+# Own checks of the routed revision
+# ---------------------------------------------------------------------------
+
+.PHONY: a2-masks check-supply-frozen-a2 check-routed-a2 scan-shift-a2 xprop-a2 a2-picture
+
+# Layer by layer against A1's GDS: metal and vias may change anywhere, the
+# base layers only at the sites of the patch's cells.
+$(A2)/masks/sites.txt: $(A2)/final/$(DESIGN_NAME).def $(A2_BASE)/$(DESIGN_NAME).def scripts/eco_sites.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_sites.py $(A2_BASE)/$(DESIGN_NAME).def $< $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    --output $@
+
+$(A2)/masks/masks.txt: $(A2)/final/$(DESIGN_NAME).gds $(A2_BASE)/$(DESIGN_NAME).gds $(A2)/masks/sites.txt \
+        scripts/compare_masks.py
+	python3 scripts/compare_masks.py $(A2_BASE)/$(DESIGN_NAME).gds $< --sites $(A2)/masks/sites.txt --report $@.part
+	mv $@.part $@
+
+a2-masks: $(A2)/masks/masks.txt
+	@cat $<
+
+# The grid on Metal1 to Metal5 as A1 has it
+check-supply-frozen-a2: $(A2)/final/$(DESIGN_NAME).def
+	python3 scripts/check_supply_frozen.py $(A2_BASE)/$(DESIGN_NAME).def $<
+
+check-routed-a2: $(A2)/final/$(DESIGN_NAME).def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk \
+	    --checks outline,macros,keepouts,pins,ports,layers,gates,spares --utilization-band 1.0 --port-buffers \
+	    --used-spares-allowed
+
+A2_ADDED_FLOPS = $(shell test -f $(A2)/hookup/registers.txt && grep -c . $(A2)/hookup/registers.txt)
+
+scan-shift-a2: $(A2)/final/$(DESIGN_NAME).v
+	$(call scan_shift,$<,$(CHECKS)/scan_a2,--added $(A2_ADDED_FLOPS))
+
+xprop-a2: $(A2)/final/$(DESIGN_NAME).v
+	$(call xprop,$<,$(CHECKS)/xprop_a2)

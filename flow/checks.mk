@@ -30,13 +30,14 @@ need_netlist = @test -s $(1) || (echo "$@: no netlist $(1)"; exit 1)
 # ---------------------------------------------------------------------------
 
 # The chains are traced in the netlist and must have the lengths that the
-# stitch log gives. A pattern is then shifted through all of them at once.
-# $(call scan_shift,NETLIST,FOLDER)
+# stitch log gives, or with an ECO's flip-flops added to one chain
+# (OPTIONS --added N). A pattern is then shifted through all of them at once.
+# $(call scan_shift,NETLIST,FOLDER[,OPTIONS])
 define scan_shift
 	$(call need_netlist,$(1))
 	rm -rf $(2)
 	mkdir -p $(2)
-	python3 scripts/scan_chains.py $(1) --log $(STITCH_LOG) --include $(2)/chains.svh
+	python3 scripts/scan_chains.py $(1) --log $(STITCH_LOG) $(3) --include $(2)/chains.svh
 	$(call simulate_netlist,$(2),scan_shift_tb,$(1),tests/scan/scan_shift_tb.sv,$(2)/sim.log); \
 	    status=$$?; grep -E '^(chain|scan shift)' $(2)/sim.log || tail -20 $(2)/sim.log; \
 	    cat $(2)/time.txt; \

@@ -81,7 +81,7 @@ def shape_text(shape):
 
 
 class Mask:
-    def __init__(self, path, top_name, allowed):
+    def __init__(self, path, top_name, allowed, sites_wanted=False):
         if not os.path.isfile(path):
             raise SystemExit("compare_masks: no file %s" % path)
         self.layout = db.Layout()
@@ -117,10 +117,32 @@ class Mask:
                 self.cells[cell.name] = self.digest(cell)
         self.instances = collections.Counter(self.instance_text(instance) for instance in self.top.each_inst()
                                              if instance.cell_index not in self.metal_cells)
+        self.placed = collections.defaultdict(list)
+        for instance in self.top.each_inst():
+            if instance.cell_index not in self.metal_cells:
+                self.placed[self.instance_text(instance)].append(
+                    (instance.cell_index, instance.cplx_trans, instance.bbox()))
+        self.instance_regions = {}
+
+        # Layers of the instances that differ, before the cells go
+        self.differing = set()
 
         # Top shapes with the metal cells flattened into them
+        self.kept_layout = self.layout.dup() if sites_wanted else None
         self.layout.delete_cells([index for index in self.top.each_child_cell() if index not in self.metal_cells])
         self.top.flatten(True)
+
+    def instance_region(self, texts, key):
+        """Shapes on one layer of the listed top instances, flattened."""
+        region = db.Region()
+        if self.kept_layout is None or key not in self.layers:
+            return region
+        layer = self.layers[key]
+        for text in texts:
+            for cell_index, trans, _ in self.placed[text]:
+                cell = self.kept_layout.cell(cell_index)
+                region.insert(db.Region(cell.begin_shapes_rec(layer)).transformed(trans))
+        return region
 
     def instance_text(self, instance):
         text = "%s %s" % (self.layout.cell(instance.cell_index).name, instance.cplx_trans)
@@ -164,13 +186,25 @@ def main():
     parser.add_argument("--layer-map", help="KLayout layer properties of the kit")
     parser.add_argument("--report", help="file for the table")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--sites", help="rectangles in microns, x1 y1 x2 y2 a line, where top instances may "
+                                        "differ, such as a functional ECO's cells; each layer's change is then measured")
     arguments = parser.parse_args()
 
     start = time.time()
     names = read_layer_names(arguments.layer_map or default_layer_map())
     allowed = allowed_layers([item for item in arguments.allowed.split(",") if item], names)
-    base = Mask(arguments.base, arguments.top, allowed)
-    fixed = Mask(arguments.fixed, arguments.top, allowed)
+    base = Mask(arguments.base, arguments.top, allowed, bool(arguments.sites))
+    fixed = Mask(arguments.fixed, arguments.top, allowed, bool(arguments.sites))
+    sites = db.Region()
+    if arguments.sites:
+        for line in open(arguments.sites):
+            words = line.split("#", 1)[0].split()
+            if len(words) == 4:
+                x1, y1, x2, y2 = (round(float(value) / base.layout.dbu) for value in words)
+                sites.insert(db.Box(x1, y1, x2, y2))
+        if sites.is_empty():
+            raise SystemExit("compare_masks: no site in %s" % arguments.sites)
+        sites.merge()
     lines = ["base   %s" % arguments.base, "fixed  %s" % arguments.fixed, ""]
 
     # Child cells
@@ -197,17 +231,50 @@ def main():
     only_base = base.instances - fixed.instances
     only_fixed = fixed.instances - base.instances
     instance_changes = sum(only_base.values()) + sum(only_fixed.values())
-    instance_faults = ["instance only in the base: %s" % text for text in sorted(only_base.elements())[:SHOWN]]
-    instance_faults += ["instance only in the fixed: %s" % text for text in sorted(only_fixed.elements())[:SHOWN]]
+    if arguments.sites:
+        # Instances may differ only inside the sites.
+        outside = []
+        for mask, texts in ((base, only_base), (fixed, only_fixed)):
+            for text in texts:
+                for _, _, box in mask.placed[text]:
+                    if not (db.Region(box) - sites).is_empty():
+                        outside.append(text)
+        instance_faults = ["instance outside the sites: %s" % text for text in sorted(outside)[:SHOWN]]
+        site_changes = instance_changes
+        instance_changes = len(outside)
+    else:
+        instance_faults = ["instance only in the base: %s" % text for text in sorted(only_base.elements())[:SHOWN]]
+        instance_faults += ["instance only in the fixed: %s" % text for text in sorted(only_fixed.elements())[:SHOWN]]
 
     # Layers
-    lines.append("%-8s %-20s %10s %10s  %-8s %-8s %s" % ("layer", "name", "base", "fixed", "top", "cells", "allowed"))
+    if arguments.sites:
+        lines.append("%-8s %-20s %10s %10s  %-8s %-8s %-7s %12s %12s" % ("layer", "name", "base", "fixed", "top", "cells",
+                                                                      "allowed", "change_um2", "outside_um2"))
+    else:
+        lines.append("%-8s %-20s %10s %10s  %-8s %-8s %s" % ("layer", "name", "base", "fixed", "top", "cells", "allowed"))
     changed = []
     layer_faults = []
     for key in sorted(set(base.layers) | set(fixed.layers)):
         name = names.get(key, "-")
         difference = base.region(key) ^ fixed.region(key)
         top_changed = not difference.is_empty() or base.texts(key) != fixed.texts(key)
+        if arguments.sites:
+            # A layer's change: its top shapes and those of the instances
+            # that differ, base against fixed
+            change = difference | (base.instance_region(only_base, key) ^ fixed.instance_region(only_fixed, key))
+            outside = change - sites if key not in allowed else db.Region()
+            area = change.area() * base.layout.dbu ** 2
+            top_changed = top_changed or not change.is_empty()
+            lines.append("%-8s %-20s %10d %10d  %-8s %-8s %-7s %12.3f %12.3f" % (
+                "%d/%d" % key, name, base.count(key), fixed.count(key), "changed" if top_changed else "equal",
+                "changed" if key in changed_in_cells else "equal", "yes" if key in allowed else "no", area,
+                outside.area() * base.layout.dbu ** 2))
+            if not outside.is_empty():
+                layer_faults.append("%s (%d/%d) changed outside the sites, %.3f um2"
+                                    % (name, key[0], key[1], outside.area() * base.layout.dbu ** 2))
+            if top_changed:
+                changed.append(name if name != "-" else "%d/%d" % key)
+            continue
         lines.append("%-8s %-20s %10d %10d  %-8s %-8s %s" % (
             "%d/%d" % key, name, base.count(key), fixed.count(key), "changed" if top_changed else "equal",
             "changed" if key in changed_in_cells else "equal", "yes" if key in allowed else "no"))
@@ -219,8 +286,13 @@ def main():
 
     # Summary
     lines.append("")
-    lines.append("instances  %d in the base, %d in the fixed, %d differ (vias and other metal cells as shapes)"
-                 % (sum(base.instances.values()), sum(fixed.instances.values()), instance_changes))
+    if arguments.sites:
+        lines.append("instances  %d in the base, %d in the fixed, %d differ inside the sites and %d outside"
+                     % (sum(base.instances.values()), sum(fixed.instances.values()), site_changes, instance_changes))
+        lines.append("sites      %.3f um2" % (sites.area() * base.layout.dbu ** 2))
+    else:
+        lines.append("instances  %d in the base, %d in the fixed, %d differ (vias and other metal cells as shapes)"
+                     % (sum(base.instances.values()), sum(fixed.instances.values()), instance_changes))
     lines.append("cells      %d compared, %d differ"
                  % (len(set(base.cells) | set(fixed.cells)) - len(flat), len(cell_faults)))
     faults = layer_faults + cell_faults + instance_faults

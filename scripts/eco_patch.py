@@ -16,6 +16,7 @@ are removed.
 
 import argparse
 import collections
+import copy
 import json
 import math
 import random
@@ -99,16 +100,18 @@ def read_lef(paths):
     return masters
 
 
-def random_leaf():
+def random_leaf(seed, name):
     """Random words, a quarter of them mostly 0 and a quarter mostly 1, so
-    that wide decodes are seen both ways."""
+    that wide decodes are seen both ways. Each leaf's words follow from the
+    seed and its name alone, whatever the order of evaluation."""
+    generator = random.Random('%d:%s' % (seed, name))
     value = 0
     for word in range(WORDS):
-        bits = random.getrandbits(64)
+        bits = generator.getrandbits(64)
         if word % 4 == 1:
-            bits &= random.getrandbits(64) & random.getrandbits(64)
+            bits &= generator.getrandbits(64) & generator.getrandbits(64)
         elif word % 4 == 2:
-            bits |= random.getrandbits(64) | random.getrandbits(64)
+            bits |= generator.getrandbits(64) | generator.getrandbits(64)
         value |= bits << (64 * word)
     return value
 
@@ -167,6 +170,11 @@ class Netlist:
                     raise SystemExit('eco_patch: no LEF view of %s' % master)
                 self.cells[unescape(name)] = (master, connections)
         self.masters = masters
+        self.index()
+
+    def index(self):
+        """Drivers and loads of every net."""
+        masters = self.masters
         self.driver = {}
         self.loads = collections.defaultdict(list)
         for name, (master, connections) in self.cells.items():
@@ -218,7 +226,8 @@ def register_key(name):
 class Simulator:
     """Random-pattern values of every net, from shared leaf values."""
 
-    def __init__(self, netlist, library, leaf_values, constants):
+    def __init__(self, netlist, library, leaf_values, constants, seed):
+        self.seed = seed
         self.netlist = netlist
         self.library = library
         self.leaf_values = leaf_values
@@ -262,7 +271,7 @@ class Simulator:
                     values[current] = MASK if self.constants[leaf[5:]] else 0
                 else:
                     if leaf not in self.leaf_values:
-                        self.leaf_values[leaf] = random_leaf()
+                        self.leaf_values[leaf] = random_leaf(self.seed, leaf)
                     values[current] = self.leaf_values[leaf]
                 stack.pop()
                 continue
@@ -354,6 +363,17 @@ def write_edits(edits, path, prefix):
 
 
 def main():
+    banned = set()
+    for attempt in range(8):
+        culprit = run(banned)
+        if culprit is None:
+            return
+        print('eco_patch: %s matched by chance, taken again without it' % culprit)
+        banned.add(culprit)
+    raise SystemExit('eco_patch: the patch still differs after 8 attempts')
+
+
+def run(banned):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--routed', required=True, help='routed netlist of the start revision')
     parser.add_argument('--routed-def', required=True, help='its DEF, for the cells\' places')
@@ -370,7 +390,6 @@ def main():
     parser.add_argument('--edits', help='the patch as Tcl lists, for the layout session')
     args = parser.parse_args()
 
-    random.seed(args.seed)
     library = read_liberty(args.lib)
     masters = read_lef(args.lef)
     routed = Netlist(args.routed, masters)
@@ -401,8 +420,8 @@ def main():
         faults.append('registers of the routed netlist missing from the new one: %s' % ' '.join(missing[:20]))
 
     leaves = {}
-    routed_sim = Simulator(routed, library, leaves, constants)
-    new_sim = Simulator(new, library, leaves, constants)
+    routed_sim = Simulator(routed, library, leaves, constants, args.seed)
+    new_sim = Simulator(new, library, leaves, constants, args.seed)
 
     # The clock source of a register: the clock port that it reaches through
     # buffers, and the gates on the way.
@@ -487,7 +506,7 @@ def main():
     clock_pins = {'CLK', 'GCLK'}
     scan_pins = {'SCE', 'SCD'}
     candidates = collections.defaultdict(list)
-    for net in set(routed.driver) | set(routed.inputs):
+    for net in sorted(set(routed.driver) | set(routed.inputs)):
         loads = routed.loads.get(net, [])
         if net in clocks or net in constants:
             continue
@@ -502,7 +521,7 @@ def main():
             if library.get(routed.cells[cell][0]) is None:
                 continue
         value = routed_sim.value(net)
-        if value in (0, MASK):
+        if value in (0, MASK) or net in banned:
             continue
         candidates[value].append(net)
 
@@ -515,6 +534,31 @@ def main():
 
     def load_count(net):
         return len(routed.loads.get(net, []))
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def net_place(net):
+        driver = routed.driver.get(net)
+        if driver and driver[0] in positions:
+            return centre(driver[0])
+        return anchor[0]
+
+    # Reused nets are taken near the register that they feed: a changed
+    # register's own place, or for a new one the middle of its module's kept
+    # registers.
+    module_points = collections.defaultdict(list)
+    for key, cell in routed_registers.items():
+        if cell in positions:
+            module_points[key.split('.', 1)[0]].append(centre(cell))
+    anchor = [(0.0, 0.0)]
+
+    def target_place(cell):
+        key = register_key(cell)
+        if key in routed_registers and routed_registers[key] in positions:
+            return centre(routed_registers[key])
+        points = module_points.get(key.split('.', 1)[0]) or [p for ps in module_points.values() for p in ps]
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # -----------------------------------------------------------------------
     # Cones
@@ -540,11 +584,15 @@ def main():
             return load_count(net) - freed[net] + extra_loads[net]
 
         def routed_net_for(value):
+            """The candidate with room whose driver lies nearest the target."""
             best = None
             for candidate in candidates.get(value, []):
-                if loads_on(candidate) < FANOUT_LIMIT and (best is None or loads_on(candidate) < loads_on(best)):
-                    best = candidate
-            return best
+                if loads_on(candidate) >= FANOUT_LIMIT:
+                    continue
+                gap = distance(net_place(candidate), anchor[0])
+                if best is None or (gap, loads_on(candidate)) < best[0]:
+                    best = ((gap, loads_on(candidate)), candidate)
+            return best[1] if best else None
 
         def map_net(net):
             stack = [net]
@@ -611,6 +659,7 @@ def main():
             return net_map[net]
 
         for cell, pin in targets:
+            anchor[0] = target_place(cell)
             map_net(new.cells[cell][1][pin])
 
         # Routed cells that drive nothing once the changed registers moved
@@ -642,18 +691,36 @@ def main():
         return {'net_map': net_map, 'extra_loads': extra_loads, 'order': order, 'removed': removed,
                 'loads_left': loads_left, 'map_net': map_net}
 
-    # A second pass may use the loads that the first pass's removals free.
-    first_faults = len(faults)
-    state = build(collections.Counter())
-    if len(faults) > first_faults:
-        del faults[first_faults:]
-        freed = collections.Counter()
-        for cell in state['removed']:
-            master, connections = routed.cells[cell]
-            for pin, net in connections.items():
-                if masters[master]['pins'][pin]['direction'] != 'OUTPUT':
-                    freed[net] += 1
-        state = build(freed)
+    # Each reuse is confirmed on patterns of another seed. A routed net that
+    # matched by chance, as rare decodes can, is no longer offered and the
+    # cones are taken again. A second pass may use the loads that the first
+    # pass's removals free.
+    confirm_leaves = {}
+    confirm_new = Simulator(new, library, confirm_leaves, constants, args.seed + 2)
+    confirm_routed = Simulator(routed, library, confirm_leaves, constants, args.seed + 2)
+    rejected = []
+    for attempt in range(8):
+        first_faults = len(faults)
+        state = build(collections.Counter())
+        if len(faults) > first_faults:
+            del faults[first_faults:]
+            freed = collections.Counter()
+            for cell in state['removed']:
+                master, connections = routed.cells[cell]
+                for pin, net in connections.items():
+                    if masters[master]['pins'][pin]['direction'] != 'OUTPUT':
+                        freed[net] += 1
+            state = build(freed)
+        false = [(net, target[1]) for net, target in state['net_map'].items()
+                 if target[0] == 'routed' and confirm_new.value(net) != confirm_routed.value(target[1])]
+        if not false:
+            break
+        for net, found in false:
+            rejected.append('%s for %s' % (found, net))
+            value = new_sim.value(net)
+            candidates[value] = [candidate for candidate in candidates[value] if candidate != found]
+    else:
+        faults.append('reused nets still differ after 8 attempts')
     net_map = state['net_map']
     extra_loads = state['extra_loads']
     order = state['order']
@@ -738,6 +805,99 @@ def main():
     edits['ties'] = [{'name': name, 'value': value} for value, name in sorted(ties.items())]
 
     # -----------------------------------------------------------------------
+    # Check
+    # -----------------------------------------------------------------------
+
+    # The routed netlist with the patch applied must give every register of
+    # the new netlist its next state, on patterns of another seed.
+    patched = copy.copy(routed)
+    patched.cells = {name: (master, dict(connections)) for name, (master, connections) in routed.cells.items()
+                     if name not in set(edits['removed'])}
+    tie_nets = {}
+    for entry in edits['ties']:
+        tie_nets[entry['value']] = 'tie_%d' % entry['value']
+        patched.cells[entry['name']] = ('sg13g2_tiehi' if entry['value'] else 'sg13g2_tielo',
+                                        {'L_HI' if entry['value'] else 'L_LO': tie_nets[entry['value']]})
+    for entry in edits['cells']:
+        master = entry['master']
+        connections = {}
+        for pin, target in entry['pins'].items():
+            if 'net' in target:
+                connections[pin] = target['net']
+            elif 'tie' in target:
+                connections[pin] = tie_nets[target['tie']]
+            elif 'clock' in target:
+                connections[pin] = target['clock']
+        patched.cells[entry['name']] = (master, connections)
+    for entry in edits['connections']:
+        patched.cells[entry['cell']][1][entry['pin']] = entry.get('net') or tie_nets[entry['tie']]
+    patched.index()
+    check_leaves = {}
+    patched_sim = Simulator(patched, library, check_leaves, constants, args.seed + 1)
+    check_sim = Simulator(new, library, check_leaves, constants, args.seed + 1)
+    patched_registers = {register_key(c): c for c in patched.cells if is_register(patched, c)}
+    mismatches = []
+    for key, cell in sorted(new_registers.items()):
+        connections = new.cells[cell][1]
+        other = patched.cells[patched_registers[key]][1] if key in patched_registers else {}
+        source, gates = clock_source(new, connections.get('CLK'))
+        other_source, other_gates = clock_source(patched, other.get('CLK'))
+        new_enable = enable(check_sim, new, gates)
+        other_enable = enable(patched_sim, patched, other_gates)
+        q_net = connections.get('Q')
+        q_value = check_sim.value(q_net) if q_net else 0
+        for pin in data_pins:
+            if pin not in connections:
+                continue
+            new_value = check_sim.value(connections[pin])
+            other_value = patched_sim.value(other.get(pin, "1'b1"))
+            if pin == 'D':
+                new_value = (new_enable & new_value) | (~new_enable & q_value & MASK)
+                other_value = (other_enable & other_value) | (~other_enable & q_value & MASK)
+            if new_value != other_value:
+                mismatches.append('%s/%s' % (key, pin))
+    for port in new.outputs:
+        if port in constants or port.startswith('scan_out'):
+            continue
+        if check_sim.value(new.resolve(port)) != patched_sim.value(patched.resolve(port)):
+            mismatches.append(port)
+    if mismatches:
+        faults.append('the patched netlist differs from the new one at %d points: %s'
+                      % (len(mismatches), ' '.join(mismatches[:10])))
+
+        # The first net of the new netlist, in order from the leaves, whose
+        # patched counterpart differs
+        patched_name = {}
+        for net, (kind, name) in net_map.items():
+            if kind == 'routed':
+                patched_name[net] = name
+            elif kind == 'new':
+                patched_name[net] = net_names.get(net, net)
+        key, pin = mismatches[0].split('/') if '/' in mismatches[0] else (None, None)
+        if key:
+            stack = [new.cells[new_registers[key]][1][pin]]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen or net not in patched_name:
+                    continue
+                seen.add(net)
+                if check_sim.value(net) == patched_sim.value(patched_name[net]):
+                    continue
+                inputs = []
+                if net in new.driver and net_map[net][0] == 'new':
+                    cell, _ = new.driver[net]
+                    master, connections = new.cells[cell]
+                    inputs = [n for p, n in connections.items() if masters[master]['pins'][p]['direction'] != 'OUTPUT']
+                bad = [n for n in inputs if n in patched_name and check_sim.value(n) != patched_sim.value(patched_name[n])]
+                if not bad:
+                    faults.append('first differing net %s, patched as %s (%s)' % (net, patched_name[net], net_map[net][0]))
+                    if net_map[net][0] == 'routed':
+                        return patched_name[net]
+                    break
+                stack.extend(bad)
+
+    # -----------------------------------------------------------------------
     # Places
     # -----------------------------------------------------------------------
 
@@ -793,6 +953,7 @@ def main():
     report.append('cells removed       %d' % len(removed))
     report.append('tie cells added     %d' % len(ties))
     report.append('routed nets reused  %d' % len(reused_nets))
+    report.append('reuses refuted      %d (%s)' % (len(rejected), '; '.join(rejected)))
     report.append('')
     report.append('Cells added by kind')
     for master, count in sorted(kinds.items()):

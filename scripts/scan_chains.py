@@ -142,6 +142,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--log", help="stitch log whose chain lengths must match")
+    parser.add_argument("--added", type=int, default=0,
+                        help="flip-flops that an ECO put into one chain, which is then that much longer")
     parser.add_argument("--clocks", default="reg_clk clk clk clk clk clk clk clk",
                         help="clock port of each chain")
     parser.add_argument("--include", help="write the lengths as a SystemVerilog include")
@@ -172,8 +174,11 @@ def main():
     lengths = [len(chain["members"]) for chain in chains]
     if args.log:
         expected = logged_lengths(args.log)
-        if expected != lengths:
-            problems.append("lengths %s differ from the stitch log's %s" % (lengths, expected))
+        grown = [index for index, (got, was) in enumerate(zip(lengths, expected)) if got != was]
+        if len(expected) != len(lengths) or (args.added == 0 and grown) or \
+                (args.added and (len(grown) != 1 or lengths[grown[0]] - expected[grown[0]] != args.added)):
+            problems.append("lengths %s differ from the stitch log's %s%s" % (
+                lengths, expected, " with %d added to one chain" % args.added if args.added else ""))
 
     if args.include:
         with open(args.include, "w") as include:

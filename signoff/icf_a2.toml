@@ -2,7 +2,8 @@
 # icf_a2.toml  -  sign-off configuration of revision A2
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml",
+           "signoff/icf_a2.frozen.toml"]
 design  = "build/a2/src/design.json"
 
 # Revision A2 is revision A1 with the weight readback, made as a functional
@@ -44,13 +45,11 @@ workload = "test=workload"
 # Frozen since revision A1
 # ---------------------------------------------------------------------------
 
-# Every A1 cell keeps its master, place and orientation. The patch's new
-# cells stand in free sites, and the grid's TopMetal1 and its vias stay.
-[frozen]
-start  = "$fix/a1/icf.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "revision A2 is a functional ECO on revision A1's routed database"
+# The frozen table is generated from the patch (flow/a2_eco.mk), and the
+# built copy must equal the committed one.
+[[rebuilt]]
+committed = "signoff/icf_a2.frozen.toml"
+built     = "$a2/frozen/icf_a2.frozen.toml"
 
 # ---------------------------------------------------------------------------
 # Goals

@@ -2,7 +2,8 @@
 # icf_b2.toml  -  sign-off configuration of revision B2 at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml",
+           "signoff/icf_b2.frozen.toml"]
 design  = "build/a2/src/design.json"
 
 # Revision B2 is revision A2's database at revision B's period, as B1 is
@@ -46,13 +47,11 @@ workload = "test=workload +period_ns=8.511"
 # Frozen since revision B1
 # ---------------------------------------------------------------------------
 
-# Every A1 cell keeps its master, place and orientation. The patch's new
-# cells stand in free sites, and the grid's TopMetal1 and its vias stay.
-[frozen]
-start  = "$fix/b1/icf.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "revision B2 is revision A2's database, a functional ECO on the layout of A1 and B1"
+# The frozen table is generated from the patch (flow/a2_eco.mk), and the
+# built copy must equal the committed one.
+[[rebuilt]]
+committed = "signoff/icf_b2.frozen.toml"
+built     = "$a2/frozen/icf_b2.frozen.toml"
 
 # ---------------------------------------------------------------------------
 # Goals
