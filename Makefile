@@ -211,6 +211,10 @@ check-floorplan-test:
 check-masks-test:
 	python3 scripts/compare_masks.py tests/cases/masks/base.gds tests/cases/masks/metal_changed.gds
 	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds
+	python3 scripts/compare_masks.py tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds \
+	    --sites tests/cases/masks/sites_moved.txt
+	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds \
+	    --sites tests/cases/masks/sites_elsewhere.txt
 
 # The outline comparison must pass a layout that differs in cells alone,
 # and refuse a moved pin, a moved strap and a turned macro.
@@ -264,7 +268,9 @@ signoff:
 	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
 	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff \
 	    m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use standalone-sessions views check-clocks \
-	    check-standalone-sdc check-standalone-sdc-negative check-budget-pins
+	    check-standalone-sdc check-standalone-sdc-negative check-budget-pins \
+	    a2 a2-equiv-synth a2-equiv a2-equiv-rtl a2-masks a2-signoff-run b2-signoff-run check-routed-a2 \
+	    check-supply-frozen-a2 scan-shift-a2 xprop-a2 check-lef-a2 check-eco-patch-negative
 
 # The small picture of the README: revision A1 with its spare cells marked,
 # the used ones red and the free ones white, in 64 colours.
@@ -276,7 +282,7 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test check-standalone-sdc-test early scan-shift scan-shift-negative xprop xprop-negative \
     t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
     m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-queue-proof m8-queue-proof-negative m8-flow m8-equiv m8-early \
-    bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative
+    bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative check-eco-patch-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \

@@ -20,7 +20,7 @@ close $file
 set patch_cells {}
 set kept_cells {}
 foreach inst [$block getInsts] {
-    if {[string match $::env(ECO_PREFIX)* [$inst getName]] || [$inst getName] in $registers} {
+    if {[string match $::env(ECO_PREFIX)* [$inst getName]] || [string map {\\[ [ \\] ]} [$inst getName]] in $registers} {
         if {![[$inst getMaster] isFiller]} {
             lappend patch_cells $inst
         }
@@ -82,6 +82,10 @@ report_worst_slack -min
 
 # The repairs legalize their own buffers and would shift kept neighbours,
 # so every kept cell stays locked through them.
+set patch_masters {}
+foreach inst $patch_cells {
+    dict set patch_masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 lock_kept $patch_cells
 set kept_before_repair $::kept_status
 repair_design
@@ -93,19 +97,29 @@ set kept {}
 foreach inst $kept_cells {
     dict set kept [$inst getName] 1
 }
+# Only the repair's own cells and the patch cells that it resized or moved
+# are legalized, so that no site of the patch is left behind for fill.
+set movable {}
 foreach inst [$block getInsts] {
-    if {![dict exists $kept [$inst getName]] && ![[$inst getMaster] isFiller]} {
-        lappend new_cells $inst
+    set name [$inst getName]
+    if {[dict exists $kept $name] || [[$inst getMaster] isFiller]} {
+        continue
+    }
+    lappend new_cells $inst
+    if {![dict exists $patch_masters $name] ||
+        [dict get $patch_masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend movable $inst
     }
 }
-puts "a2_repair: [expr {[llength $new_cells] - [llength $patch_cells]}] cells added by repair"
+puts "a2_repair: [expr {[llength $new_cells] - [dict size $patch_masters]}] cells added by repair,\
+    [llength $movable] to legalize"
 
 # ---------------------------------------------------------------------------
 # Legal placement
 # ---------------------------------------------------------------------------
 
-set fill_removed [remove_fill_near [centre_points $new_cells]]
-legalize $new_cells
+set fill_removed [remove_fill_near [centre_points $movable]]
+legalize $movable
 set ::kept_status $kept_before_repair
 unlock_kept
 restore_fill $fill_removed eco_fill_repair_

@@ -223,11 +223,11 @@ a2-frozen-tables: $(A2)/frozen/icf_a2.frozen.toml $(A2)/frozen/icf_b2.frozen.tom
 .PHONY: a2-masks check-supply-frozen-a2 check-routed-a2 scan-shift-a2 xprop-a2 a2-picture
 
 # Layer by layer against A1's GDS: metal and vias may change anywhere, the
-# base layers only at the sites of the patch's cells.
+# base layers only at the sites that the patch's cells took in any stage.
 $(A2)/masks/sites.txt: $(A2)/final/$(DESIGN_NAME).def $(A2_BASE)/$(DESIGN_NAME).def scripts/eco_sites.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_sites.py $(A2_BASE)/$(DESIGN_NAME).def $< $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
-	    --output $@
+	    $(foreach stage,place hookup repair,--stage $(A2)/$(stage)/$(DESIGN_NAME).def) --output $@
 
 $(A2)/masks/masks.txt: $(A2)/final/$(DESIGN_NAME).gds $(A2_BASE)/$(DESIGN_NAME).gds $(A2)/masks/sites.txt \
         scripts/compare_masks.py
@@ -253,3 +253,51 @@ scan-shift-a2: $(A2)/final/$(DESIGN_NAME).v
 
 xprop-a2: $(A2)/final/$(DESIGN_NAME).v
 	$(call xprop,$<,$(CHECKS)/xprop_a2)
+
+# A2's picture in runs/, the patch's cells in red and the removed ones in cyan
+a2-picture: $(A2)/final/$(DESIGN_NAME).gds $(A2)/final/$(DESIGN_NAME).def
+	QT_QPA_PLATFORM=offscreen python3 scripts/eco_picture.py $< --def $(A2)/final/$(DESIGN_NAME).def \
+	    --start $(A2_BASE)/$(DESIGN_NAME).def --output $(A2)/final/patch.png
+	convert $(A2)/final/patch.png -colors 64 runs/icf_a2_layout.png
+
+# ---------------------------------------------------------------------------
+# Negative case of the patch script
+# ---------------------------------------------------------------------------
+
+# A new register behind a clock gate must stop the patch, and the same
+# register on the ungated clock must give a patch of its cone.
+.PHONY: check-eco-patch-negative
+
+check-eco-patch-negative:
+	@mkdir -p $(CHECKS)/eco_patch_negative
+	python3 scripts/eco_patch.py --routed tests/cases/eco_patch/start.v --routed-def tests/cases/eco_patch/start.def \
+	    --new tests/cases/eco_patch/ungated.v $(foreach lib,$(SLOW_LIB),--lib $(lib)) --lef $(SC_LEF) \
+	    --clock clk --patch $(CHECKS)/eco_patch_negative/ungated.json --report $(CHECKS)/eco_patch_negative/ungated.rpt
+	@mkdir -p $(CHECKS)/eco_patch_negative
+	if python3 scripts/eco_patch.py --routed tests/cases/eco_patch/start.v --routed-def tests/cases/eco_patch/start.def \
+	        --new tests/cases/eco_patch/gated.v $(foreach lib,$(SLOW_LIB),--lib $(lib)) --lef $(SC_LEF) \
+	        --clock clk --patch $(CHECKS)/eco_patch_negative/patch.json --report $(CHECKS)/eco_patch_negative/patch.rpt \
+	        > $(CHECKS)/eco_patch_negative/log.txt 2>&1; then \
+	    echo "check-eco-patch-negative: the gated register was not refused"; exit 1; fi
+	grep -q "u_regs.snap is clocked through" $(CHECKS)/eco_patch_negative/log.txt
+	@grep "eco_patch:" $(CHECKS)/eco_patch_negative/log.txt
+	@echo "check-eco-patch-negative: the gated register was refused, the ungated one patched"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: a2-signoff-run b2-signoff-run check-lef-a2
+
+a2-signoff-run: a2 a2-frozen-tables $(A2)/synth/$(DESIGN_NAME).v $(FLOW)/feeds.toml
+	signoff run signoff/icf_a2.toml -D flow=$(FLOW) -D fix=$(FIX) -D a2=$(A2) $(SIGNOFF_FLAGS) --out build/signoff/icf_a2
+
+b2-signoff-run: a2 a2-frozen-tables $(A2)/synth/$(DESIGN_NAME).v $(FLOW)/feeds.toml
+	signoff run signoff/icf_b2.toml -D flow=$(FLOW) -D fix=$(FIX) -D a2=$(A2) $(SIGNOFF_FLAGS) --out build/signoff/icf_b2
+
+# The patch keeps the block's abstract: A2's LEF is A1's, and B2's is B1's.
+check-lef-a2: $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).lef \
+              $(VIEWS_DIR)/b2/$(DESIGN_NAME).lef $(VIEWS_DIR)/b1/$(DESIGN_NAME).lef
+	cmp $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).lef
+	cmp $(VIEWS_DIR)/b2/$(DESIGN_NAME).lef $(VIEWS_DIR)/b1/$(DESIGN_NAME).lef
+	@echo "check-lef-a2: the LEF of A2 equals A1's and that of B2 equals B1's"

@@ -18,8 +18,9 @@ VIEWS_DIR ?= build/views
 # The 12-tap derivative's views are written at 8.850 ns, the period of
 # its locked limits, from the database that also serves 8.511 ns. The
 # 140 MHz grade's are written at 7.142 ns. The eight-macro derivative has
-# views at both of its periods, from one database.
-VIEWS_REVISIONS = reva revb a1 b1 t12 f140 m8 m8b
+# views at both of its periods, from one database, as revisions A2 and B2
+# have.
+VIEWS_REVISIONS = reva revb a1 b1 t12 f140 m8 m8b a2 b2
 
 VIEWS_FINAL_reva  ?= $(FLOW)/final
 VIEWS_FINAL_revb  ?= $(REVB)/final
@@ -29,6 +30,8 @@ VIEWS_FINAL_t12   ?= $(T12)/flow/final
 VIEWS_FINAL_f140  ?= $(F140)/flow/final
 VIEWS_FINAL_m8    ?= $(M8)/flow/final
 VIEWS_FINAL_m8b   ?= $(M8)/flow/final
+VIEWS_FINAL_a2    ?= build/a2/final
+VIEWS_FINAL_b2    ?= build/a2/final
 VIEWS_PERIOD_reva  = 8.850
 VIEWS_PERIOD_revb  = $(REVISION_B_PERIOD)
 VIEWS_PERIOD_a1    = 8.850
@@ -37,6 +40,8 @@ VIEWS_PERIOD_t12   = 8.850
 VIEWS_PERIOD_f140  = 7.142
 VIEWS_PERIOD_m8    = 8.850
 VIEWS_PERIOD_m8b   = 8.511
+VIEWS_PERIOD_a2    = 8.850
+VIEWS_PERIOD_b2    = $(REVISION_B_PERIOD)
 
 # Setup uncertainty: 3% of 8.850 ns, and 3% of 7.142 ns for the grade
 VIEWS_UNCERTAINTY_reva = 0.2655
@@ -47,6 +52,8 @@ VIEWS_UNCERTAINTY_t12  = 0.2655
 VIEWS_UNCERTAINTY_f140 = 0.2143
 VIEWS_UNCERTAINTY_m8   = 0.2655
 VIEWS_UNCERTAINTY_m8b  = 0.2655
+VIEWS_UNCERTAINTY_a2   = 0.2655
+VIEWS_UNCERTAINTY_b2   = 0.2655
 
 # SRAM masters, where a revision has others than icf
 VIEWS_MACROS_m8  = $(M8_MACROS)

@@ -324,7 +324,8 @@ def read_positions(path):
 
 
 def tcl_word(text):
-    return '{%s}' % text
+    """A name as the database holds it, bus brackets escaped, in braces."""
+    return '{%s}' % re.sub(r'([][])', r'\\\1', text)
 
 
 def write_edits(edits, path, prefix):
