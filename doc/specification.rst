@@ -1890,6 +1890,23 @@ Update interval at 8 taps        191 cycles, 429.75 scaled the same RTL
 The mutant check drew two survivors, both in the engine and both among
 those of the base since run R04: the ``ST_STEP4`` term of
 ``first_cycle`` and ``sq_valid`` stuck at 1 in the scaler. No mutant of the
+derivative's own logic survived. Coverage in those runs was 97.2% of lines
+and 96.6% of branches. The pushes into the second and third entries of the
+queue's hold were not reached, because the locked testbench then held at
+most one write at a time. Its core reset entry now fills the hold to three
+(section 15.2), which raises coverage to 97.7% of lines (1,275 of 1,305)
+and 96.9% of branches (565 of 583).
+
+****************************************************
+16 Release 1.6, Hand-Off Constraints and Test Reach
+****************************************************
+
+Release 1.6 changes no design. The RTL, netlists and layouts of revisions
+A, B, A1 and B1, ``icf_t12``, ``icf_f140`` and ``icf_m8`` are those of
+release 1.5. It adds constraints that a chip's timer reads without the
+sign-off helper, widens the testbench so that every SRAM macro instance is
+written and read, and records what was run for each mutant survivor.
+
 16.1 Constraints for the Chip's Timer
 =====================================
 
@@ -2045,22 +2062,3 @@ The hold of the ``icf_m8`` queue would drop a write that met a read with
 three writes held. The queue proof of section 15.2 shows by k-induction
 that no such write occurs under the queue's input rules, which the
 lockstep comparison asserts on every entry of the testbench.
-=======
-derivative's own logic survived. Coverage in those runs was 97.2% of lines
-and 96.6% of branches. The pushes into the second and third entries of the
-queue's hold were not reached, because the locked testbench then held at
-most one write at a time. Its core reset entry now fills the hold to three
-(section 15.2), which raises coverage to 97.7% of lines (1,275 of 1,305)
-and 96.9% of branches (565 of 583).
-
-****************************************************
-16 Release 1.6, Hand-Off Constraints and Test Reach
-****************************************************
-
-Release 1.6 changes no design. The RTL, netlists and layouts of revisions
-A, B, A1 and B1, ``icf_t12``, ``icf_f140`` and ``icf_m8`` are those of
-release 1.5. It adds constraints that a chip's timer reads without the
-sign-off helper, widens the testbench so that every SRAM macro instance is
-written and read, and records what was run for each mutant survivor.
-
-==============================
