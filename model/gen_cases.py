@@ -548,6 +548,9 @@ def write_run(job):
     # results.
     if block.errors:
         return dict(error='%s at %d taps: %s' % (name, taps, block.errors[0]))
+    if block.commit_sets is None:
+        return dict(error='%s at %d taps: the sweep points copy the first set at different '
+                          'frame boundaries' % (name, taps))
     if block.ties:
         print('%s at %d taps: a probe and a window become available to the idle engine '
               'in sample %d' % (name, taps, block.ties[0]))
@@ -582,6 +585,9 @@ def write_run(job):
     write_hex(os.path.join(folder, 'regs.hex'),
               [op_line(op, block, number) for number, op in enumerate(stim.ops)])
     write_hex(os.path.join(folder, 'sets.hex'), [word(f, 32) for f in set_flags])
+    write_hex(os.path.join(folder, 'commits.hex'),
+              [word(len(block.commit_sets), 64)] +
+              [word(symbol << 32 | high << 16 | low, 64) for symbol, low, high in block.commit_sets])
     # output power against input power over the last whole symbol
     out_real, out_imag = icf_model.predictor_output(stream, block.weight_sets,
                                                     block.set_at_symbol,
@@ -596,7 +602,8 @@ def write_run(job):
     return dict(taps=taps, name=name, samples=len(stream['real']), sets=len(block.weight_sets),
                 ops=len(stim.ops), updates=counters[icf_model.CNT_UPDATE],
                 reseeds=counters[icf_model.CNT_RESEED], windows=counters[icf_model.CNT_DROP_WIN],
-                probes=counters[icf_model.CNT_DROP_PROBE], flags=flags, robust=robust,
+                probes=counters[icf_model.CNT_DROP_PROBE], commits=len(block.commit_sets),
+                flags=flags, robust=robust,
                 failures=failures, gain=10 * np.log10(power_out / power_in))
 
 
@@ -631,6 +638,8 @@ File            Bits   Contents
                        zero. Tap k in bits [36k-1:36k-36] as {imag[17:0], real[17:0]}
 ``regs.hex``    64     One register operation a line, in order (see below)
 ``sets.hex``    32     Line k the flags of weight set k (see below)
+``commits.hex`` 64     Line 0 the number of copies C of the shadow set to the active
+                       set, then one line a copy in order (see below)
 =============== ====== ==============================================================
 
 A register operation is issued once sample [63:32] has been accepted, or
@@ -659,6 +668,15 @@ Bit   Meaning
       phase, with margins, at every sweep point, so the testbench must
       measure the interval between them
 ===== ==================================================================
+
+Copy c, counted from 1, is the one that steps the commit count of
+revisions A2 and B2 to c modulo 256. Its line holds in [63:32] the number
+of the symbol whose frame boundary makes it, counted from 0, and in
+[31:16] and [15:0] the highest and lowest weight set that it can copy at
+any sweep point. The highest is one above the sweep's, because the copy
+waits for a set that is still being written. Every frame boundary from the
+first copy's on makes a copy, and the first copy is at the same boundary
+at every sweep point.
 
 2 Timing and Flags
 ==================
@@ -741,18 +759,19 @@ time of 300 cycles at 12 taps.
 
 
 def cases_table(results):
-    rule = '====== ============== ======= ===== ======= ======= ======= ======= ====='
+    rule = '====== ============== ======= ===== ======= ======= ======= ======= ======= ====='
     lines = [rule,
-             'Taps   Run            Samples Sets  Updates Reseeds Windows Probes  Flags',
+             'Taps   Run            Samples Sets  Updates Reseeds Windows Probes  Commits Flags',
              rule]
     for item in results:
-        lines.append('%-6d %-14s %-7d %-5d %-7d %-7d %-7d %-7d 0x%X'
+        lines.append('%-6d %-14s %-7d %-5d %-7d %-7d %-7d %-7d %-7d 0x%X'
                      % (item['taps'], '``%s``' % item['name'], item['samples'], item['sets'],
                         item['updates'], item['reseeds'], item['windows'], item['probes'],
-                        item['flags']))
+                        item['commits'], item['flags']))
     lines.append(rule)
     lines.append('')
-    lines.append('Windows and Probes are the dropped-window and dropped-probe counts.')
+    lines.append('Windows and Probes are the dropped-window and dropped-probe counts, and Commits')
+    lines.append('the copies of the shadow set to the active set.')
     lines.append('')
     return '\n'.join(lines)
 

@@ -30,6 +30,13 @@ CNT_UPDATE = 0x08
 CNT_RESEED = 0x09
 CNT_DROP_WIN = 0x0A
 CNT_DROP_PROBE = 0x0B
+TAP_SEL = 0x0C
+WEIGHT_I = 0x0D
+WEIGHT_Q = 0x0E
+WEIGHT_LOW = 0x0F
+
+WEIGHT_READ = 0x20   # INFO bit of revisions A2 and B2
+WEIGHT_ADDRESSES = (TAP_SEL, WEIGHT_I, WEIGHT_Q, WEIGHT_LOW)
 
 PROBE_DEPTH = 1536
 CLK_MHZ = 113.0
@@ -135,7 +142,7 @@ class Block:
     replays the abort and reseed pattern of an arithmetic run."""
 
     def __init__(self, taps, stream, ops, paced, timing=None, arithmetic=True,
-                 pattern=None):
+                 pattern=None, weight_read=False, replay_sets=None):
         self.taps = taps
         self.stream = stream
         self.ops = ops
@@ -162,6 +169,7 @@ class Block:
         self.phase_times = []
         self.read_results = {}
         self.set_at_symbol = []
+        self.replay_sets = replay_sets
         self.bypass_at_symbol = []
         self.errors = []
         self.ties = []
@@ -181,6 +189,14 @@ class Block:
         self.symbol_count = 0
         self.now = 0
 
+        # weight readback of revisions A2 and B2
+        self.weight_read = weight_read
+        self.commit_count = 0
+        self.active_set = 0
+        self.commits = []
+        self.tap_sel = 0
+        self.snapshot = (0, 0, 0)
+
     # -- counters and status -------------------------------------------------
 
     def count(self, address, reason):
@@ -193,6 +209,10 @@ class Block:
                 int(visible) << 2)
 
     def read_register(self, address):
+        if self.weight_read and address == INFO:
+            return self.taps | WEIGHT_READ
+        if address in WEIGHT_ADDRESSES:
+            return self.read_weight(address) if self.weight_read else 0
         if address == INFO:
             return self.taps
         if address in self.counters:
@@ -222,6 +242,48 @@ class Block:
                     self.reseed_pending = True
         elif address == TEST:
             self.regs[TEST] = data & 1
+        elif address == TAP_SEL and self.weight_read:
+            self.tap_sel = data & 0xF
+
+    # -- weight readback -----------------------------------------------------
+
+    def weight_set(self, index):
+        sets = self.weight_sets if self.replay_sets is None else self.replay_sets
+        return sets[index]
+
+    def read_weight(self, address):
+        if address == TAP_SEL:
+            return self.tap_sel
+        if address == WEIGHT_I:
+            real, imag = 0, 0
+            if self.tap_sel < self.taps:
+                weights = self.weight_set(self.active_set)
+                real, imag = int(weights[0][self.tap_sel]), int(weights[1][self.tap_sel])
+            self.snapshot = (real, imag, self.commit_count)
+            return (real >> 2) & 0xFFFF
+        real, imag, count = self.snapshot
+        if address == WEIGHT_Q:
+            return (imag >> 2) & 0xFFFF
+        return (real & 3) | (imag & 3) << 2 | count << 4
+
+    def commit(self, symbol_index):
+        """The copy of the shadow set at a frame boundary. Once a set has
+        been completed every boundary copies one, the newest."""
+        if not self.completed:
+            return
+        self.active_set = self.completed
+        self.commit_count = (self.commit_count + 1) & 0xFF
+        self.commits.append((symbol_index, self.completed))
+
+    def core_reset(self):
+        """The readback's part of rst_n, which clears the active weights,
+        the count, TAP_SEL and the snapshot. reg_rst_n changes none of them:
+        a WEIGHT_I read that the core has taken has already loaded the
+        snapshot here, and one that it never took is never applied."""
+        self.active_set = 0
+        self.commit_count = 0
+        self.tap_sel = 0
+        self.snapshot = (0, 0, 0)
 
     # -- engine --------------------------------------------------------------
 
@@ -546,6 +608,7 @@ class Block:
         symbols.append(symbol)
         self.symbol_count = len(symbols)
         self.set_at_symbol.append(self.completed)
+        self.commit(symbol['index'])
         self.bypass_at_symbol.append(bool(self.regs[CTRL] & 8))
 
     def sample_in_symbol(self, i, symbol):
@@ -758,20 +821,23 @@ def measured_sets(block):
     return flags
 
 
-def simulate(taps, stream, ops, paced):
+def simulate(taps, stream, ops, paced, weight_read=False):
     """Arithmetic run at nominal timing, then the timing sweep. Returns the
     block, whether every sweep point made the same decisions, and the set
     flags that hold at every point."""
-    block = Block(taps, stream, ops, paced).run()
+    block = Block(taps, stream, ops, paced, weight_read=weight_read).run()
     reference = decision_trace(block)
     robust = True
     failures = []
     flags = measured_sets(block)
+    commits = [(symbol, index, index) for symbol, index in block.commits]
+    commits_agree = True
     for update in SWEEP_UPDATE:
         for corner in SWEEP_CORNERS:
             timing = dict(corner, update=update)
             trial = Block(taps, stream, ops, paced, timing=timing, arithmetic=False,
-                          pattern=block.pattern).run()
+                          pattern=block.pattern, weight_read=weight_read,
+                          replay_sets=block.weight_sets).run()
             trace = decision_trace(trial)
             if trace != reference:
                 robust = False
@@ -781,7 +847,19 @@ def simulate(taps, stream, ops, paced):
                 flags = [a & b for a, b in zip(flags, trial_flags)]
             else:
                 flags = [a & ~(SET_CHAINED | SET_MEASURED) for a in flags]
+            if [symbol for symbol, _ in trial.commits] != [symbol for symbol, _, _ in commits]:
+                commits_agree = False
+            else:
+                commits = [(symbol, min(low, index), max(high, index))
+                           for (symbol, low, high), (_, index) in zip(commits, trial.commits)]
     block.robust_set_flags = flags
+
+    # The copy waits for a set that is still being written at the boundary,
+    # which the model completes only after it, so one more set may be copied.
+    last = len(block.weight_sets) - 1
+    block.commit_sets = None
+    if commits_agree:
+        block.commit_sets = [(symbol, low, min(high + 1, last)) for symbol, low, high in commits]
     return block, robust, failures
 
 
