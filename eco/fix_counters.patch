@@ -12,10 +12,10 @@ index d39cda7..9fc53ba 100644
        "+test=resets +seed=7"
      ]
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index d826ff3..5c5f5ff 100644
+index 4d4e9f0..d3d8620 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -563,7 +563,9 @@ def write_run(job):
+@@ -566,7 +566,9 @@ def write_run(job):
      folder = os.path.join(ROOT, 'tests', 'cases', 'n%d' % taps, name)
      os.makedirs(folder, exist_ok=True)
      flags = (int(robust) | int(robust) << 1 | int(paced) << 2 | int(phase and robust) << 3)
@@ -26,7 +26,7 @@ index d826ff3..5c5f5ff 100644
      info = [len(stream['real']), len(block.weight_sets), len(stim.ops),
              counters[icf_model.CNT_UPDATE], counters[icf_model.CNT_RESEED],
              counters[icf_model.CNT_DROP_WIN], counters[icf_model.CNT_DROP_PROBE],
-@@ -592,7 +594,6 @@ def write_run(job):
+@@ -598,7 +600,6 @@ def write_run(job):
      power_out = np.mean(out_real[first:last].astype(float) ** 2 +
                          out_imag[first:last].astype(float) ** 2)
  
@@ -35,12 +35,12 @@ index d826ff3..5c5f5ff 100644
                  ops=len(stim.ops), updates=counters[icf_model.CNT_UPDATE],
                  reseeds=counters[icf_model.CNT_RESEED], windows=counters[icf_model.CNT_DROP_WIN],
 diff --git a/model/icf_model.py b/model/icf_model.py
-index 0eaaf18..9d35a66 100644
+index 3202966..07aea07 100644
 --- a/model/icf_model.py
 +++ b/model/icf_model.py
-@@ -31,6 +31,9 @@ CNT_RESEED = 0x09
- CNT_DROP_WIN = 0x0A
- CNT_DROP_PROBE = 0x0B
+@@ -38,6 +38,9 @@ WEIGHT_LOW = 0x0F
+ WEIGHT_READ = 0x20   # INFO bit of revisions A2 and B2
+ WEIGHT_ADDRESSES = (TAP_SEL, WEIGHT_I, WEIGHT_Q, WEIGHT_LOW)
  
 +ERROR_COUNTERS = (CNT_RESEED, CNT_DROP_WIN, CNT_DROP_PROBE)
 +COUNT_MAX = 0xFFFF
@@ -48,7 +48,7 @@ index 0eaaf18..9d35a66 100644
  PROBE_DEPTH = 1536
  CLK_MHZ = 113.0
  SAMPLE_MSPS = 25.6
-@@ -151,6 +154,7 @@ class Block:
+@@ -158,6 +161,7 @@ class Block:
          self.regs = {CTRL: 0x0007, LAMBDA: 0xFD71, WIN_LEN: 0x0040, WIN_END: 0x0008,
                       TEST: 0x0000}
          self.counters = {CNT_UPDATE: 0, CNT_RESEED: 0, CNT_DROP_WIN: 0, CNT_DROP_PROBE: 0}
@@ -56,7 +56,7 @@ index 0eaaf18..9d35a66 100644
          self.reseed_pending = False
  
          self.trace = []
-@@ -183,8 +187,11 @@ class Block:
+@@ -199,8 +203,11 @@ class Block:
  
      # -- counters and status -------------------------------------------------
  
@@ -69,8 +69,8 @@ index 0eaaf18..9d35a66 100644
          self.trace.append(('count', address, reason))
  
      def status(self):
-@@ -195,6 +202,10 @@ class Block:
-     def read_register(self, address):
+@@ -215,6 +222,10 @@ class Block:
+             return self.read_weight(address) if self.weight_read else 0
          if address == INFO:
              return self.taps
 +        if address in ERROR_COUNTERS:
@@ -80,7 +80,7 @@ index 0eaaf18..9d35a66 100644
          if address in self.counters:
              return self.counters[address]
          if address == STATUS:
-@@ -354,8 +365,9 @@ class Block:
+@@ -416,8 +427,9 @@ class Block:
          self.choose_source()
          self.chaining = False
  
@@ -92,7 +92,7 @@ index 0eaaf18..9d35a66 100644
              self.now = self.busy_until
              self.finish_update()
          self.now = max(self.now, time)
-@@ -458,7 +470,6 @@ class Block:
+@@ -520,7 +532,6 @@ class Block:
              for number, op in ops_by_index.get(i, []):
                  if op['kind'] == 'wait':
                      while events:
@@ -100,7 +100,7 @@ index 0eaaf18..9d35a66 100644
                          self.apply_event(heapq.heappop(events))
                      reg_free = max(reg_free, accept) + self.timing['reg_latency']
                      self.advance(reg_free)
-@@ -478,7 +489,6 @@ class Block:
+@@ -540,7 +551,6 @@ class Block:
          end = last_accept
          for number, op in ops_by_index.get(None, []):
              while events:
@@ -108,7 +108,7 @@ index 0eaaf18..9d35a66 100644
                  self.apply_event(heapq.heappop(events))
              if op['kind'] == 'wait':
                  self.advance(max(reg_free, end))
-@@ -489,17 +499,17 @@ class Block:
+@@ -551,17 +561,17 @@ class Block:
              else:
                  take = max(reg_free, end) + self.timing['reg_latency']
                  reg_free = take + self.timing['reg_spacing']
@@ -129,7 +129,7 @@ index 0eaaf18..9d35a66 100644
          if op['kind'] == 'write':
              address = op['addr']
              before = self.regs.get(CTRL, 0)
-@@ -731,7 +741,7 @@ def decision_trace(block):
+@@ -794,7 +804,7 @@ def decision_trace(block):
              trace.setdefault(('count', entry[1]), []).append(entry[2])
          elif entry[0] in trace:
              trace[entry[0]].append(entry[1:])
@@ -339,10 +339,10 @@ index 15d4b75..9cec0df 100644
      end
  
 diff --git a/tb/icf_tb.sv b/tb/icf_tb.sv
-index 31d41b7..8a809e0 100644
+index 87da85d..2209b55 100644
 --- a/tb/icf_tb.sv
 +++ b/tb/icf_tb.sv
-@@ -107,6 +107,7 @@ module icf_tb;
+@@ -119,6 +119,7 @@ module icf_tb;
    // =========================================================================
  
    string       test_name;
@@ -350,7 +350,7 @@ index 31d41b7..8a809e0 100644
    int          seed;
    real         clk_period;
    real         clk_half;
-@@ -126,6 +127,16 @@ module icf_tb;
+@@ -138,6 +139,16 @@ module icf_tb;
      return next_random(state) % limit;
    endfunction
  
@@ -367,7 +367,7 @@ index 31d41b7..8a809e0 100644
    // =========================================================================
    // Failures and figures
    // =========================================================================
-@@ -1026,6 +1037,7 @@ module icf_tb;
+@@ -1057,6 +1068,7 @@ module icf_tb;
    bit          last_aborted;
    logic [15:0] model [32];
    bit          model_known [32];
@@ -375,8 +375,8 @@ index 31d41b7..8a809e0 100644
    bit          engine_quiet;
  
    function automatic logic [15:0] clamp_value(input logic [4:0] addr, input logic [15:0] value);
-@@ -1044,6 +1056,20 @@ module icf_tb;
-         || addr == ADDR_WIN_END || addr == ADDR_TEST;
+@@ -1084,6 +1096,20 @@ module icf_tb;
+     return model_known[addr];
    endfunction
  
 +  function automatic bit error_counter(input logic [4:0] addr);
@@ -396,7 +396,7 @@ index 31d41b7..8a809e0 100644
    task automatic model_reset();
      for (int addr = 0; addr < 32; addr++) begin
        model[addr] = 16'h0000;
-@@ -1056,8 +1082,10 @@ module icf_tb;
+@@ -1096,8 +1122,10 @@ module icf_tb;
      model[ADDR_WIN_END] = RESET_WIN_END;
      model_known[ADDR_RESEED] = 1'b0;
      model_known[ADDR_STATUS] = engine_quiet;
@@ -408,7 +408,7 @@ index 31d41b7..8a809e0 100644
      bypass_possible = 2'b01;
    endtask
  
-@@ -1147,13 +1175,23 @@ module icf_tb;
+@@ -1187,16 +1215,24 @@ module icf_tb;
      end
      if (acked && addr == ADDR_CNT_UPDATE && track_updates)
        note_update_count(value, last_req_time, last_ack_time);
@@ -423,18 +423,19 @@ index 31d41b7..8a809e0 100644
    task automatic read_check(input logic [4:0] addr);
      logic [15:0] value;
 +    logic [15:0] expected;
-+    bit          known;
+     bit          known;
 +    expected = model[addr];
-+    known = model_known[addr];
+     known = register_known(addr);
      read_register(addr, value);
--    if (model_known[addr] && value !== model[addr])
+     known = known && register_known(addr);
+-    if (known && value !== model[addr])
 -      fail($sformatf("register %h reads %h, expected %h", addr, value, model[addr]));
 +    if (known && value !== expected)
 +      fail($sformatf("register %h reads %h, expected %h", addr, value, expected));
    endtask
  
    task automatic read_all_registers();
-@@ -1168,6 +1206,420 @@ module icf_tb;
+@@ -1214,6 +1250,420 @@ module icf_tb;
    `include "icf_tb_vectors.svh"
    `include "icf_tb_resets.svh"
  
@@ -855,16 +856,14 @@ index 31d41b7..8a809e0 100644
    initial begin : main
      logic [15:0] value;
  
-@@ -1317,12 +1769,20 @@ module icf_tb;
-       fail($sformatf("INFO reads %h, expected 8, 12 or 16 taps", value));
+@@ -1368,17 +1818,25 @@ module icf_tb;
+                      WEIGHT_READ ? "with" : "without"));
      model_reset();
  
 -    case (test_name)
--      "reg_reset":  run_reg_reset();
--      "core_reset": run_core_reset();
--      "resets":     run_resets();
--      default:      run_vectors();
--    endcase
+-      "reg_reset":         run_reg_reset();
+-      "core_reset":        run_core_reset();
+-      "resets":            run_resets();
 +    // A run may chain tests, their names separated by commas.
 +    split_names(test_name, test_names);
 +    foreach (test_names[i]) begin
@@ -876,6 +875,16 @@ index 31d41b7..8a809e0 100644
 +        "counter_clear":      run_counter_clear();
 +        "counter_meet":       run_counter_meet();
 +        "counter_port_reset": run_counter_port_reset();
+ `ifdef ICF_WEIGHT_READ
+-      "weight_commit":     run_weight_commit();
+-      "weight_core_reset": run_weight_core_reset();
+-      "weight_port_reset": run_weight_port_reset();
++        "weight_commit":      run_weight_commit();
++        "weight_core_reset":  run_weight_core_reset();
++        "weight_port_reset":  run_weight_port_reset();
+ `endif
+-      default:             run_vectors();
+-    endcase
 +        default:              run_vectors();
 +      endcase
 +    end
@@ -883,10 +892,10 @@ index 31d41b7..8a809e0 100644
    end
  
 diff --git a/tb/icf_tb_vectors.svh b/tb/icf_tb_vectors.svh
-index 6e8e859..f5f65fa 100644
+index 114b8eb..f75a6c6 100644
 --- a/tb/icf_tb_vectors.svh
 +++ b/tb/icf_tb_vectors.svh
-@@ -188,18 +188,22 @@
+@@ -199,18 +199,22 @@
      if (print_update)
        measure_update_interval();
  

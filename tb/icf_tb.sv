@@ -32,6 +32,18 @@ module icf_tb;
   localparam logic [4:0] ADDR_CNT_RESEED     = 5'h09;
   localparam logic [4:0] ADDR_CNT_DROP_WIN   = 5'h0A;
   localparam logic [4:0] ADDR_CNT_DROP_PROBE = 5'h0B;
+  localparam logic [4:0] ADDR_TAP_SEL        = 5'h0C;
+  localparam logic [4:0] ADDR_WEIGHT_I       = 5'h0D;
+  localparam logic [4:0] ADDR_WEIGHT_Q       = 5'h0E;
+  localparam logic [4:0] ADDR_WEIGHT_LOW     = 5'h0F;
+
+  // Only the design file of revisions A2 and B2 defines ICF_WEIGHT_READ,
+  // so the bench knows the readback without trusting INFO.
+`ifdef ICF_WEIGHT_READ
+  localparam bit WEIGHT_READ = 1'b1;
+`else
+  localparam bit WEIGHT_READ = 1'b0;
+`endif
 
   localparam logic [15:0] RESET_CTRL    = 16'h0007;
   localparam logic [15:0] RESET_LAMBDA  = 16'hFD71;
@@ -444,6 +456,9 @@ module icf_tb;
   logic [31:0] pending_output [8];
   int          pending_count;
 
+  // acceptance times of the frame boundaries since rst_n
+  real         boundary_times [$];
+
   function automatic logic signed [15:0] sat16(input longint value);
     if (value > 32767)
       return 16'sh7fff;
@@ -512,6 +527,7 @@ module icf_tb;
 
   task automatic reset_checker();
     flight.delete();
+    boundary_times.delete();
     history_count = 0;
     candidates.delete();
     candidates.push_back(0);
@@ -743,6 +759,8 @@ module icf_tb;
           finish_run();
         end
         if (in_flag_sym) begin
+          if (WEIGHT_READ)
+            boundary_times.push_back($realtime);
           frame_bypass_mask = bypass_possible;
           while (count_times.size() > 0 && count_times[0] <= $realtime - 2.0 * taps * clk_period) begin
             frame_lowest_commit = count_values[0];
@@ -901,8 +919,21 @@ module icf_tb;
     tracker_last_req = req_time;
   endtask
 
+  // While the readback host runs, polls take turns with its accesses, so
+  // that an operation of the vectors still waits for one access at most.
+  bit          host_reads;
+  bit          host_turn;
+
   task automatic poll_updates();
     logic [15:0] value;
+`ifdef ICF_WEIGHT_READ
+    if (host_reads && host_turn) begin
+      host_turn = 1'b0;
+      host_step();
+      return;
+    end
+`endif
+    host_turn = host_reads;
     read_register(ADDR_CNT_UPDATE, value);
     if (status_due) begin
       read_register(ADDR_STATUS, value);
@@ -1035,13 +1066,22 @@ module icf_tb;
       ADDR_WIN_LEN: return value == 16'h0000 ? 16'h0001 : (value > 16'h0080 ? 16'h0080 : value);
       ADDR_WIN_END: return value > 16'h003F ? 16'h003F : value;
       ADDR_TEST:    return {15'h0000, value[0]};
+      ADDR_TAP_SEL: return WEIGHT_READ ? {12'h000, value[3:0]} : 16'h0000;
       default:      return 16'h0000;
     endcase
   endfunction
 
   function automatic bit writable(input logic [4:0] addr);
     return addr == ADDR_CTRL || addr == ADDR_LAMBDA || addr == ADDR_WIN_LEN
-        || addr == ADDR_WIN_END || addr == ADDR_TEST;
+        || addr == ADDR_WIN_END || addr == ADDR_TEST || (WEIGHT_READ && addr == ADDR_TAP_SEL);
+  endfunction
+
+  // The weights read zero until a frame boundary after rst_n, since no
+  // set can be copied before one.
+  function automatic bit register_known(input logic [4:0] addr);
+    if (WEIGHT_READ && addr >= ADDR_WEIGHT_I && addr <= ADDR_WEIGHT_LOW)
+      return boundary_times.size() == 0;
+    return model_known[addr];
   endfunction
 
   task automatic model_reset();
@@ -1049,7 +1089,7 @@ module icf_tb;
       model[addr] = 16'h0000;
       model_known[addr] = 1'b1;
     end
-    model[ADDR_INFO] = 16'(taps);
+    model[ADDR_INFO] = 16'(taps) | (WEIGHT_READ ? 16'h0020 : 16'h0000);
     model[ADDR_CTRL] = RESET_CTRL;
     model[ADDR_LAMBDA] = RESET_LAMBDA;
     model[ADDR_WIN_LEN] = RESET_WIN_LEN;
@@ -1151,8 +1191,11 @@ module icf_tb;
 
   task automatic read_check(input logic [4:0] addr);
     logic [15:0] value;
+    bit          known;
+    known = register_known(addr);
     read_register(addr, value);
-    if (model_known[addr] && value !== model[addr])
+    known = known && register_known(addr);
+    if (known && value !== model[addr])
       fail($sformatf("register %h reads %h, expected %h", addr, value, model[addr]));
   endtask
 
@@ -1165,6 +1208,9 @@ module icf_tb;
   // Runs
   // =========================================================================
 
+`ifdef ICF_WEIGHT_READ
+  `include "icf_tb_weights.svh"
+`endif
   `include "icf_tb_vectors.svh"
   `include "icf_tb_resets.svh"
 
@@ -1259,6 +1305,8 @@ module icf_tb;
     port_fall_time = 0.0;
     port_rise_time = 0.0;
     taps = 0;
+    host_reads = 1'b0;
+    host_turn = 1'b0;
     reset_checker();
 
     // ports
@@ -1313,15 +1361,23 @@ module icf_tb;
     read_register(ADDR_INFO, value);
     taps = int'(value[4:0]);
     $display("FIGURE taps %0d", taps);
-    if (value[15:5] != 0 || !(taps == 8 || taps == 12 || taps == 16))
+    if (value[15:6] != 0 || !(taps == 8 || taps == 12 || taps == 16))
       fail($sformatf("INFO reads %h, expected 8, 12 or 16 taps", value));
+    if (value[5] != WEIGHT_READ)
+      fail($sformatf("INFO.WEIGHT_READ reads %0d in a design %s the weight readback", value[5],
+                     WEIGHT_READ ? "with" : "without"));
     model_reset();
 
     case (test_name)
-      "reg_reset":  run_reg_reset();
-      "core_reset": run_core_reset();
-      "resets":     run_resets();
-      default:      run_vectors();
+      "reg_reset":         run_reg_reset();
+      "core_reset":        run_core_reset();
+      "resets":            run_resets();
+`ifdef ICF_WEIGHT_READ
+      "weight_commit":     run_weight_commit();
+      "weight_core_reset": run_weight_core_reset();
+      "weight_port_reset": run_weight_port_reset();
+`endif
+      default:             run_vectors();
     endcase
     finish_run();
   end

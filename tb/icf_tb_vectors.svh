@@ -108,6 +108,7 @@
     logic [63:0] word;
     logic [31:0] index;
     logic [15:0] value;
+    logic [15:0] expected;
     real         wait_limit;
     int          wait_ops;
     string       counter_names [4];
@@ -141,6 +142,9 @@
     update_limit = run_flags[0] ? int'(info_words[3]) : 65535;
     engine_quiet = 1'b0;
     model_reset();
+`ifdef ICF_WEIGHT_READ
+    host_start(folder);
+`endif
 
     // A wait covers at most one whole probe trained at the update bound.
     wait_limit = 1536.0 * 450.0 * taps * taps / 144.0 * clk_period * 1.5;
@@ -169,10 +173,14 @@
       if (word[31]) begin
         write_register(word[20:16], word[15:0]);
       end else if (word[30] || !word[29]) begin
+        // The vectors' INFO leaves out the readback bit.
+        expected = word[15:0];
+        if (WEIGHT_READ && word[20:16] == ADDR_INFO)
+          expected[5] = 1'b1;
         read_register(word[20:16], value);
-        if (word[30] && value !== word[15:0])
+        if (word[30] && value !== expected)
           fail($sformatf("operation %0d after sample %0d: register %h reads %h, expected %h",
-                         op, index, word[20:16], value, word[15:0]));
+                         op, index, word[20:16], value, expected));
       end
       progress_time = $realtime;
     end
@@ -184,6 +192,9 @@
     if (transfer_total - transfer_base != accept_total - accept_base)
       fail($sformatf("%0d samples accepted, %0d returned", accept_total - accept_base,
                      transfer_total - transfer_base));
+`ifdef ICF_WEIGHT_READ
+    host_finish();
+`endif
 
     if (print_update)
       measure_update_interval();
