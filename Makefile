@@ -41,6 +41,7 @@ include flow/eco.mk
 include flow/fix.mk
 include flow/derivative.mk
 include flow/m8_design.mk
+include flow/a2_design.mk
 include flow/m8_lockstep.mk
 include flow/queue_proof.mk
 include flow/macro_use.mk
@@ -52,7 +53,7 @@ include flow/views.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all flow synth floorplan scan pdn place stitch spares timing taps equiv equiv-synth equiv-routed early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
-        check-floorplan check-floorplan-test check-masks-test check-same-place-test signoff-ci signoff-ci-fix ci clean FORCE
+        check-floorplan check-floorplan-test check-masks-test check-same-place-test signoff-ci signoff-ci-fix signoff-ci-a2 ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -224,6 +225,10 @@ signoff-ci:
 signoff-ci-fix: fix-src
 	signoff run signoff/icf_a1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fix
 
+# The RTL and bench of revisions A2 and B2, with the weight readback
+signoff-ci-a2: a2-src
+	signoff run signoff/icf_a2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_a2
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -271,7 +276,7 @@ readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
 	    --def $(FIX)/a1/$(DESIGN_NAME).def --lef $(SC_LEF) --output $(FIX)/a1/readme.png
 	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
 
-ci: signoff-ci signoff-ci-fix regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test check-standalone-sdc-test early scan-shift scan-shift-negative xprop xprop-negative \
+ci: signoff-ci signoff-ci-fix signoff-ci-a2 regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test check-standalone-sdc-test early scan-shift scan-shift-negative xprop xprop-negative \
     t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
     m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-queue-proof m8-queue-proof-negative m8-flow m8-equiv m8-early \
     bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative
