@@ -6,11 +6,12 @@
   // Register accesses
   // =========================================================================
 
-  // The simulator copies an access task into every place that calls it,
-  // which made the bench take minutes longer to build. The accesses of the
-  // readback are therefore all made by one process, to which each caller
-  // hands its access and waits. The process starts the access in the same
-  // time step, so the timing is that of a direct call.
+  // The simulator copies a task into every place that calls it, and builds
+  // each process into one function, which the C++ compiler took over ten
+  // minutes on. The accesses of the readback are therefore made by one
+  // process, and its runs and host steps by another, to which a caller
+  // hands the work and waits. Each starts the work in the same time step,
+  // so the timing is that of a direct call.
   localparam int JOB_READ      = 0;
   localparam int JOB_WRITE     = 1;
   localparam int JOB_CHECK     = 2;
@@ -58,6 +59,50 @@
   task automatic weight_check(input logic [4:0] addr);
     logic [15:0] unused;
     access(JOB_CHECK, addr, 16'h0000, unused);
+  endtask
+
+  localparam int RUN_HOST_STEP  = 0;
+  localparam int RUN_COMMIT     = 1;
+  localparam int RUN_CORE_RESET = 2;
+  localparam int RUN_PORT_RESET = 3;
+
+  bit run_pending;
+  int run_kind;
+
+  initial begin : readback_process
+    run_pending = 1'b0;
+    forever begin
+      wait (run_pending);
+      case (run_kind)
+        RUN_COMMIT:     weight_commit_test();
+        RUN_CORE_RESET: weight_core_reset_test();
+        RUN_PORT_RESET: weight_port_reset_test();
+        default:        host_access_step();
+      endcase
+      run_pending = 1'b0;
+    end
+  end
+
+  task automatic readback(input int kind);
+    run_kind = kind;
+    run_pending = 1'b1;
+    wait (!run_pending);
+  endtask
+
+  task automatic host_step();
+    readback(RUN_HOST_STEP);
+  endtask
+
+  task automatic run_weight_commit();
+    readback(RUN_COMMIT);
+  endtask
+
+  task automatic run_weight_core_reset();
+    readback(RUN_CORE_RESET);
+  endtask
+
+  task automatic run_weight_port_reset();
+    readback(RUN_PORT_RESET);
   endtask
 
   // =========================================================================
@@ -260,7 +305,7 @@
   endtask
 
   // One access of the plan
-  task automatic host_step();
+  task automatic host_access_step();
     int          entry;
     int          commit;
     logic [15:0] value;
@@ -607,7 +652,7 @@
              split - 1, split, failures == failures_before ? ", every read one set with its count" : "");
   endtask
 
-  task automatic run_weight_commit();
+  task automatic weight_commit_test();
     logic [47:0] first [16];
     logic [47:0] words [16];
     logic [47:0] word;
@@ -759,7 +804,7 @@
     weight_check(ADDR_TAP_SEL);
   endtask
 
-  task automatic run_weight_core_reset();
+  task automatic weight_core_reset_test();
     int          tap;
     logic [47:0] old_word;
     logic [47:0] word;
@@ -852,7 +897,7 @@
     progress_time = $realtime;
   endtask
 
-  task automatic run_weight_port_reset();
+  task automatic weight_port_reset_test();
     logic [47:0] words [16];
     logic [47:0] new_word [16];
     logic [47:0] word;
