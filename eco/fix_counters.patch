@@ -339,7 +339,7 @@ index 15d4b75..9cec0df 100644
      end
  
 diff --git a/tb/icf_tb.sv b/tb/icf_tb.sv
-index 87da85d..2209b55 100644
+index 9551d5d..5670530 100644
 --- a/tb/icf_tb.sv
 +++ b/tb/icf_tb.sv
 @@ -119,6 +119,7 @@ module icf_tb;
@@ -856,8 +856,8 @@ index 87da85d..2209b55 100644
    initial begin : main
      logic [15:0] value;
  
-@@ -1368,17 +1818,25 @@ module icf_tb;
-                      WEIGHT_READ ? "with" : "without"));
+@@ -1369,17 +1819,25 @@ module icf_tb;
+       fail("INFO.WEIGHT_READ reads 0 in a design with the weight readback");
      model_reset();
  
 -    case (test_name)

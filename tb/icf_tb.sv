@@ -1363,9 +1363,10 @@ module icf_tb;
     $display("FIGURE taps %0d", taps);
     if (value[15:6] != 0 || !(taps == 8 || taps == 12 || taps == 16))
       fail($sformatf("INFO reads %h, expected 8, 12 or 16 taps", value));
-    if (value[5] != WEIGHT_READ)
-      fail($sformatf("INFO.WEIGHT_READ reads %0d in a design %s the weight readback", value[5],
-                     WEIGHT_READ ? "with" : "without"));
+    if (value[5] && !WEIGHT_READ)
+      fail("INFO.WEIGHT_READ reads 1 in a design without the weight readback");
+    if (!value[5] && WEIGHT_READ)
+      fail("INFO.WEIGHT_READ reads 0 in a design with the weight readback");
     model_reset();
 
     case (test_name)
