@@ -725,3 +725,105 @@ review also found sound the designs that carry each survivor (27 is not
 drawn in ``icf_m8``), the queue hold's rules against the single-port
 record, the project's constraints keeping the helper, and the byte for
 byte rebuild as long as the patches apply.
+
+9 Review of Release 1.7
+***********************
+
+The plan of release 1.7 (a readback of the active weights over the register
+port, made as a functional ECO on revision A1's routed database, giving
+revisions A2 and B2) was reviewed once, by reading, against the
+requirements and the whole plan. Four serious faults and five minor ones
+were found, and the plan was corrected as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-45
+     - A snapshot of one tap does not make the weight vector consistent.
+       While the engine trains, nearly every symbol start commits a new
+       set, and a read of eight taps takes 32 accesses, so taps 1 to 4 can
+       come from one set and taps 5 to 8 from the next, and the host cannot
+       tell.
+     - Serious
+     - An 8-bit commit count is loaded into the snapshot with each weight
+       and returned in ``WEIGHT_LOW[11:4]``. The host reads again until
+       every tap carries the same count (interface datasheet, section
+       5.6).
+     - The bench's read of all taps across a copy, with the counts
+       compared
+   * - DR-46
+     - The base's synthesis settings put the snapshot, an enable register,
+       behind a new clock gate of about 20 sinks, over the limit of 8, and
+       a patch taken from that netlist adds gates and clock nets to the
+       frozen tree.
+     - Serious
+     - The new registers are kept out of clock-gate inference by name, the
+       patch script stops on a clock gate or a new register off the
+       ungated ``clk``, and the new flip-flops join ungated leaf nets of
+       ``clk`` (specification, sections 17.1 and 17.4).
+     - The frozen table's clock tree check with its exceptions, and ``make
+       check-eco-patch-negative``
+   * - DR-47
+     - With the part select at the lanes, a ``WEIGHT_Q`` read ran from the
+       register block to the lanes and back within the take cycle, 1,700
+       to 2,220 um of wire with no repeaters, and the plan repaired only
+       antennas and hold, so slew, capacitance and setup at 8.511 ns fail.
+     - Serious
+     - The lanes send the selected weight and the count one way to the
+       register block, which holds the snapshot and the part select. A
+       stage repairs design rules and setup on the patch alone, and a
+       placed trial at 8.511 ns confirms the path before routing.
+     - The placed trial of run R38 and the timing of A2 and B2 at sign-off
+   * - DR-48
+     - New cells placed in sites freed from fill can have pins under kept
+       A1 wiring, which the router cannot reach, and leave an open or a
+       DRC error.
+     - Serious
+     - Sites under A1's clock wiring keep their fill before legalization,
+       a cell that lands on clock wiring is legalized again, and A1 signal
+       nets over a new pin are ripped up and routed again as changed nets,
+       each listed (specification, sections 17.3 and 17.5).
+     - The router's violation and open counts on A2 (run R38) and the
+       routing, DRC and LVS checks of sign-off
+   * - Minor
+     - A write of ``TAP_SEL`` of N or more between the reads of one tap
+       gave two answers.
+     - Low
+     - A ``WEIGHT_I`` read with an index of N or more loads a zero weight
+       with the current count, and ``WEIGHT_Q`` and ``WEIGHT_LOW`` always
+       return the snapshot.
+     - The bench's reads of indices 8 to 15 and its ``TAP_SEL`` write
+       between the reads of one tap
+   * - Minor
+     - ``rst_n`` between reads clears the snapshot, which the plan did not
+       state.
+     - Low
+     - The datasheet states it, with the host's reread.
+     - The bench's ``rst_n`` and ``reg_rst_n`` between and during reads
+   * - Minor
+     - The new flip-flops are clocked every cycle, so power rises by about
+       0.2 mW.
+     - Low
+     - A2's and B2's own power figures are recorded against the goals of
+       revisions A and B.
+     - The power check of A2 and B2 at sign-off
+   * - Minor
+     - One added leaf buffer could not hold 24 sinks at two sites.
+     - Low
+     - One leaf buffer is allowed for every eight new sinks, beside a
+       leaf whose parent has room, each listed under the frozen table's
+       exceptions.
+     - The frozen table's clock tree check and the electrical check's
+       fanout limit
+   * - Minor
+     - The nearest chain could be the ``reg_clk`` one.
+     - Low
+     - The new flip-flops go into the nearest ``clk`` chain.
+     - ``make scan-shift-a2``, which traces eight chains with the 40 new
+       flip-flops in one ``clk`` chain, and shifts a pattern through all

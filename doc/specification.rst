@@ -2062,3 +2062,155 @@ The hold of the ``icf_m8`` queue would drop a write that met a read with
 three writes held. The queue proof of section 15.2 shows by k-induction
 that no such write occurs under the queue's input rules, which the
 lockstep comparison asserts on every entry of the testbench.
+
+*************************************************
+17 Release 1.7, Weight Readback by Functional ECO
+*************************************************
+
+Release 1.7 adds revisions A2 and B2, which let a host read the active
+weights of the predictor over the register port (interface datasheet,
+section 5.6). The change is a functional ECO on the routed database of
+revision A1, which is also that of B1. Every A1 cell keeps its master, place
+and orientation, the new cells stand in free sites, and only new and changed
+nets are routed. The database is signed off at 8.850 ns as A2 and at
+8.511 ns as B2. The RTL, netlists and layouts of every earlier design stay
+as they are.
+
+17.1 Sources and Synthesis
+==========================
+
+A2's sources are the fixed sources of section 12 with the patch
+``a2/icf_a2.patch``, applied by ``make a2-src``. The patch touches the
+predictor, the register block and the wiring between them. Each lane
+selects the tap given by ``TAP_SEL`` beside its active registers, and the
+predictor sends the selected 36-bit weight and the 8-bit commit count, 44
+wires, one way to the register block. The register block holds ``TAP_SEL``
+and the 28-bit snapshot and chooses the 16 bits that a read returns.
+
+The new registers are listed in the following table. All are reset by
+``rst_n`` and clocked every cycle by ``clk``.
+
+========================== ==== ===================================================
+Register                   Bits Function
+========================== ==== ===================================================
+``u_predictor.commit_count`` 8  Copies of the shadow set to the active set
+``u_regs.tap_sel``         4    Index of the tap read
+``u_regs.snap_im``         18   Imaginary part of the weight, loaded by a
+                                ``WEIGHT_I`` read
+``u_regs.snap_re_low``     2    Bits 1:0 of the real part
+``u_regs.snap_count``      8    Commit count of the loaded weight
+========================== ==== ===================================================
+
+A2 is synthesized with the base's script and settings, except that these
+registers are kept out of clock-gate inference by name (``make a2-synth``).
+They therefore hold their value through a feedback multiplexer, and the
+netlist keeps the 601 clock gates of the fixed netlist, with the same names
+and registers. It has 40 registers more than the fixed netlist and no other
+change of register, and 44,021 cells against 43,687. The netlist is proved
+equal to A2's RTL (``make a2-equiv-synth``) and is ``files.synth`` of both
+A2 and B2.
+
+17.2 The Patch
+==============
+
+``scripts/eco_patch.py`` computes the patch from A2's netlist and A1's
+routed netlist. Registers are matched by name. Both netlists are simulated
+with the same random values at every register output, macro output and
+input port, 4,096 patterns of which a quarter are mostly 0 and a quarter
+mostly 1, so that wide address decodes are exercised. A register of A2 whose
+next state differs from A1's under A1's clock gates, or that A1 lacks, is
+a target. The patch is the fan-in cone of every target in A2's netlist, cut
+wherever a net carries the function of an A1 net that has room for one more
+load within the fanout limit of 8. Of the A1 nets that qualify, the one
+whose driver lies nearest the target register is taken. A1 cells that drive
+nothing afterwards are removed.
+
+A cut taken on a chance match would change the design, so every reuse is
+confirmed on a second pattern set, and the routed netlist with the patch
+applied is compared with A2's netlist at every register and output on a
+third. A refuted net is withdrawn and the cones are taken again. The script
+stops on a patch that holds a clock gate or a new register that is not on
+the ungated ``clk`` (``make check-eco-patch-negative``). The routed result
+is then proved equal by the checker (section 17.6).
+
+Where no A1 net with room carries a register output that the patch needs,
+the script uses a net of the complement through a new inverter, and failing
+that inserts a buffer that takes over the net's scan load and feeds the new
+loads. The patch of run R38 needed one such buffer, for
+``u_reg_port.hold_addr[0]``, whose eight loads include a spare of the
+counter fix. The patch is listed in the following table.
+
+====================================== =====================================
+Item                                   Run R38
+====================================== =====================================
+Registers added                        40
+Registers changed                      16, ``u_reg_port.core_rdata[15:0]``
+Cells added, by the patch              531, of them 222 ``a22oi``, 47
+                                       ``nand4``, 46 ``inv``, 40 flip-flops
+Cells removed                          102, the old read multiplexer's
+A1 nets reused                         422
+Reuses refuted on the second patterns  0
+====================================== =====================================
+
+17.3 Placement and Pin Access
+=============================
+
+Each new cell starts at the mean place of its connections and is legalized
+with every A1 cell locked (``eco/a2_place.tcl``). Fill is taken out within
+150 um of the new cells and put back in every site that stays free, so the
+base layers change only around the patch's cells, and new fill closes the
+gaps beside them.
+
+A1's wiring is held as it stands, so a new pin under a held Metal2 wire or
+Metal1 via cannot be reached. A trial without a screen left 233 pins
+without an access point. Clock nets may not be ripped up, so the fill under
+A1's clock wiring stays in place (2,628 cells), and a new cell that lands
+on clock wiring elsewhere is legalized again with its site blocked. Signal
+nets of A1 whose Metal2 or Metal1 vias lie over a new pin are ripped up and
+routed again as changed nets, and each is listed (section 17.5).
+
+17.4 Clock, Scan and Repair
+===========================
+
+The new flip-flops are scan flip-flops. Each joins the nearest ungated leaf
+net of ``clk`` with room within 150 um of its sinks, and the rest go on
+leaf buffers of A1's leaf master, one for every eight new sinks, beside a
+leaf whose parent net has room. Each takes the nearest scan enable net with
+room, and all 40 are stitched, in the order of a nearest-neighbour walk, into
+the nearest ``clk`` chain between a kept flip-flop and its successor
+(``scripts/eco_hookup.py``). The block keeps eight chains.
+
+Design rules, setup at 8.511 ns and hold with a margin of 0.1 ns are then
+repaired on the patch's cells and nets alone, every A1 cell and net being
+kept and locked (``eco/a2_repair.tcl``). The placed trial of run R38 times
+the patch at 8.511 ns with placement parasitics, and its figures are listed
+in the following table.
+
+======================================== ============== ==============
+Endpoints at 8.511 ns, slow corner       Before repair  After repair
+======================================== ============== ==============
+Snapshot registers, worst setup          +0.441 ns      +1.626 ns
+Read data registers, worst setup         -1.581 ns      +1.267 ns
+Active weight to read data, worst setup  --             +3.164 ns
+Commit count, worst setup                +0.578 ns      +1.255 ns
+``TAP_SEL``, worst setup                 -0.566 ns      +1.609 ns
+New flip-flops, worst hold, fast corner  --             +0.103 ns
+======================================== ============== ==============
+
+17.5 Route
+==========
+
+Only new and changed nets are routed, by global and detailed routing in a
+scratch session where every other net is a special net with its wiring as
+it stands, and the new wiring is spliced into the repaired database
+(``scripts/held_nets.py``, ``eco/held_route.tcl``). The check of the result
+compares every other net's wiring with A1's, byte for byte, and runs the
+router's checker and the antenna check on the whole layout. A kept pin that
+the router still finds shut in has the signal nets over it ripped up in a
+further attempt.
+
+In run R38 the route took one attempt. It routed 597 new nets, 463 changed
+nets and 383 ripped-up signal nets, of which 4 changed nets are clock nets:
+two parent nets of the new leaf buffers and two kept leaves with new sinks.
+It left no router violation, no wiring fault and no antenna violation, and
+51,367 other nets kept their wiring.
