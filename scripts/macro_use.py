@@ -92,6 +92,7 @@ def sources(args):
     files = [absolute(path) for path in design['files'] + bench['files']]
     files += [absolute(MONITOR), os.path.abspath(bind)]
     incdirs = [absolute(path) for path in design.get('inc', []) + bench.get('inc', [])]
+    files = ['+define+' + define for define in bench.get('defines', [])] + files
     write_lines(os.path.join(args.out, 'files.txt'), files)
     write_lines(os.path.join(args.out, 'incdirs.txt'), incdirs)
     write_lines(os.path.join(args.out, 'macros.txt'), design['macros'])
