@@ -296,6 +296,9 @@ b2-signoff-run: a2 a2-frozen-tables $(A2)/synth/$(DESIGN_NAME).v $(FLOW)/feeds.t
 	signoff run signoff/icf_b2.toml -D flow=$(FLOW) -D fix=$(FIX) -D a2=$(A2) $(SIGNOFF_FLAGS) --out build/signoff/icf_b2
 
 # The patch keeps the block's abstract: A2's LEF is A1's, and B2's is B1's.
+# The views' folder is set here as well, since flow/views.mk comes later.
+VIEWS_DIR ?= build/views
+
 check-lef-a2: $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).lef \
               $(VIEWS_DIR)/b2/$(DESIGN_NAME).lef $(VIEWS_DIR)/b1/$(DESIGN_NAME).lef
 	cmp $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).lef
