@@ -2214,3 +2214,43 @@ nets and 383 ripped-up signal nets, of which 4 changed nets are clock nets:
 two parent nets of the new leaf buffers and two kept leaves with new sinks.
 It left no router violation, no wiring fault and no antenna violation, and
 51,367 other nets kept their wiring.
+
+17.6 Sign-off
+=============
+
+``signoff/icf_a2.toml`` signs off the database at 8.850 ns and
+``signoff/icf_b2.toml`` at 8.511 ns, with revision B's period as a goal.
+Both include the locked limits of ``icf``. The frozen table of each starts
+from A1's or B1's routed DEF, keeps the ports, pins, pin order, outline,
+placement and clock tree and the TopMetal1 grid, and lists the removed
+cells, the new flip-flops and the leaf buffers as exceptions. The table is
+generated from the patch (``make a2-frozen-tables``), and sign-off's
+rebuilt check compares the committed copy with the built one. The goals are
+699 cells added and removed at most 1,049, none moved or resized, and
+power of 35.0 mW and 36.4 mW.
+
+The project's own checks of the routed revision are the proofs against A2's
+netlist and RTL (``make a2-equiv`` and ``make a2-equiv-rtl``), the grid on
+Metal1 to Metal5 (``make check-supply-frozen-a2``), the mask comparison of
+section 17.3 (``make a2-masks``), ``make check-routed-a2``, scan shift and
+four-state reset on the routed netlist (``make scan-shift-a2`` and ``make
+xprop-a2``), the macro use harness on A2's sources, and the views of A2
+and B2, whose LEF equals A1's and B1's (``make check-lef-a2``) and whose
+standalone SDC agrees with the views' own at every port (section 16.1).
+
+The figures of runs R39a and R39b are listed in the following table. The
+worst setup path of both is the readback's round trip from ``TAP_SEL`` in
+the register block through the lanes' select and back to the read data
+register, 0.151 ns below A1's and B1's worst path.
+
+================================ ========================= =========================
+Figure                           A2, 8.850 ns (R39a)       B2, 8.511 ns (R39b)
+================================ ========================= =========================
+Setup WNS, slow corner, ``func`` +1.310 ns                 +0.971 ns
+Hold WNS, fast, ``func``         +0.087 ns                 +0.087 ns
+Hold WNS, fast, ``shift``        +0.069 ns                 +0.069 ns
+Static IR drop, % of the supply  0.050                     0.052
+Workload power                   28.70 mW (goal 35.0 mW)   29.85 mW (goal 36.4 mW)
+Cells added and removed          699 (goal 1,049)          the same database
+Routed standard-cell area        860,603 um2, 53.3%        the same database
+================================ ========================= =========================

@@ -76,6 +76,10 @@ R32a  (50168e8)    8    sign-off M   +1.313   0        +0.974, 0       +0.069   
 R32b  (50168e8)    8    sign-off M   +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r32
 R33h  1f0d6fa      8    release M    +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r33
 R37h  5b55f99      8    release M    +1.313   0        +0.974 B, 0     +0.069   0        0     842,854    r37
+R38a  13b19c3      8    ECO trial    --       --       +1.267 p, 0     +0.103 p --       0     --         r38
+R38b  13b19c3      8    ECO routed   --       --       --              --       0        0     --         r38
+R39a  0993f00      8    sign-off A2  +1.310   0        --              +0.069   0        0     860,603    r39
+R39b  0993f00      8    sign-off B2  +0.971 B 0        +0.971, 0       +0.069   0        --    860,603    r39
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -116,7 +120,10 @@ the probe clock gate alone and with the gate lifted three levels (R30a,
 R30c and R30d in ``r30_m8_lead_trials.rst`` stopped in the tree stage).
 R31's WNS at 8.850 ns is its 8.511 ns figure plus 0.339 ns. "sign-off M"
 is the derivative's sign-off, at 8.850 ns in R32a and at 8.511 ns in R32b
-(marked B), from one database.
+(marked B), from one database. R38a's figures (p) are the placed trial's
+at 8.511 ns with placement parasitics, for the patch's endpoints alone, and
+R38b counts the router's violations of the route of new and changed nets.
+R39a's run passes DRC, which R39b did not run on the same GDS.
 
 2 Records
 =========
@@ -166,6 +173,9 @@ Record                                   Subject
                                          at every port
 ``r36_mutant_survivors.rst``             The four mutant survivors and what was run for each
 ``r37_release.rst``                      Release 1.6, every design with the release bars
+``r38_a2_eco.rst``                       Revision A2's functional ECO on A1's database: patch,
+                                         placed trial, route, masks and the trials before it
+``r39_a2_b2_signoff.rst``                Sign-off runs of revisions A2 and B2
 ``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
                                          written by
                                          ``signoff run --record``

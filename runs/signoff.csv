@@ -57,6 +57,27 @@ icf_b1,synth_cells,43677
 icf_b1,timed_endpoints,35792
 icf_b1,update_cycles_at_12_taps,429.75
 icf_b1,wire_length_um,2.94281e+06
+icf_b2,bench_accept_cycles,4
+icf_b2,bench_latency_cycles,6
+icf_b2,bench_taps,8
+icf_b2,bench_update_cycles,191
+icf_b2,cell_area_um2,860603
+icf_b2,cells_changed,699
+icf_b2,cells_kept_in_place,0
+icf_b2,core_area_um2,3.13986e+06
+icf_b2,die_area_um2,3.22621e+06
+icf_b2,excepted_endpoints,620
+icf_b2,exceptions,24
+icf_b2,hold_slack_ns,0.069356
+icf_b2,latency_spread_cycles,0
+icf_b2,max_delays_ns,42.361
+icf_b2,period_ns,8.511
+icf_b2,power_mw,29.8476
+icf_b2,setup_slack_ns,0.970787
+icf_b2,synth_cells,44011
+icf_b2,timed_endpoints,36032
+icf_b2,update_cycles_at_12_taps,429.75
+icf_b2,wire_length_um,3.07071e+06
 icf_f140,bench_accept_cycles,4
 icf_f140,bench_latency_cycles,6
 icf_f140,bench_taps,8
