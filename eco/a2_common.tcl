@@ -232,6 +232,23 @@ proc connect_supply {insts} {
     }
 }
 
+# Pins moved to other nets, as {cell pin net} entries
+proc reconnect {entries} {
+    foreach entry $entries {
+        lassign $entry name pin net_name
+        set inst [$::block findInst $name]
+        set net  [$::block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "a2: cannot connect $name/$pin to $net_name"
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+
 proc centre_points {insts} {
     set points {}
     foreach inst $insts {

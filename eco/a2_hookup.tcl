@@ -32,19 +32,7 @@ connect_supply $new_cells
 # Pins
 # ---------------------------------------------------------------------------
 
-foreach entry $hookup_connections {
-    lassign $entry name pin net_name
-    set inst [$block findInst $name]
-    set net  [$block findNet $net_name]
-    if {$inst eq "NULL" || $net eq "NULL"} {
-        error "a2_hookup: cannot connect $name/$pin to $net_name"
-    }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-}
+reconnect $hookup_connections
 
 # Every net of the clock tree stays within the fanout limit.
 foreach net [$block getNets] {

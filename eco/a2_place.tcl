@@ -60,17 +60,7 @@ foreach entry $patch_cells {
 }
 connect_supply $new_cells
 
-foreach entry $patch_connections {
-    lassign $entry name pin net_name
-    set inst [$block findInst $name]
-    set net  [$block findNet $net_name]
-    if {$inst eq "NULL" || $net eq "NULL"} {
-        error "a2_place: cannot connect $name/$pin to $net_name"
-    }
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect $net
-}
+reconnect $patch_connections
 
 # Nets left with no pin after the removals
 set emptied {}

@@ -90,6 +90,16 @@ def pin_boxes(design, start, masters, skip, extra):
     return boxes
 
 
+def access_shapes(wiring, technology):
+    """A net's Metal2 and the Metal1 ends of its vias, which shut in a pin
+    below them."""
+    rects = [rect[1:] for rect in wiring.rects if rect[0] == 'Metal2']
+    for via, _, x, y in wiring.vias:
+        if 'Metal1' in technology.via_layers.get(via, []):
+            rects.append((x - 100, y - 100, x + 100, y + 100))
+    return rects
+
+
 def blockers(design, boxes, technology, listed):
     """Kept nets whose Metal2 or Metal1 via lies over a box."""
     grid = collections.defaultdict(list)
@@ -105,11 +115,7 @@ def blockers(design, boxes, technology, listed):
         if not routing:
             continue
         wiring = regular_wiring(routing, technology, design.rules, net_rule(header))
-        rects = [rect[1:] for rect in wiring.rects if rect[0] == 'Metal2']
-        for via, _, x, y in wiring.vias:
-            if 'Metal1' in technology.via_layers.get(via, []):
-                rects.append((x - 100, y - 100, x + 100, y + 100))
-        for x1, y1, x2, y2 in rects:
+        for x1, y1, x2, y2 in access_shapes(wiring, technology):
             for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
                 for by in range(y1 // BUCKET, y2 // BUCKET + 1):
                     for box in grid.get((bx, by), []):

@@ -15,7 +15,7 @@ import sys
 
 sys.path.insert(0, __file__.rsplit('/', 1)[0])
 from held_nets import DefFile, Technology, net_rule, regular_wiring, split_statement  # noqa: E402
-from eco_nets import BUCKET, PIN_HALO, components, read_pin_rects  # noqa: E402
+from eco_nets import BUCKET, PIN_HALO, access_shapes, components, read_pin_rects  # noqa: E402
 
 
 def main():
@@ -53,11 +53,7 @@ def main():
             continue
         nets += 1
         wiring = regular_wiring(routing, technology, design.rules, net_rule(header))
-        rects = [rect[1:] for rect in wiring.rects if rect[0] == 'Metal2']
-        for via, _, x, y in wiring.vias:
-            if 'Metal1' in technology.via_layers.get(via, []):
-                rects.append((x - 100, y - 100, x + 100, y + 100))
-        for x1, y1, x2, y2 in rects:
+        for x1, y1, x2, y2 in access_shapes(wiring, technology):
             shapes.append((x1 - halo, y1 - halo, x2 + halo, y2 + halo))
             for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
                 for by in range(y1 // BUCKET, y2 // BUCKET + 1):
