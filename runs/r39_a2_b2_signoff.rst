@@ -21,7 +21,8 @@ R39a    ``make a2-signoff-run SIGNOFF_FLAGS="-j 6"``         SIGNOFF FAIL: 31 ch
                                                              had no row for ``icf_a2``
 R39b    ``signoff run signoff/icf_b2.toml --record --only``  SIGNOFF PARTIAL: 29 checks pass, all but DRC and
         every check but ``drc`` and ``lvs``                  LVS, and 21 figures written to the record
-R39c    the same for ``signoff/icf_a2.toml``                 see section 3
+R39c    the same for ``signoff/icf_a2.toml``                 SIGNOFF PARTIAL: 29 checks pass, and 21 figures
+                                                             written to the record
 ======= ==================================================== ================================================
 
 B2's GDS is A2's, so R39a's DRC (4,699 s, 0 markers) and LVS (12 of 12)
@@ -63,3 +64,12 @@ shows that the committed frozen tables equal the ones built from the patch.
 Survivors 19, 27 and 93 are mutants 19, 27 and 92 of the fixed sources,
 renumbered by the one drawn in the readback (``load_snapshot`` inverted),
 which the bench caught.
+
+3 Record
+========
+
+R39b and R39c wrote the rows of ``icf_b2`` and ``icf_a2`` into
+``runs/signoff.csv``. Their figures equal R39a's where both have them
+(setup +1.30979 ns, hold +0.069356 ns and 28.6971 mW for A2), so a whole
+run of either configuration now has a record to compare with.
+

@@ -37,6 +37,27 @@ icf_a1,synth_cells,43677
 icf_a1,timed_endpoints,35792
 icf_a1,update_cycles_at_12_taps,429.75
 icf_a1,wire_length_um,2.94281e+06
+icf_a2,bench_accept_cycles,4
+icf_a2,bench_latency_cycles,6
+icf_a2,bench_taps,8
+icf_a2,bench_update_cycles,191
+icf_a2,cell_area_um2,860603
+icf_a2,cells_changed,699
+icf_a2,cells_kept_in_place,0
+icf_a2,core_area_um2,3.13986e+06
+icf_a2,die_area_um2,3.22621e+06
+icf_a2,excepted_endpoints,620
+icf_a2,exceptions,24
+icf_a2,hold_slack_ns,0.069356
+icf_a2,latency_spread_cycles,0
+icf_a2,max_delays_ns,33.85
+icf_a2,period_ns,8.85
+icf_a2,power_mw,28.6971
+icf_a2,setup_slack_ns,1.30979
+icf_a2,synth_cells,44011
+icf_a2,timed_endpoints,36032
+icf_a2,update_cycles_at_12_taps,429.75
+icf_a2,wire_length_um,3.07071e+06
 icf_b1,bench_accept_cycles,4
 icf_b1,bench_latency_cycles,6
 icf_b1,bench_taps,8
