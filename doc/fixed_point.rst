@@ -137,7 +137,9 @@ x[n] in place of u.
 
 The figures below were produced by the reference model with the following
 command, which trains the engine alone on one probe of 1,024 samples
-(1,024 - N updates) at ``LAMBDA`` = 0xFD71 unless stated.
+(1,024 - N updates) with a tone at 0.0123 of the sample rate and
+``LAMBDA`` = 0xFD71 unless stated. The figures vary with the tone's frequency
+and are not bounds.
 
 .. code-block:: text
 
@@ -171,8 +173,8 @@ is a few LSB, so the weights stop moving. With any noise of a few LSB in the
 data this floor disappears.
 
 With the tone 50 dB above the noise, the error over the last 512 updates is
-within 0.5 to 0.85 dB of the noise floor at every tap count for tones of
-1,000, 8,000 and 16,000 LSB, with at most two reseeds in a probe.
+0.5 to 0.85 dB above the noise floor at every tap count for tones of 1,000,
+8,000 and 16,000 LSB.
 
 The supported ingress-to-noise range is 0 to 60 dB. Over that range, at
 ``LAMBDA`` = 0xFD71 and 12 taps, the error after one probe is within 1.7 dB of

@@ -171,11 +171,14 @@ and the test ports east of it.
 A sample is accepted at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` comes from a register. After an
 acceptance it stays low for at least three unstalled cycles, so that samples
-are accepted at most once every four unstalled cycles. With ``in_valid`` held
-high and no stall, samples are accepted at every fourth edge exactly. The
-sample and its flags are held in the input register until the path moves on,
-and ``in_ready`` stays low while that register is full or while a stall is in
-progress. No accepted sample is ever lost.
+are accepted at most once every four unstalled cycles. ``in_ready`` is high at
+an edge when at least three unstalled cycles closed after the last acceptance
+and before that edge, and the cycle that closed at the edge just before it was
+unstalled. With ``in_valid`` held high and no stall, samples are accepted at
+every fourth edge exactly. The sample and its flags are held in the input
+register until the path moves on, and ``in_ready`` stays low while that
+register is full or while a stall is in progress. No accepted sample is ever
+lost.
 
 A stalled cycle is a ``clk`` cycle at whose closing edge ``out_valid`` is high
 and ``out_ready`` is low. In a stalled cycle the whole sample path holds, and
@@ -220,14 +223,15 @@ The engine writes each new weight set into a shadow set, one tap per cycle.
 When a sample with ``in_flag_sym`` is accepted, the shadow set is copied to
 the active set together with the bypass bit of the ``CTRL`` register. If the
 shadow set is being written at that moment, the copy waits for its last tap,
-at most N cycles. A shadow set that was never completed is not copied, and
-the bypass bit is copied at every frame boundary. The copy takes effect
-between two forecasts, so every forecast uses one weight set and one bypass
-value. The first forecast to use the new set and bypass value is that of one
-of the frame's second to eighth samples, and every later forecast uses them.
-The active weights and bypass bit are therefore fixed from the eighth sample
-of every symbol to the end of its last sample, which keeps the FFT window
-clear of the change for every prefix of 8 samples or more.
+at most N cycles. Frame boundaries that wait for the same last tap make one
+copy. A shadow set that was never completed is not copied, and the bypass bit
+is copied at every frame boundary. The copy takes effect between two
+forecasts, so every forecast uses one weight set and one bypass value. The
+first forecast to use the new set and bypass value is that of one of the
+frame's second to eighth samples, and every later forecast uses them. The
+active weights and bypass bit are therefore fixed from the eighth sample of
+every symbol to the end of its last sample, which keeps the FFT window clear
+of the change for every prefix of 8 samples or more.
 
 The copy keeps the same timing when the samples that follow a frame boundary
 are frame boundaries themselves. While every sample is a frame boundary and
@@ -275,8 +279,9 @@ window.
 A window becomes visible to the engine when the next symbol starts at
 position P + F of its own symbol. If the next ``in_flag_sym`` comes earlier
 or later, the window is dropped. A window with Weff of N or fewer samples is
-dropped as soon as Weff is known. Every dropped window increments
-``CNT_DROP_WIN`` once.
+dropped as soon as Weff is known. So is a window whose first tail is not later
+than the first sample after the prefix (F <= E + Weff, which needs F <= P).
+Every dropped window increments ``CNT_DROP_WIN`` once.
 
 4.2 Difference queue
 --------------------
@@ -285,20 +290,22 @@ The queue has two halves of 128 entries, and each half holds at most one
 window. A new window is written into a half that the engine has not locked.
 Its first write drops any other window that is not locked (filling, waiting
 for its next symbol, or visible), so at most one unlocked window exists at any
-time. The engine locks a visible window when it takes it, and frees the half
-after its last read.
+time. A window enters the queue with its first write, and one with no write
+yet is not dropped as unlocked. The engine locks a visible window when it
+takes it, and frees the half after its last read.
 
 4.3 Probe capture
 -----------------
 
 Capture of a probe symbol starts at its first sample whose ``in_flag_pfx`` is
 clear, so the prefix, which still carries the previous symbol's energy spread
-by the channel, is never captured. It continues up to the next
-``in_flag_sym`` or 1,536 samples, whichever comes first, into one of the
-probe buffers A and B. A capture of N or fewer samples is discarded and
-counted in ``CNT_DROP_PROBE``. A complete capture is new until the engine
-takes it, and is then the retained probe. The retained probe stays in its
-buffer until a newer capture is complete.
+by the channel, is never captured. It continues up to the next ``in_flag_sym``
+or 1,536 samples, whichever comes first, into one of the probe buffers A and
+B. A capture of N or fewer samples is discarded and counted in
+``CNT_DROP_PROBE``. A probe symbol with no sample outside its prefix starts no
+capture and is not counted. A complete capture is new until the engine takes
+it, and is then the retained probe. The retained probe stays in its buffer
+until a newer capture is complete.
 
 A capture goes into the buffer that holds neither the newest complete capture
 nor the engine's current source. If no buffer is free, the probe symbol is not
@@ -318,8 +325,13 @@ order of priority:
 3. After a prefix window, and when ``CTRL.PROBE_SRC`` is 1, a stretch of the
    retained probe. The stretch has the length of the window just trained and
    starts where the previous stretch ended, or at the start of the probe when
-   the stretch would pass its end.
+   the stretch would pass its end. A stretch stays owed until the engine takes
+   another source, and has the whole window's length also when clearing
+   ``CTRL.TRAIN`` cut the window.
 4. A visible prefix window, when ``CTRL.PFX_SRC`` is 1.
+
+An idle engine takes a source within three ``clk`` cycles of the acceptance of
+the sample that completes the capture or makes the window visible.
 
 The stretches keep the information of the latest probe in P between prefix
 windows. Without them, an ingress tone that lies exactly on a subcarrier,
@@ -348,9 +360,10 @@ raises ``reg_req`` and holds all four until ``reg_ack`` is high. For a read,
 ``reg_rdata`` is valid from the first edge at which ``reg_ack`` is high until
 the next access's acknowledge. The host then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new request may be raised once ``reg_ack`` is
-low. An access takes about 6 ``reg_clk`` cycles from request to acknowledge
-and the same again to return to idle, so a host can make one access about
-every 12 ``reg_clk`` cycles.
+low. An access takes about 6 ``reg_clk`` cycles from request to acknowledge.
+``reg_ack`` falls within six ``reg_clk`` cycles of the first ``reg_clk`` edge
+that samples ``reg_req`` low, so a host can make one access about every 12
+``reg_clk`` cycles.
 
 The core takes an access in the first ``clk`` cycle in which it sees the
 synchronized request while it is not in reset. A read returns the register's
@@ -370,7 +383,7 @@ Address Name               Type  Reset     Contents
 0x02    ``LAMBDA``         RW    0xFD71    Forgetting factor, lambda = LAMBDA / 65536
 0x03    ``WIN_LEN``        RW    0x0040    [7:0] prefix window length W in samples
 0x04    ``WIN_END``        RW    0x0008    [5:0] window end offset E within the prefix
-0x05    ``RESEED``         WO    --        Writing 1 to bit 0 requests a reseed of P
+0x05    ``RESEED``         WO    --        Writing 1 to bit 0 requests a reseed of P, reads 0
 0x06    ``STATUS``         RO    0x0000    [0] BUSY, [1] PROBE_HELD, [2] WIN_READY
 0x07    ``TEST``           RW    0x0000    [0] FORCE_ABORT
 0x08    ``CNT_UPDATE``     RO    0x0000    Completed weight updates
@@ -396,8 +409,9 @@ addresses 0x10 to 0x1F do in every design.
 ----------------
 
 A written value outside its legal range is clamped to the nearest legal
-value, and reads return the clamped value. The ranges are listed in the
-following table.
+value, and reads return the clamped value. The whole 16-bit written value is
+clamped, so 0x0105 written to ``WIN_LEN`` reads 128. The ranges are listed in
+the following table.
 
 =========== ============================ ===================================
 Register    Legal range                  Applies from
@@ -407,6 +421,9 @@ Register    Legal range                  Applies from
 ``WIN_END`` 0 to 63                      The next symbol's window
 ``CTRL``    Any                          See below
 =========== ============================ ===================================
+
+A write of ``WIN_LEN`` or ``WIN_END`` taken within a cycle of a symbol's first
+sample applies from that symbol's window or from the next.
 
 Clearing ``CTRL.TRAIN`` lets the running update finish and starts no other.
 The source enables apply at the next choice of source. ``CTRL.BYPASS`` is
@@ -470,8 +487,9 @@ The commit count is an 8-bit count of the copies of the shadow set to the
 active set (section 3.4). It steps by one in the ``clk`` cycle of each copy,
 is cleared by ``rst_n`` and wraps from 255 to 0. A frame boundary whose copy
 is skipped, because no shadow set was ever completed, does not step it. Once
-a set has been completed, every frame boundary copies one, so while the
-engine trains the count steps about once a symbol (41 to 50 us).
+a set has been completed, every frame boundary makes a copy or shares the one
+that it waits for (section 3.4), so while the engine trains the count steps
+about once a symbol (41 to 50 us).
 
 The registers are read as follows.
 
@@ -556,8 +574,9 @@ entry written by an update lies below the floor or above the ceiling, or an
 entry saturates. A reseed takes effect at the next update that starts, and
 keeps the weights. A reseed request and a reseed taken at an abort in the same
 cycle, or a request that is still pending when an abort reseeds, count once.
-Every other reseed increments ``CNT_RESEED`` once. A reseed requested while the
-engine is idle is counted when the next update takes it.
+Every other reseed but the one after ``rst_n`` increments ``CNT_RESEED`` once.
+A reseed requested while the engine is idle is counted when the next update
+takes it.
 
 An aborted update writes no weight, streams nothing and does not increment
 ``CNT_UPDATE``. The same update then runs again at once from the identity.
@@ -630,6 +649,8 @@ Reseed and ``FORCE_ABORT`` pending together    The update starts from the identi
                                                and reruns from the identity. Counted as one
                                                reseed for the command and one for the abort.
 ``CTRL.BYPASS`` written mid-symbol             Applies from the next frame boundary.
+Source enable written as a source is ready     An idle engine takes the source, or the source
+                                               waits for the next choice. Either may happen.
 Probe symbol starts while a window is trained  Capture runs. The probe is taken when the window
                                                ends, and unlocked windows are then dropped.
 Probe while both probe buffers are busy        Not captured, ``CNT_DROP_PROBE`` increments.

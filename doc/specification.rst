@@ -360,11 +360,13 @@ The signals that cross between the clocks are listed in the following table.
 Signal                   Direction       Crossing
 ======================== =============== ==========================================================
 Request level            reg_clk to clk  Two-stage synchronizer
-Address, write bit, data reg_clk to clk  Held stable for the transfer, maximum delay below one
-                                         ``clk`` period (8.511 ns)
+Address, write bit, data reg_clk to clk  Held stable for the transfer, maximum delay of one
+                                         ``clk`` period (8.850 ns in revision A, 8.511 ns in
+                                         revision B)
 Acknowledge level        clk to reg_clk  Two-stage synchronizer
 Read data                clk to reg_clk  Held stable while the acknowledge is high, maximum delay
-                                         below one ``reg_clk`` period (25 ns)
+                                         of one ``clk`` period (8.850 ns in revision A, 8.511 ns
+                                         in revision B)
 ``rst_n``                into clk        Asserted asynchronously, released through a
                                          two-stage reset synchronizer
 ``reg_rst_n``            into reg_clk    Asserted asynchronously, released through a
@@ -380,16 +382,16 @@ read-data register are not cleared by ``rst_n``. They return to idle when the
 request falls. If they were cleared, a read already taken could return the
 reset value, and a write already taken could survive the reset, which breaks
 the rule that a taken transfer completes whole. With the exemption, a taken
-transfer's acknowledge reaches ``reg_ack`` within two ``reg_clk`` cycles of a
-core reset, a read returns the value read before the reset, and a write is
+transfer's acknowledge reaches ``reg_ack`` within three ``reg_clk`` cycles of
+a core reset, a read returns the value read before the reset, and a write is
 then cleared by it. A request that the core has not taken waits until the core
 leaves reset. The outcomes and the minimum reset lengths are given in the
 PAREDES-ICF Interface Datasheet (section 7).
 
 The minimum length of 100 ns is four ``reg_clk`` periods and eleven ``clk``
-periods (97.4 ns at 8.850 ns). It covers the two ``reg_clk`` cycles in which a
-taken transfer completes, and both two-stage synchronizers of the other side's
-handshake.
+periods (97.4 ns at 8.850 ns). It covers the three ``reg_clk`` cycles in which
+a taken transfer completes, and both two-stage synchronizers of the other
+side's handshake.
 
 *************************
 7 Clocks, Resets and Test
