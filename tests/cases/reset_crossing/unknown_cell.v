@@ -1,0 +1,10 @@
+// Test input of scripts/reset_crossing.py: a cell type that no Liberty file holds, must not run (exit 2).
+module icf (clk, rst_n, scan_mode, scan_en, d, q);
+  input clk;
+  input rst_n;
+  input scan_mode;
+  input scan_en;
+  input d;
+  output q;
+  sg13g2_dfrbpq_9 \u_core.held  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q));
+endmodule
