@@ -746,7 +746,7 @@ def read_constants(texts, design, reset):
     return constants
 
 
-def check(design, cells, reset, constants):
+def check(design, cells, reset, constants, listed_names=()):
     instances = design.instances
     loads = collections.defaultdict(list)
     for index, (_, cell, pins) in enumerate(instances):
@@ -844,7 +844,12 @@ def check(design, cells, reset, constants):
                 copies.add(target)
                 queue.append(target)
 
+    def listed(name):
+        return any(name == entry or name.startswith(entry + "$") or name.startswith(entry + "[")
+                   for entry in listed_names)
+
     result = {"examined": collections.Counter(), "domain": collections.Counter(), "allowed": [], "reported": [],
+              "listed": [],
               "ties": ties, "constant nets": len(value) - 2, "asynchronous nets": len(asynchronous)}
     for name, cell_name, pins in sorted(instances, key=lambda instance: natural(instance[0])):
         cell = cells[cell_name]
@@ -859,8 +864,13 @@ def check(design, cells, reset, constants):
             continue
         first_stage = (cell.kind == "flip-flop" and set(hits) <= cell.next_state
                        and all(pins[pin] in copies for pin in hits))
-        result["allowed" if first_stage else "reported"].append((name, cell_name, cell.kind, hits,
-                                                                 nearest(pins[hits[0]])))
+        kind = "allowed" if first_stage else "listed" if listed(name) else "reported"
+        result[kind].append((name, cell_name, cell.kind, hits, nearest(pins[hits[0]])))
+
+    # A listed name that matches no register is stale, and fails.
+    result["stale"] = [entry for entry in listed_names
+                       if not any(row[0] == entry or row[0].startswith((entry + "$", entry + "["))
+                                  for row in result["listed"])]
     return result
 
 
@@ -894,12 +904,17 @@ def report(arguments, design, result, constants):
                                                              counted(result["domain"])),
              "allowed     %s" % plural(len(result["allowed"]), "synchronizer first stage")]
     lines += [register_line("allowed", row) for row in result["allowed"]]
+    lines.append("listed      %s named on the command line" % plural(len(result["listed"]), "register"))
+    lines += [register_line("listed", row) for row in result["listed"]]
+    lines += ["  STALE     %s matches no register that the reset upsets" % entry for entry in result["stale"]]
     lines.append("reported    %d: %s" % (len(result["reported"]), counted(reported)))
     lines += [register_line("REPORTED", row) for row in result["reported"]]
+    if result["stale"]:
+        lines.append("FAIL %s on the command line match nothing" % plural(len(result["stale"]), "listed name"))
     if result["reported"]:
         lines.append("FAIL %s outside the domain of %s sample logic that its assertion changes"
                      % (plural(len(result["reported"]), "register"), reset))
-    else:
+    elif not result["stale"]:
         lines.append("PASS no register outside the domain of %s samples logic that its assertion changes" % reset)
     return lines
 
@@ -927,6 +942,8 @@ def main():
     parser.add_argument("--constant", action="append", metavar="PORT=VALUE",
                         help="a test-mode input held in functional mode, repeated; given, it replaces the default %s"
                         % " ".join(DEFAULT_CONSTANTS))
+    parser.add_argument("--listed", action="append", default=[], metavar="INSTANCE",
+                        help="a register whose every outcome the design states, repeated; it must match")
     parser.add_argument("--report", metavar="FILE", help="also write the report here")
     arguments = parser.parse_args()
 
@@ -937,14 +954,14 @@ def main():
         if design.ports.get(arguments.reset) not in ("input", "inout"):
             raise InputError("%s has no input port %s" % (arguments.netlist, arguments.reset))
         constants = read_constants(arguments.constant or DEFAULT_CONSTANTS, design, arguments.reset)
-        result = check(design, cells, arguments.reset, constants)
+        result = check(design, cells, arguments.reset, constants, arguments.listed)
     except Exception as error:
         message = str(error) if isinstance(error, InputError) else "%s: %s" % (type(error).__name__, error)
         emit(["reset_crossing.py  -  %s" % arguments.netlist, "FAIL cannot run: %s" % message], arguments.report)
         return 2
     if not emit(report(arguments, design, result, constants), arguments.report):
         return 2
-    return 1 if result["reported"] else 0
+    return 1 if result["reported"] or result["stale"] else 0
 
 
 if __name__ == "__main__":
