@@ -20,6 +20,9 @@ endif
 ifeq ($(DERIVATIVE),m8)
 include flow/m8.mk
 endif
+ifeq ($(DERIVATIVE),a3)
+include flow/a3.mk
+endif
 
 FLOW        ?= build/flow
 DESIGN_FILE ?= design.json
@@ -37,12 +40,13 @@ STAMP        = scripts/stamp.sh
 include tools/tools.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/reset_crossing.mk
 include flow/eco.mk
 include flow/fix.mk
 include flow/derivative.mk
 include flow/m8_design.mk
 include flow/a2_design.mk
-include flow/a2_eco.mk
+include flow/a3_design.mk
 include flow/m8_lockstep.mk
 include flow/queue_proof.mk
 include flow/macro_use.mk
@@ -53,8 +57,8 @@ include flow/views.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all flow synth floorplan scan pdn place stitch spares timing taps equiv equiv-synth equiv-routed early feeds check-routed check-routed-revb signoff-run signoff readme-picture \
-        check-floorplan check-floorplan-test check-masks-test check-same-place-test signoff-ci signoff-ci-fix signoff-ci-a2 ci clean FORCE
+.PHONY: all flow synth floorplan scan pdn place stitch spares timing taps equiv equiv-synth equiv-routed early feeds check-routed check-routed-revb signoff-run signoff \
+        check-floorplan check-floorplan-test check-same-place-test signoff-ci ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -206,16 +210,6 @@ check-floorplan-test:
 	python3 scripts/check_floorplan.py --expect-fail --expect-fault 'holds state' --checks spares \
 	    --def tests/cases/floorplan/untied_spare.def --config flow/config.mk
 
-# The mask comparison must pass a change of metal alone and refuse a moved
-# cell.
-check-masks-test:
-	python3 scripts/compare_masks.py tests/cases/masks/base.gds tests/cases/masks/metal_changed.gds
-	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds
-	python3 scripts/compare_masks.py tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds \
-	    --sites tests/cases/masks/sites_moved.txt
-	python3 scripts/compare_masks.py --expect-fail tests/cases/masks/base.gds tests/cases/masks/cell_moved.gds \
-	    --sites tests/cases/masks/sites_elsewhere.txt
-
 # The outline comparison must pass a layout that differs in cells alone,
 # and refuse a moved pin, a moved strap and a turned macro.
 check-same-place-test:
@@ -225,14 +219,6 @@ check-same-place-test:
 
 signoff-ci:
 	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(SIGNOFF_CONFIG)
-
-# The fixed RTL and bench of revisions A1 and B1, from the patched copy
-signoff-ci-fix: fix-src
-	signoff run signoff/icf_a1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_fix
-
-# The RTL and bench of revisions A2 and B2, with the weight readback
-signoff-ci-a2: a2-src
-	signoff run signoff/icf_a2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_a2
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -266,27 +252,18 @@ signoff-run: final $(FLOW)/feeds.toml
 	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 signoff:
-	$(MAKE) -k signoff-run equiv-synth equiv-routed check-routed scan-shift-routed xprop-routed \
-	    revb revb-equiv revb-signoff-run check-routed-revb check-supply-frozen check-revb-unchanged \
-	    scan-shift-revb xprop-revb regs-unit reg-port-unit reg-port-unit-fixed \
-	    a1 a1-equiv a1-masks a1-signoff-run check-routed-a1 scan-shift-a1 xprop-a1 \
-	    b1 b1-equiv b1-masks b1-signoff-run check-spare-access-negative t12-all-signoff f140-all-signoff \
-	    m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use standalone-sessions views check-clocks \
-	    check-standalone-sdc check-standalone-sdc-negative check-budget-pins \
-	    a2 a2-equiv-synth a2-equiv a2-equiv-rtl a2-masks a2-signoff-run b2-signoff-run check-routed-a2 \
-	    check-supply-frozen-a2 scan-shift-a2 xprop-a2 check-lef-a2 check-eco-patch-negative
+	$(MAKE) -k regs-unit reg-port-unit reg-port-unit-fixed check-spare-access-negative \
+	    a3-all-signoff a3-reset-crossing reset-crossing-negative reset-crossing-test \
+	    t12-all-signoff f140-all-signoff m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use \
+	    standalone-sessions views check-clocks check-standalone-sdc check-standalone-sdc-negative check-budget-pins
 
-# The small picture of the README: revision A1 with its spare cells marked,
-# the used ones red and the free ones white, in 64 colours.
-readme-picture: $(FIX)/a1/$(DESIGN_NAME).gds $(FIX)/a1/$(DESIGN_NAME).def
-	QT_QPA_PLATFORM=offscreen python3 scripts/spare_picture.py $(FIX)/a1/$(DESIGN_NAME).gds \
-	    --def $(FIX)/a1/$(DESIGN_NAME).def --lef $(SC_LEF) --output $(FIX)/a1/readme.png
-	convert $(FIX)/a1/readme.png -colors 64 runs/icf_layout.png
-
-ci: signoff-ci signoff-ci-fix signoff-ci-a2 regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative flow equiv check-floorplan-test check-masks-test check-supply-frozen-test check-revb-unchanged-test check-clocks-test check-standalone-sdc-test early scan-shift scan-shift-negative xprop xprop-negative \
-    t12-signoff-ci t12-flow t12-equiv t12-early check-same-place-test f140-signoff-ci f140-flow f140-equiv f140-early \
-    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-queue-proof m8-queue-proof-negative m8-flow m8-equiv m8-early \
-    bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative check-eco-patch-negative
+ci: a3-signoff-ci regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative \
+    flow a3-flow a3-equiv a3-early a3-scan-shift a3-xprop a3-reset-crossing scan-shift-negative xprop-negative \
+    reset-crossing-negative reset-crossing-test check-floorplan-test check-supply-frozen-test check-revb-unchanged-test \
+    check-clocks-test check-standalone-sdc-test check-same-place-test \
+    t12-signoff-ci t12-flow t12-equiv t12-early f140-signoff-ci f140-flow f140-equiv f140-early \
+    m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-queue-proof m8-queue-proof-negative \
+    m8-flow m8-equiv m8-early bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \

@@ -2,9 +2,12 @@
 # a2_eco.mk  -  revision A2 as a functional ECO on revision A1
 # ===========================================================================
 
-# Included by the Makefile after flow/a2_design.mk. Each stage reads the
-# database of the one before and writes its own, starting from revision
-# A1's routed database. Stamps hash the inputs' content.
+# Revision A2 was built by these rules, included by the Makefile after
+# flow/a2_design.mk, up to the commit that the README names. Revisions A3
+# and B3 are laid out from sources that hold the readback, so the Makefile
+# no longer includes them. Each stage reads the database of the one before
+# and writes its own, starting from revision A1's routed database (rules
+# of flow/fix_metal.mk). Stamps hash the inputs' content.
 
 include tools/a2_tools.mk
 
@@ -304,3 +307,13 @@ check-lef-a2: $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).
 	cmp $(VIEWS_DIR)/a2/$(DESIGN_NAME).lef $(VIEWS_DIR)/a1/$(DESIGN_NAME).lef
 	cmp $(VIEWS_DIR)/b2/$(DESIGN_NAME).lef $(VIEWS_DIR)/b1/$(DESIGN_NAME).lef
 	@echo "check-lef-a2: the LEF of A2 equals A1's and that of B2 equals B1's"
+
+# ---------------------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff-ci-a2
+
+# The RTL and bench of revisions A2 and B2, with the weight readback
+signoff-ci-a2: a2-src
+	signoff run signoff/icf_a2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_a2

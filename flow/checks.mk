@@ -80,11 +80,16 @@ scan-shift-negative:
 # Reset from an unknown state
 # ---------------------------------------------------------------------------
 
+# Time after the fall of rst_n from which the clk domain's outputs other
+# than in_ready and out_valid must be known
+XPROP_CORE_SETTLE_NS ?= 0.001
+
 # $(call xprop,NETLIST,FOLDER)
 define xprop
 	$(call need_netlist,$(1))
 	rm -rf $(2)
 	mkdir -p $(2)
+	printf 'localparam real CORE_SETTLE_NS = %s;\n' $(XPROP_CORE_SETTLE_NS) > $(2)/xprop_settle.svh
 	$(call simulate_netlist,$(2),xprop_tb,$(1),tests/xprop/xprop_tb.sv,$(2)/sim.log); \
 	    status=$$?; tail -16 $(2)/sim.log; cat $(2)/time.txt; \
 	    test $$status -eq 0 && grep -q '^xprop: PASS' $(2)/sim.log
@@ -105,6 +110,7 @@ xprop-negative:
 	$(call need_netlist,$(STITCHED_NETLIST))
 	rm -rf $(CHECKS)/xprop_negative
 	mkdir -p $(CHECKS)/xprop_negative
+	printf 'localparam real CORE_SETTLE_NS = %s;\n' $(XPROP_CORE_SETTLE_NS) > $(CHECKS)/xprop_negative/xprop_settle.svh
 	python3 scripts/sim_fault.py $(STITCHED_NETLIST) $(CHECKS)/xprop_negative/icf.v --fault reset-open \
 	    --instance '$(FAULT_RESET)'
 	$(call simulate_netlist,$(CHECKS)/xprop_negative,xprop_tb,$(CHECKS)/xprop_negative/icf.v,tests/xprop/xprop_tb.sv,$(CHECKS)/xprop_negative/sim.log) \

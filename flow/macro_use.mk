@@ -12,26 +12,26 @@ include tools/macro_use_sim.mk
 
 MACRO_USE         = $(CHECKS)/macro_use
 MACRO_USE_SCRIPT  = scripts/macro_use.py
-MACRO_USE_DESIGNS = icf fix t12 m8 a2
+MACRO_USE_DESIGNS = icf fix t12 m8 a3
 
 # Design file, source target and macro instances of each RTL set
 MACRO_USE_FILE_icf      = design.json
 MACRO_USE_FILE_fix      = $(FIX_SRC)/design.json
 MACRO_USE_FILE_t12      = $(T12_SRC)/design.json
 MACRO_USE_FILE_m8       = $(M8_SRC)/design.json
-MACRO_USE_FILE_a2       = $(A2_SRC)/design.json
+MACRO_USE_FILE_a3       = $(A3_SRC)/design.json
 
 MACRO_USE_NEEDS_icf     =
 MACRO_USE_NEEDS_fix     = fix-src
 MACRO_USE_NEEDS_t12     = t12-src
 MACRO_USE_NEEDS_m8      = m8-src
-MACRO_USE_NEEDS_a2      = a2-src
+MACRO_USE_NEEDS_a3      = a3-src
 
 MACRO_USE_INSTANCES_icf = 10
 MACRO_USE_INSTANCES_fix = 10
 MACRO_USE_INSTANCES_t12 = 10
 MACRO_USE_INSTANCES_m8  = 8
-MACRO_USE_INSTANCES_a2  = 10
+MACRO_USE_INSTANCES_a3  = 10
 
 # Release 1.5's bench and test data, taken from its commit
 MACRO_USE_RELEASE  = 0ea737f
@@ -113,7 +113,7 @@ $(foreach set,$(MACRO_USE_DESIGNS),$(eval $(call macro_use_set,$(set))))
 
 # Every set is run and printed, whichever fails first. The copies are made
 # here once, ahead of the makes that share them.
-macro-use: $(MACRO_USE_NEEDS_fix) $(MACRO_USE_NEEDS_t12) $(MACRO_USE_NEEDS_m8) $(MACRO_USE_NEEDS_a2)
+macro-use: $(MACRO_USE_NEEDS_fix) $(MACRO_USE_NEEDS_t12) $(MACRO_USE_NEEDS_m8) $(MACRO_USE_NEEDS_a3)
 	+$(MAKE) -k --no-print-directory $(addprefix macro-use-,$(MACRO_USE_DESIGNS))
 
 # ---------------------------------------------------------------------------

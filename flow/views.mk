@@ -15,45 +15,34 @@ VIEWS_DIR ?= build/views
 # Revisions
 # ---------------------------------------------------------------------------
 
-# The 12-tap derivative's views are written at 8.850 ns, the period of
-# its locked limits, from the database that also serves 8.511 ns. The
+# Revisions A3 and B3 have views at both periods, from the database of
+# each. The 12-tap derivative's views are written at 8.850 ns, the period
+# of its locked limits, from the database that also serves 8.511 ns. The
 # 140 MHz grade's are written at 7.142 ns. The eight-macro derivative has
-# views at both of its periods, from one database, as revisions A2 and B2
-# have.
-VIEWS_REVISIONS = reva revb a1 b1 t12 f140 m8 m8b a2 b2
+# views at both of its periods, from one database.
+VIEWS_REVISIONS = a3 b3 t12 f140 m8 m8b
 
-VIEWS_FINAL_reva  ?= $(FLOW)/final
-VIEWS_FINAL_revb  ?= $(REVB)/final
-VIEWS_FINAL_a1    ?= $(FIX)/a1
-VIEWS_FINAL_b1    ?= $(FIX)/b1
+VIEWS_FINAL_a3    ?= build/a3/flow/final
+VIEWS_FINAL_b3    ?= build/a3/revb/final
 VIEWS_FINAL_t12   ?= $(T12)/flow/final
 VIEWS_FINAL_f140  ?= $(F140)/flow/final
 VIEWS_FINAL_m8    ?= $(M8)/flow/final
 VIEWS_FINAL_m8b   ?= $(M8)/flow/final
-VIEWS_FINAL_a2    ?= build/a2/final
-VIEWS_FINAL_b2    ?= build/a2/final
-VIEWS_PERIOD_reva  = 8.850
-VIEWS_PERIOD_revb  = $(REVISION_B_PERIOD)
-VIEWS_PERIOD_a1    = 8.850
-VIEWS_PERIOD_b1    = $(REVISION_B_PERIOD)
+
+VIEWS_PERIOD_a3    = 8.850
+VIEWS_PERIOD_b3    = $(REVISION_B_PERIOD)
 VIEWS_PERIOD_t12   = 8.850
 VIEWS_PERIOD_f140  = 7.142
 VIEWS_PERIOD_m8    = 8.850
 VIEWS_PERIOD_m8b   = 8.511
-VIEWS_PERIOD_a2    = 8.850
-VIEWS_PERIOD_b2    = $(REVISION_B_PERIOD)
 
 # Setup uncertainty: 3% of 8.850 ns, and 3% of 7.142 ns for the grade
-VIEWS_UNCERTAINTY_reva = 0.2655
-VIEWS_UNCERTAINTY_revb = 0.2655
-VIEWS_UNCERTAINTY_a1   = 0.2655
-VIEWS_UNCERTAINTY_b1   = 0.2655
+VIEWS_UNCERTAINTY_a3   = 0.2655
+VIEWS_UNCERTAINTY_b3   = 0.2655
 VIEWS_UNCERTAINTY_t12  = 0.2655
 VIEWS_UNCERTAINTY_f140 = 0.2143
 VIEWS_UNCERTAINTY_m8   = 0.2655
 VIEWS_UNCERTAINTY_m8b  = 0.2655
-VIEWS_UNCERTAINTY_a2   = 0.2655
-VIEWS_UNCERTAINTY_b2   = 0.2655
 
 # SRAM masters, where a revision has others than icf
 VIEWS_MACROS_m8  = $(M8_MACROS)
@@ -311,11 +300,11 @@ check-budget-pins: $(BUDGET_PIN_PAIRS)
 # own corner.
 NEGATIVE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 
-negative_sdc = $(VIEWS_DIR)/reva/work/negative/$(DESIGN_NAME)_func_$(1).sdc
+negative_sdc = $(VIEWS_DIR)/a3/work/negative/$(DESIGN_NAME)_func_$(1).sdc
 
 # $(call negative_case,CORNER)
 define negative_case
-$(call negative_sdc,$(1)): $(VIEWS_DIR)/reva/$(DESIGN_NAME)_func_$(1).sdc
+$(call negative_sdc,$(1)): $(VIEWS_DIR)/a3/$(DESIGN_NAME)_func_$(1).sdc
 	@mkdir -p $$(@D)
 	sed -e '/^set_input_delay .* -max .*{scan_in\[0\]}/s/ -max \[expr {\([^}]*\)}\]/ -max [expr {\1 + 0.1}]/' $$< > $$@
 	test "$$$$(diff $$< $$@ | grep -c '^>')" -eq 1
@@ -323,10 +312,10 @@ $(call negative_sdc,$(1)): $(VIEWS_DIR)/reva/$(DESIGN_NAME)_func_$(1).sdc
 endef
 
 $(foreach corner,$(NEGATIVE_CORNERS),$(eval $(call negative_case,$(corner))) \
-    $(eval $(call port_times,reva,func,$(corner),negative,$(call negative_sdc,$(corner)))))
+    $(eval $(call port_times,a3,func,$(corner),negative,$(call negative_sdc,$(corner)))))
 
 NEGATIVE_PAIRS = $(foreach corner,$(NEGATIVE_CORNERS),\
-    $(call port_times_report,reva,func,$(corner),project) $(call port_times_report,reva,func,$(corner),negative))
+    $(call port_times_report,a3,func,$(corner),project) $(call port_times_report,a3,func,$(corner),negative))
 
 check-standalone-sdc-negative: $(NEGATIVE_PAIRS)
 	python3 scripts/compare_port_times.py --tolerance $(PORT_TIMES_TOLERANCE) \

@@ -62,13 +62,6 @@ modes  = ["func"]
 reason = "the register port reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_reset.meta", "u_core_reset.stable"]
-modes  = ["func"]
-reason = "the core reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.hold_wdata", "u_reg_port.hold_write", "u_reg_port.hold_addr"]
 reason = "held in reg_clk for the whole request and copied in clk only when the synchronized request is first seen"

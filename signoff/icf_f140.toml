@@ -6,7 +6,7 @@
 # and 0.2143 ns of setup uncertainty, the tap count, the update bound, the
 # power goal and the die area of icf. The grade has the base's grid, so
 # the base's feed points.
-include = ["signoff/icf_f140.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml"]
+include = ["signoff/icf_f140.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
 design  = "build/f140/src/design.json"
 
 # The design file names the fixed sources that make fix-src writes, with

@@ -2,7 +2,7 @@
 # icf_m8.toml  -  sign-off configuration of the eight-macro derivative
 # ===========================================================================
 
-include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml"]
+include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
 design  = "build/m8/src/design.json"
 
 # The design file names the copy of the fixed sources with the eight-macro

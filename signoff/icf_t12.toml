@@ -2,7 +2,7 @@
 # icf_t12.toml  -  sign-off configuration of the 12-tap derivative
 # ===========================================================================
 
-include = ["signoff/icf_t12.limits.toml", "signoff/icf_t12.feeds.toml", "signoff/icf.common.toml"]
+include = ["signoff/icf_t12.limits.toml", "signoff/icf_t12.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
 design  = "build/t12/src/design.json"
 
 # The design file is the copy of the fixed sources at 12 taps that make

@@ -84,8 +84,11 @@ module xprop_tb;
 
     // Outputs come from registers on the rising edge, so each is read at the
     // falling edge of its clock. The checks start one picosecond after the
-    // resets fall, because both are asserted asynchronously and the
-    // interface gives their effect while they are low.
+    // resets fall, because the interface gives their effect while they are
+    // low. Where the core reset clears the clk domain in step with clk, the
+    // other clk outputs are checked from CORE_SETTLE_NS after the fall, and
+    // in_ready and out_valid still from the fall.
+    `include "xprop_settle.svh"
     localparam int OUTPUTS = 9;
 
     string names [OUTPUTS] = '{"in_ready       ", "out_valid      ", "out_flag_sym   ",
@@ -94,6 +97,7 @@ module xprop_tb;
     int    unknown [OUTPUTS];
     real   first_unknown [OUTPUTS];
     real   check_from = RESET_AT + 0.001;
+    real   core_check_from = RESET_AT + CORE_SETTLE_NS;
     int    failures = 0;
     int    accepted = 0;
     int    delivered = 0;
@@ -102,8 +106,8 @@ module xprop_tb;
 
     logic [34:0] sent [$];
 
-    function automatic void note(int index, logic unknown_now);
-        if (!unknown_now || $realtime < check_from)
+    function automatic void note(int index, logic unknown_now, real from = check_from);
+        if (!unknown_now || $realtime < from)
             return;
         if (unknown[index] == 0)
             first_unknown[index] = $realtime;
@@ -113,14 +117,14 @@ module xprop_tb;
     always @(negedge clk) begin
         note(0, $isunknown(in_ready));
         note(1, $isunknown(out_valid));
-        note(2, $isunknown(out_flag_sym));
-        note(3, $isunknown(out_flag_pfx));
-        note(4, $isunknown(out_flag_probe));
-        note(6, $isunknown(scan_out[7:1]));
+        note(2, $isunknown(out_flag_sym), core_check_from);
+        note(3, $isunknown(out_flag_pfx), core_check_from);
+        note(4, $isunknown(out_flag_probe), core_check_from);
+        note(6, $isunknown(scan_out[7:1]), core_check_from);
         for (int chain = 1; chain < 8; chain++)
-            if ($realtime >= check_from && $isunknown(scan_out[chain]))
+            if ($realtime >= core_check_from && $isunknown(scan_out[chain]))
                 scan_unknown[chain] = 1'b1;
-        note(7, out_valid === 1'b1 && $isunknown(out_data));
+        note(7, out_valid === 1'b1 && $isunknown(out_data), core_check_from);
     end
 
     always @(negedge reg_clk) begin
