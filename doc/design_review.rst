@@ -625,6 +625,7 @@ lead; hold at the capture registers against a fast-corner access of
 2.66 ns; the outline, the fit of a probe column (607.8 um) and the corner
 macros in a core of about 1,202 um; the pin fields; power and IR drop.
 
+***********************
 8 Review of Release 1.6
 ***********************
 
@@ -726,6 +727,7 @@ drawn in ``icf_m8``), the queue hold's rules against the single-port
 record, the project's constraints keeping the helper, and the byte for
 byte rebuild as long as the patches apply.
 
+***********************
 9 Review of Release 1.7
 ***********************
 
@@ -827,3 +829,110 @@ were found, and the plan was corrected as listed in the following table.
      - The new flip-flops go into the nearest ``clk`` chain.
      - ``make scan-shift-a2``, which traces eight chains with the 40 new
        flip-flops in one ``clk`` chain, and shifts a pattern through all
+
+********************************
+10 Review of Revisions A3 and B3
+********************************
+
+The plan of revisions A3 and B3 (the core reset asserted through its
+synchronizer in step with ``clk``, with ``in_ready`` and ``out_valid``
+gated by ``rst_n`` at the ports, on the RTL of revision A2, laid out again
+in the base's outline) was reviewed once, by reading, against the
+requirements, the plan, the changed RTL, the datasheet and the constraints.
+Three medium faults and two minor ones were found, and the plan was
+corrected as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-49
+     - With the take blocked only by the synchronized reset, a write whose
+       request reaches the core just before ``rst_n`` falls is taken at the
+       second or third ``clk`` edge after the fall, acknowledged, and then
+       cleared by the reset. Its acknowledge can reach the host after the
+       release of a reset of the minimum length, and the value written is
+       lost, where the released designs make it wait and apply it after
+       the release.
+     - Medium
+     - The core's record that an access was taken also sees ``rst_n`` as it
+       arrives, so no access is acknowledged once ``rst_n`` has fallen. An
+       access taken between the fall and the clear has its effect cleared
+       and is taken again after the release. The take and the read data
+       still follow the synchronized reset, so the data of an acknowledged
+       read is whole (specification, section 18.2).
+     - The bench's ``core_reset`` run, ``rst_n`` at each cycle of a
+       transfer, which failed on the first version of the change (run R40)
+   * - DR-50
+     - ``reg_rst_n`` has the same kind of fault. The holding registers have
+       no reset and load on a start term that ``reg_rst_n`` clears at once.
+       If it falls inside the window of the edge that starts a write, the
+       holding registers can load part of the new access, and a short pulse
+       of the request register can reach the core's synchronizer, which
+       then writes a mixed address and data.
+     - Medium
+     - No fix in this change. Asserting the port reset in step with
+       ``reg_clk`` holds the request for two or three ``reg_clk`` edges
+       after the fall, so the acknowledge of the old transfer can return
+       after a reset of the minimum length of 100 ns and be taken for the
+       next access's. A mend needs a longer minimum length or another
+       handshake, and stays open.
+     - ``scripts/reset_crossing.py --reset reg_rst_n`` lists the 22 holding
+       registers and the request synchronizer's first stage (run R40)
+   * - DR-51
+     - The plan signed off the 117.5 MHz revision from A3's database with
+       no timing ECO round and no frozen table, as the requirements ask of
+       every revision B.
+     - Medium
+     - Revision B3 is round 1 of the timing ECO rounds on A3's routed
+       database, with a frozen table that starts from A3's routed DEF. The
+       round changes nothing, since no path fails at 8.511 ns, and the
+       command's frozen check cannot compare a layout with an equal copy of
+       itself, as for revision B. That check and its goal stand as open
+       rows marked ``tool:``, and the byte comparison of the DEFs and the
+       grid check stand in.
+     - ``make a3-revb``, ``make a3-check-revb-unchanged`` and ``make
+       a3-check-supply-frozen`` (run R40)
+   * - Minor
+     - The datasheet said that every output comes from a register, and the
+       crossing entry of the core reset described an asynchronous clear of
+       both synchronizer stages.
+     - Low
+     - Datasheet sections 2.1 and 3.1 name the gate on ``in_ready`` and
+       ``out_valid``. A3 and B3 have their own crossing entries: ``rst_n``
+       into a two-stage synchronizer, and ``rst_n`` into the record of a
+       take, with its reason. The integration notes give the paths from
+       ``rst_n`` to the two ports.
+     - The crossings check of A3 and B3 at sign-off
+   * - Minor
+     - The plan's argument rested on the timer, which does not time paths
+       through the clear pins, said that the second stage has a whole
+       period to settle where it is the first, and needs ``scan_mode`` held
+       at 0 in the netlist check.
+     - Low
+     - The argument is that ``core_rst_n`` changes only just after a
+       ``clk`` edge, from the second stage's output, so every register
+       cleared by it, and all logic of those registers, changes only after
+       an edge. The first stage has a whole period to settle. The check
+       holds ``scan_mode`` and ``scan_en`` at 0. The SRAM contents are
+       written before they are read after every core reset.
+     - ``make a3-reset-crossing``, which passes with ``u_reg_port.taken``
+       listed, and ``make reset-crossing-negative`` on the base's netlist
+
+The review also found sound: the registers that survive the core reset
+(``taken``, ``core_rdata`` and the request synchronizer) depend only on
+logic that changes just after an edge, apart from ``taken``'s view of
+``rst_n``; release timing is unchanged, so a waiting request is taken at the
+third ``clk`` edge and the first sample is accepted at the fourth; the
+minimum lengths of 100 ns, four ``reg_clk`` and eleven ``clk`` periods;
+the gate on the two ports, with no glitch at the fall, low outputs at
+power-up, and about 5.4 ns of budget for one gate; samples taken inside the
+core while the port shows ``in_ready`` low are cleared and offered again;
+the two stages without clear settle within two edges at power-up with the
+clocks running; clock gates and SRAMs; scan; the 117.5 MHz figures; and the
+outline, which holds the readback's cells within the band of the base's.

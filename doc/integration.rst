@@ -164,6 +164,14 @@ PAREDES-ICF Interface Datasheet (section 7). At power-up both resets must be
 asserted together with both clocks running. ``scan_mode`` and ``scan_en`` must
 be held at 0 in functional operation.
 
+In revisions A3 and B3 ``rst_n`` is also asserted through its synchronizer,
+so the ``clk`` domain clears at the second or third ``clk`` edge after the
+fall, and ``clk`` must run while ``rst_n`` falls. ``rst_n`` reaches
+``in_ready`` and ``out_valid`` through one AND gate each, so that both fall
+with it. The Liberty views carry these two arcs, and the SDC bounds them,
+with every other path from ``rst_n``, by a maximum delay of one ``clk``
+period. The top's path to ``rst_n`` should stay short against that bound.
+
 Each instance has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``).
 Chain 0 is clocked by ``reg_clk`` and chains 1 to 7 by ``clk``, so the top's
 scan controller must shift both clock ports together.
@@ -358,16 +366,25 @@ under each instance's path.
 ***********
 
 Two clock revisions of the block ship. Revision B raises the core clock for
-the next stepping's clock plan, which awaits the customer's approval. From
-release 1.2, each ships with the error counter fix made in metal only, as
-revisions A1 and B1, on the base layers of revisions A and B. The
-revisions and their views, with those of the derivatives ``icf_t12``
-(section 8) and ``icf_m8`` (section 10), are listed in the following
-table.
+the next stepping's clock plan, which awaits the customer's approval.
+Revisions A3 and B3 are the ones to integrate. They hold the error counter
+fix, the weight readback and the core reset asserted in step with ``clk``
+(PAREDES-ICF Block Specification, section 18), laid out in the base's
+outline, pins and grid, so the top's floorplan serves them as it served
+revisions A to B2. The earlier revisions carry the fault of a read taken
+as ``rst_n`` falls (PAREDES-ICF Interface Datasheet, section 7.1). Their
+views are made at the commit that the README names, and are listed here
+for the tops that use them. The revisions and their views, with those of
+the derivatives ``icf_t12`` (section 8) and ``icf_m8`` (section 10), are
+listed in the following table.
 
 =========== ============== ================================ =========================== ==========================
 Revision    ``clk``        Origin                           Views                       Made from
 =========== ============== ================================ =========================== ==========================
+A3          113 MHz        The routed database of A2's RTL  ``build/views/a3/``         ``build/a3/flow/final/``
+            (8.850 ns)     with the in-step core reset
+B3          117.5 MHz      Timing ECO rounds on the routed  ``build/views/b3/``         ``build/a3/revb/final/``
+            (8.511 ns)     A3 database
 A           113 MHz        The signed-off routed database,  ``build/views/reva/``       ``build/flow/final/``
             (8.850 ns)     base layers of A1
 B           117.5 MHz      Timing ECO rounds on the routed  ``build/views/revb/``       ``build/revb/final/``
@@ -389,8 +406,8 @@ The RTL, function, floorplan, macros, pins, power grid and clock tree
 structure are the same in revisions A and B, so the outline, pins and supply
 straps of the LEF are identical and the top's floorplan serves both. The GDS,
 netlists, SPEF and Liberty views differ in the cells that the ECO rounds
-resized, added or moved. A top built for 117.5 MHz must use the revision B
-or B1 views, all from one folder. The ECO scripts and the record of each
+resized, added or moved. A top built for 117.5 MHz must use the revision B3
+views (B or B1 for the earlier revisions), all from one folder. The ECO scripts and the record of each
 round (WNS, TNS and instances touched) are delivered with revision B.
 
 **********

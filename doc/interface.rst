@@ -33,7 +33,9 @@ Symbols below use N for ``TAPS`` and L for the sample latency.
 
 The ports are listed in the following table. Every input is sampled on the
 rising edge of its clock, and every output comes from a register clocked by
-the rising edge of its clock.
+the rising edge of its clock. In revisions A3 and B3, ``in_ready`` and
+``out_valid`` also pass through a gate that holds them low while ``rst_n`` is
+low (section 7.1).
 
 =================== ===== ======= ======== =============================================
 Port                Dir   Width   Clock    Function
@@ -169,7 +171,8 @@ and the test ports east of it.
 --------------
 
 A sample is accepted at a rising edge of ``clk`` at which ``in_valid`` and
-``in_ready`` are both high. ``in_ready`` comes from a register. After an
+``in_ready`` are both high. ``in_ready`` comes from a register, gated by
+``rst_n`` in revisions A3 and B3. After an
 acceptance it stays low for at least three unstalled cycles, so that samples
 are accepted at most once every four unstalled cycles. ``in_ready`` is high at
 an edge when at least three unstalled cycles closed after the last acceptance
@@ -606,8 +609,26 @@ The minimum length of ``rst_n`` is 100 ns, four ``reg_clk`` periods and eleven
 ``rst_n`` is low is taken within three ``clk`` edges of the release.
 
 A request that ``reg_clk`` first samples at the release edge of ``rst_n``,
-or later, is acknowledged within six ``reg_clk`` cycles of that edge. The first sample is accepted from the fourth ``clk`` edge after
-``rst_n`` rises.
+or later, is acknowledged within six ``reg_clk`` cycles of that edge. The
+first sample is accepted from the fourth ``clk`` edge after ``rst_n`` rises.
+
+In revisions A3 and B3 the synchronizer has no asynchronous clear, and
+``rst_n`` passes through its two stages as it falls as well as when it
+rises. The ``clk`` domain is therefore cleared just after the second ``clk``
+edge after ``rst_n`` falls, or the third where ``rst_n`` falls at an edge,
+and no register of the block changes inside a ``clk`` cycle. ``in_ready``
+and ``out_valid`` are held low by ``rst_n`` itself from the moment it falls,
+and the other outputs of the ``clk`` domain keep their values until the
+clear. The core's record that an access was taken sees ``rst_n`` as it
+arrives, so an access that the core takes after ``rst_n`` has fallen is not
+acknowledged. Its effect is cleared with the domain, and it is taken again
+after the release. Every outcome and time above holds as stated.
+
+In the other designs a read that the core takes at the ``clk`` edge at which
+``rst_n`` falls, within the set-up and hold window of that edge, can be
+acknowledged with a value whose bits come partly from the register and
+partly from its reset value or from the previous access. The window is about
+0.1 ns of each ``clk`` cycle in which a read is taken.
 
 7.2 Register port reset ``reg_rst_n``
 -------------------------------------
@@ -658,7 +679,10 @@ New window while a window waits                The waiting window is dropped at 
                                                window's first write.
 Frame boundary while the shadow set is written The copy waits for the last tap.
 Register access in a cycle of ``rst_n``        Taken before the reset falls: completes whole.
-                                               Otherwise waits for the release.
+                                               Otherwise waits for the release. In designs
+                                               other than A3 and B3, a read taken at the edge
+                                               at which ``rst_n`` falls can return a mix of
+                                               two values (section 7.1).
 Register access in a cycle of ``reg_rst_n``    Completes whole in the core or never reaches it.
 Counter read while it increments               Returns the value before the increment. In
                                                revisions A1 and B1 an error counter then holds

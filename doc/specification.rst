@@ -1909,6 +1909,7 @@ release 1.5. It adds constraints that a chip's timer reads without the
 sign-off helper, widens the testbench so that every SRAM macro instance is
 written and read, and records what was run for each mutant survivor.
 
+=====================================
 16.1 Constraints for the Chip's Timer
 =====================================
 
@@ -2078,6 +2079,7 @@ nets are routed. The database is signed off at 8.850 ns as A2 and at
 8.511 ns as B2. The RTL, netlists and layouts of every earlier design stay
 as they are.
 
+==========================
 17.1 Sources and Synthesis
 ==========================
 
@@ -2092,16 +2094,16 @@ and the 28-bit snapshot and chooses the 16 bits that a read returns.
 The new registers are listed in the following table. All are reset by
 ``rst_n`` and clocked every cycle by ``clk``.
 
-========================== ==== ===================================================
-Register                   Bits Function
-========================== ==== ===================================================
-``u_predictor.commit_count`` 8  Copies of the shadow set to the active set
-``u_regs.tap_sel``         4    Index of the tap read
-``u_regs.snap_im``         18   Imaginary part of the weight, loaded by a
-                                ``WEIGHT_I`` read
-``u_regs.snap_re_low``     2    Bits 1:0 of the real part
-``u_regs.snap_count``      8    Commit count of the loaded weight
-========================== ==== ===================================================
+============================ ==== =================================================
+Register                     Bits Function
+============================ ==== =================================================
+``u_predictor.commit_count`` 8    Copies of the shadow set to the active set
+``u_regs.tap_sel``           4    Index of the tap read
+``u_regs.snap_im``           18   Imaginary part of the weight, loaded by a
+                                  ``WEIGHT_I`` read
+``u_regs.snap_re_low``       2    Bits 1:0 of the real part
+``u_regs.snap_count``        8    Commit count of the loaded weight
+============================ ==== =================================================
 
 A2 is synthesized with the base's script and settings, except that these
 registers are kept out of clock-gate inference by name (``make a2-synth``).
@@ -2112,6 +2114,7 @@ change of register, and 44,021 cells against 43,687. The netlist is proved
 equal to A2's RTL (``make a2-equiv-synth``) and is ``files.synth`` of both
 A2 and B2.
 
+==============
 17.2 The Patch
 ==============
 
@@ -2154,6 +2157,7 @@ A1 nets reused                         422
 Reuses refuted on the second patterns  0
 ====================================== =====================================
 
+=============================
 17.3 Placement and Pin Access
 =============================
 
@@ -2171,6 +2175,7 @@ on clock wiring elsewhere is legalized again with its site blocked. Signal
 nets of A1 whose Metal2 or Metal1 vias lie over a new pin are ripped up and
 routed again as changed nets, and each is listed (section 17.5).
 
+===========================
 17.4 Clock, Scan and Repair
 ===========================
 
@@ -2199,6 +2204,7 @@ Commit count, worst setup                +0.578 ns      +1.255 ns
 New flip-flops, worst hold, fast corner  --             +0.103 ns
 ======================================== ============== ==============
 
+==========
 17.5 Route
 ==========
 
@@ -2217,6 +2223,7 @@ two parent nets of the new leaf buffers and two kept leaves with new sinks.
 It left no router violation, no wiring fault and no antenna violation, and
 51,367 other nets kept their wiring.
 
+=============
 17.6 Sign-off
 =============
 
@@ -2256,3 +2263,146 @@ Workload power                   28.70 mW (goal 35.0 mW)   29.85 mW (goal 36.4 m
 Cells added and removed          699 (goal 1,049)          the same database
 Routed standard-cell area        860,603 um2, 53.3%        the same database
 ================================ ========================= =========================
+
+*******************************************************
+18 Revisions A3 and B3, the Core Reset in Step with clk
+*******************************************************
+
+In every earlier design the core reset synchronizer clears the whole ``clk``
+domain as ``rst_n`` falls, in the middle of a cycle. The register port has
+two ``clk`` registers without reset, the record that an access was taken
+and the read data register, which must survive the reset so that a
+transfer taken before it completes whole. Where ``rst_n`` falls inside the
+set-up and hold window of the edge that closes a read's take cycle, the
+record can settle at 1 while each bit of the read data keeps the previous
+access's data, loads the register or loads its reset value, and the host
+is acknowledged with a value that no register held. Revisions A3 and B3
+remove the fault. Their sources are those of revisions A2 and B2 with the
+patch ``a3/icf_a3.patch`` (``make a3-src``), and they are laid out again in
+the base's outline. Every earlier design keeps its RTL and layout, and its
+fault, which the datasheet states (section 7.1).
+
+============================
+18.1 Core Reset Synchronizer
+============================
+
+The core reset synchronizer of A3 (``icf_reset_step``) has the same two
+stages and scan bypass as the others, with no asynchronous clear. ``rst_n``
+is sampled by the first stage as it falls and as it rises, and the second
+stage drives the clear of every register of the ``clk`` domain. The domain
+is therefore cleared just after the second ``clk`` edge after ``rst_n``
+falls, or the third where the first stage settles at 1, and released at the
+second edge after it rises, as before. Every register of the domain, and all
+logic that they drive, changes only just after a ``clk`` edge. The first
+stage has a whole ``clk`` period to settle. The port reset ``reg_rst_n``
+keeps its synchronizer with an asynchronous clear.
+
+The domain now needs ``clk`` running while ``rst_n`` falls, which the
+datasheet already requires. Because the domain clears two or three edges
+late, ``in_ready`` and ``out_valid`` are ANDed with ``rst_n`` at the ports,
+so that both are low from the moment it falls. Inside the block the signals
+before the gates are used. A sample that the ingress takes in those edges
+while the port shows ``in_ready`` low is cleared with the domain, and the
+source offers it again.
+
+==================
+18.2 Register Port
+==================
+
+The take, its effects and the read data follow ``core_rst_n``, which now
+falls in step with ``clk``, so the data that a take loads is always whole.
+A take would then be possible up to the third edge after ``rst_n`` falls,
+and its acknowledge could reach the host after the release of a reset of
+the minimum length with the value written already cleared (review finding
+DR-49). The record of the take, ``u_reg_port.taken``, therefore also sees
+``rst_n`` as it arrives:
+
+``taken <= req_sync & (taken | (core_rst_n & rst_n))``
+
+No access is acknowledged once ``rst_n`` has fallen. An access taken
+between the fall and the clear has its effect cleared with the domain and is
+taken again after the release, so every outcome and time of datasheet
+sections 5.1, 7 and 8 holds as stated. Where ``rst_n`` falls inside the
+window of the edge that closes a take cycle, ``taken`` settles at 0 or 1,
+and the read data, loaded at that edge from registers that have not moved,
+is whole in both cases. ``taken`` is the one register outside the domain
+that sees ``rst_n`` as it arrives, and the only effect of a late settling is
+on the read data's enable one period later, as for any synchronizer stage.
+
+==============================
+18.3 Constraints and Crossings
+==============================
+
+``rst_n`` keeps its input delay of 0 to the core edge, a maximum delay of one
+``clk`` period and no hold check. Its paths now end at the first stage's D
+pin, at ``taken``'s D pin and, through one AND gate each, at ``in_ready`` and
+``out_valid``. The crossing entries of A3 and B3
+(``signoff/icf_a3.core_reset.toml``) name ``rst_n`` into a two-stage
+synchronizer, and ``rst_n`` into ``taken`` with its reason, which sign-off
+takes without verifying.
+
+``scripts/reset_crossing.py`` reads a synthesized netlist with ``scan_mode``
+and ``scan_en`` held at 0 and lists every register outside the domain of
+``rst_n`` whose data inputs depend on logic that the asynchronous assertion
+of ``rst_n`` changes. The first stage of a synchronizer whose D is the port
+is allowed, and a register named on the command line is listed apart. On
+the base's netlist it reports 1,102 registers: ``taken``, the 16 read data
+bits, 481 SRAM wrapper input registers and 603 clock gates (``make
+reset-crossing-negative``). On A3's it reports none, with ``taken`` listed
+(``make a3-reset-crossing``). With ``--reset reg_rst_n`` it lists the 22
+holding registers and the request synchronizer's first stage of every
+design, which stay open (review finding DR-50).
+
+===========
+18.4 Layout
+===========
+
+A3 is synthesized with the base's script and settings, so the readback's
+registers go behind inferred clock gates like any other enable register.
+The layout takes the base's flow and settings in the base's die of
+2,540.16 x 1,270.08 um (``FIXED_DIE_HEIGHT``), so the same scripts give the
+base's core, macro places, channels, pins, pin order and grid (``make
+a3-check-same-place``), with Metal2 kept clear over every open spare output
+as in the derivatives. It is closed at 8.850 ns with setup repair toward
+8.511 ns. Revision B3 is round 1 of the timing ECO rounds on A3's routed
+database, with the base's round script and caps of 2% and 5% of A3's
+53,473 standard cells without fill and diodes (1,069 and 2,673). Nothing
+fails at 8.511 ns, so the round changes no cell and B3's database equals
+A3's.
+
+The figures of run R40 are listed in the following table.
+
+================================ ===========================================
+Figure                           Run R40
+================================ ===========================================
+Synthesized cells                44,012 and 10 macros, of them 5,915
+                                 registers and 602 clock gates
+Routed cells                     53,545, 864,170 um2
+Setup WNS at the slow corner     +1.140 ns at 8.850 ns, +0.801 ns at
+                                 8.511 ns (placed and routed estimate)
+Hold WNS at the fast corner      +0.109 ns
+Round 1 at 8.511 ns, extracted   +0.678 ns setup, +0.068 ns hold, 0 cells
+================================ ===========================================
+
+========================
+18.5 Sign-off and Checks
+========================
+
+``signoff/icf_a3.toml`` signs off A3 at 8.850 ns, and
+``signoff/icf_b3.toml`` signs off B3 at 8.511 ns with the frozen table of a
+timing ECO round, whose start is A3's routed DEF. Both include the locked
+limits of ``icf`` and the power goals of revisions A and B. The command's
+frozen check cannot compare a layout with an equal copy of itself, so, as
+for revision B, that check and its goal stand as open rows, and the byte
+comparison of the DEFs (``make a3-check-revb-unchanged``) and the grid check
+(``make a3-check-supply-frozen``) stand in.
+
+The bench runs on A3's sources in CI with coverage and mutants. Its
+``core_reset`` run puts ``rst_n`` at each cycle of a transfer, and failed on
+a first version of the change whose record of a take followed only the
+synchronized reset (run R40). The four-state reset check of A3 takes the
+outputs of the ``clk`` domain other than ``in_ready`` and ``out_valid`` as
+known from three ``clk`` periods after ``rst_n`` falls, and the two
+handshake outputs from the fall. With the check from the fall it reports
+the output flags and the scan outputs unknown at one edge after power-up,
+as it must.
