@@ -2395,7 +2395,10 @@ limits of ``icf`` and the power goals of revisions A and B. The command's
 frozen check cannot compare a layout with an equal copy of itself, so, as
 for revision B, that check and its goal stand as open rows, and the byte
 comparison of the DEFs (``make a3-check-revb-unchanged``) and the grid check
-(``make a3-check-supply-frozen``) stand in.
+(``make a3-check-supply-frozen``) stand in. Run R40c ends with SIGNOFF PASS
+for A3, with setup +1.121 ns, hold +0.079 ns and 28.77 mW, and run R40d
+with SIGNOFF OPEN for B3 on those two rows alone, with setup +0.782 ns at
+8.511 ns and 29.92 mW. DRC and LVS pass on the one GDS in both.
 
 The bench runs on A3's sources in CI with coverage and mutants. Its
 ``core_reset`` run puts ``rst_n`` at each cycle of a transfer, and failed on

@@ -80,6 +80,10 @@ R38a  13b19c3      8    ECO trial    --       --       +1.267 p, 0     +0.103 p 
 R38b  13b19c3      8    ECO routed   --       --       --              --       0        0     --         r38
 R39a  0993f00      8    sign-off A2  +1.310   0        --              +0.069   0        0     860,603    r39
 R39b  0993f00      8    sign-off B2  +0.971 B 0        +0.971, 0       +0.069   0        --    860,603    r39
+R40a  (e8e8b25)    8    routed A3 v1 +1.409   0        +1.070, 0       +0.117   0        --    864,046    r40
+R40b  (e8e8b25)    8    routed A3    +1.140   0        +0.801, 0       +0.109   0        --    864,170    r40
+R40c  (e8e8b25)    8    sign-off A3  +1.121   0        --              +0.079   0        0     864,170    r40
+R40d  5a1cc06      8    sign-off B3  +0.782 B 0        +0.782, 0       +0.079   0        0     864,170    r40
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -123,7 +127,11 @@ is the derivative's sign-off, at 8.850 ns in R32a and at 8.511 ns in R32b
 (marked B), from one database. R38a's figures (p) are the placed trial's
 at 8.511 ns with placement parasitics, for the patch's endpoints alone, and
 R38b counts the router's violations of the route of new and changed nets.
-R39a's run passes DRC, which R39b did not run on the same GDS.
+R39a's run passes DRC, which R39b did not run on the same GDS. R40a is
+the first version of revision A3, whose take record followed the
+synchronized reset alone and failed the bench, and R40b the second; their
+figures are the flow's. R40d is B3, round 1 on R40b's database, at
+8.511 ns (marked B).
 
 2 Records
 =========
@@ -176,6 +184,7 @@ Record                                   Subject
 ``r38_a2_eco.rst``                       Revision A2's functional ECO on A1's database: patch,
                                          placed trial, route, masks and the trials before it
 ``r39_a2_b2_signoff.rst``                Sign-off runs of revisions A2 and B2
+``r40_a3_reset.rst``                     Revisions A3 and B3, the core reset in step
 ``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
                                          written by
                                          ``signoff run --record``

@@ -58,6 +58,25 @@ icf_a2,synth_cells,44011
 icf_a2,timed_endpoints,36032
 icf_a2,update_cycles_at_12_taps,429.75
 icf_a2,wire_length_um,3.07071e+06
+icf_a3,bench_accept_cycles,4
+icf_a3,bench_latency_cycles,6
+icf_a3,bench_taps,8
+icf_a3,bench_update_cycles,191
+icf_a3,cell_area_um2,864170
+icf_a3,core_area_um2,3.13986e+06
+icf_a3,die_area_um2,3.22621e+06
+icf_a3,excepted_endpoints,618
+icf_a3,exceptions,24
+icf_a3,hold_slack_ns,0.078639
+icf_a3,latency_spread_cycles,0
+icf_a3,max_delays_ns,33.85
+icf_a3,period_ns,8.85
+icf_a3,power_mw,28.7728
+icf_a3,setup_slack_ns,1.12149
+icf_a3,synth_cells,44012
+icf_a3,timed_endpoints,36029
+icf_a3,update_cycles_at_12_taps,429.75
+icf_a3,wire_length_um,3.00292e+06
 icf_b1,bench_accept_cycles,4
 icf_b1,bench_latency_cycles,6
 icf_b1,bench_taps,8
@@ -99,6 +118,25 @@ icf_b2,synth_cells,44011
 icf_b2,timed_endpoints,36032
 icf_b2,update_cycles_at_12_taps,429.75
 icf_b2,wire_length_um,3.07071e+06
+icf_b3,bench_accept_cycles,4
+icf_b3,bench_latency_cycles,6
+icf_b3,bench_taps,8
+icf_b3,bench_update_cycles,191
+icf_b3,cell_area_um2,864170
+icf_b3,core_area_um2,3.13986e+06
+icf_b3,die_area_um2,3.22621e+06
+icf_b3,excepted_endpoints,618
+icf_b3,exceptions,24
+icf_b3,hold_slack_ns,0.078639
+icf_b3,latency_spread_cycles,0
+icf_b3,max_delays_ns,42.361
+icf_b3,period_ns,8.511
+icf_b3,power_mw,29.9186
+icf_b3,setup_slack_ns,0.782491
+icf_b3,synth_cells,44012
+icf_b3,timed_endpoints,36029
+icf_b3,update_cycles_at_12_taps,429.75
+icf_b3,wire_length_um,3.00292e+06
 icf_f140,bench_accept_cycles,4
 icf_f140,bench_latency_cycles,6
 icf_f140,bench_taps,8
