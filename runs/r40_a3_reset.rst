@@ -152,10 +152,11 @@ record of their arguments is ``r36_mutant_survivors.rst``.
 5 CI
 ====
 
-``.ci/run`` on a clean clone of commit e8e8b25 with an empty home folder
-passed in 23 minutes 4 seconds, while R40c's DRC ran beside it. It now
-runs the bench, coverage and mutants of A3 in place of those of the base,
-the fixed sources and A2.
+``.ci/run`` on a clean clone with an empty home folder passed in 23
+minutes 4 seconds on commit e8e8b25, while R40c's DRC ran beside it, and in
+20 minutes 48 seconds on commit 71e6f6f with nothing else running, against
+the aim of 20 minutes. It now runs the bench, coverage and mutants of A3
+in place of those of the base, the fixed sources and A2.
 
 6 Not Checked
 =============
