@@ -20,6 +20,14 @@ is reported when one of its data-side inputs, every input but its clock and
 its clear and preset, is asynchronous. A flip-flop whose D is the reset port
 through buffers only is the first stage of a synchronizer and is allowed.
 
+A combinational net near the port whose cell also has inputs that the
+assertion leaves still can be masked, as in a scan bypass multiplexer built
+with its consensus term. Such a net is taken as still when a three-valued
+evaluation of its fan-in, a few cells deep, with every asynchronous net
+unknown and every other input at each of its values, never makes it
+unknown. The evaluation is gate by gate, so a net that the assertion can
+glitch stays asynchronous. The nets so found are counted in the report.
+
 Exit status: 0 none reported, 1 some reported, 2 the check could not run.
 """
 
@@ -30,6 +38,8 @@ import re
 import sys
 
 DEFAULT_CONSTANTS = ("scan_mode=0", "scan_en=0")
+MASK_DEPTH = 4
+MASK_FREE_INPUTS = 10
 KINDS = ("flip-flop", "latch", "clock gate", "state table", "macro")
 MAX_FUNCTION_INPUTS = 12
 
@@ -147,6 +157,28 @@ class Function:
         rows = self.rows(constants)
         ones = self.table & rows
         return 0 if not ones else 1 if ones == rows else None
+
+    def value(self, levels):
+        """The output for input levels 0, 1 or None (unknown): 0 or 1 where
+        every completion of the unknown inputs agrees, else None. A
+        variable that is no input is unknown."""
+        row, unknown = 0, []
+        for bit, name in enumerate(self.names):
+            level = levels.get(name)
+            if level is None:
+                unknown.append(bit)
+            elif level:
+                row |= 1 << bit
+        seen = set()
+        for choice in range(1 << len(unknown)):
+            full = row
+            for index, bit in enumerate(unknown):
+                if choice >> index & 1:
+                    full |= 1 << bit
+            seen.add(self.table >> full & 1)
+            if len(seen) > 1:
+                return None
+        return seen.pop()
 
     def depends(self, constants, pin):
         bit = self.position.get(pin)
@@ -789,35 +821,111 @@ def check(design, cells, reset, constants, listed_names=()):
 
     # Asynchronous nets. Each starts at the port or at an output of a
     # register that the port clears, or has as causes the asynchronous
-    # inputs that its driver depends on.
+    # inputs that its driver depends on. Masked nets are left out.
     start = design.find(reset)
     if start in value:
         raise InputError("the reset port %s is tied to %d" % (reset, value[start]))
-    origin = {start: "port " + reset}
-    causes = collections.defaultdict(list)
-    asynchronous = {start}
-    queue = collections.deque([start])
-    while queue:
-        net = queue.popleft()
-        for index, pin in loads[net]:
-            name, cell, pins = instances[index][0], cells[instances[index][1]], instances[index][2]
-            if cell.kind == "macro":
-                continue
-            cleared = pin in cell.asyncs
-            fixed = None if cleared else held(index)
+
+    def propagate(masked):
+        origin = {start: "port " + reset}
+        causes = collections.defaultdict(list)
+        asynchronous = {start}
+        queue = collections.deque([start])
+        while queue:
+            net = queue.popleft()
+            for index, pin in loads[net]:
+                name, cell, pins = instances[index][0], cells[instances[index][1]], instances[index][2]
+                if cell.kind == "macro":
+                    continue
+                cleared = pin in cell.asyncs
+                fixed = None if cleared else held(index)
+                for output in cell.outputs:
+                    target = pins.get(output)
+                    if target is None or target in value or target in masked:
+                        continue
+                    if cleared:
+                        origin.setdefault(target, name)
+                    elif cell.depends(output, fixed, pin):
+                        causes[target].append(net)
+                    else:
+                        continue
+                    if target not in asynchronous:
+                        asynchronous.add(target)
+                        queue.append(target)
+        return origin, causes, asynchronous
+
+    # The driver of each combinational net
+    driver = {}
+    for index, (_, cell_name, pins) in enumerate(instances):
+        cell = cells[cell_name]
+        if cell.kind == "combinational":
             for output in cell.outputs:
-                target = pins.get(output)
-                if target is None or target in value:
+                if pins.get(output) is not None and output in cell.functions:
+                    driver[pins[output]] = (index, output)
+
+    def still(net, asynchronous):
+        """Whether the three-valued evaluation of the net's fan-in never
+        makes it unknown, with the asynchronous nets unknown and every other
+        leaf at each of its values."""
+        leaves, order, depth_of = [], [], {}
+
+        def visit(node, depth):
+            if node in depth_of or node in value:
+                return
+            depth_of[node] = depth
+            found = driver.get(node)
+            expand = found is not None and node != start and depth < MASK_DEPTH
+            if not expand:
+                if node not in asynchronous:
+                    leaves.append(node)
+                return
+            index, output = found
+            cell, pins = cells[instances[index][1]], instances[index][2]
+            if cell.functions[output][1] is not None:
+                if node not in asynchronous:
+                    leaves.append(node)
+                return
+            for pin in cell.inputs:
+                if pins.get(pin) is not None:
+                    visit(pins[pin], depth + 1)
+            order.append(node)
+
+        visit(net, 0)
+        if net not in order or len(leaves) > MASK_FREE_INPUTS:
+            return False
+        for choice in range(1 << len(leaves)):
+            level = dict(value)
+            level.update((leaf, choice >> bit & 1) for bit, leaf in enumerate(leaves))
+            for node in order:
+                index, output = driver[node]
+                cell, pins = cells[instances[index][1]], instances[index][2]
+                level[node] = cell.functions[output][0].value(
+                    {pin: level.get(pins[pin]) for pin in cell.inputs if pins.get(pin) is not None})
+            if level[net] is None:
+                return False
+        return True
+
+    # The port's combinational fan-out is refined until nothing changes.
+    # Each pass keeps every net that the one before found asynchronous as
+    # unknown, so no net is masked that the assertion can move.
+    masked = set()
+    while True:
+        origin, causes, asynchronous = propagate(masked)
+        near, queue = set(), collections.deque([start])
+        while queue:
+            for index, _ in loads[queue.popleft()]:
+                cell, pins = cells[instances[index][1]], instances[index][2]
+                if cell.kind != "combinational":
                     continue
-                if cleared:
-                    origin.setdefault(target, name)
-                elif cell.depends(output, fixed, pin):
-                    causes[target].append(net)
-                else:
-                    continue
-                if target not in asynchronous:
-                    asynchronous.add(target)
-                    queue.append(target)
+                for output in cell.outputs:
+                    target = pins.get(output)
+                    if target in asynchronous and target not in near:
+                        near.add(target)
+                        queue.append(target)
+        found = {net for net in near if still(net, asynchronous)}
+        if not found - masked:
+            break
+        masked |= found
 
     def nearest(net):
         """The register or port whose asynchrony reaches a net through the
@@ -850,7 +958,8 @@ def check(design, cells, reset, constants, listed_names=()):
 
     result = {"examined": collections.Counter(), "domain": collections.Counter(), "allowed": [], "reported": [],
               "listed": [],
-              "ties": ties, "constant nets": len(value) - 2, "asynchronous nets": len(asynchronous)}
+              "ties": ties, "constant nets": len(value) - 2, "asynchronous nets": len(asynchronous),
+              "masked": len(masked)}
     for name, cell_name, pins in sorted(instances, key=lambda instance: natural(instance[0])):
         cell = cells[cell_name]
         if cell.kind == "combinational":
@@ -896,6 +1005,7 @@ def report(arguments, design, result, constants):
              "netlist     %s, top %s, %s" % (arguments.netlist, arguments.top, plural(len(design.instances), "cell")),
              "liberty     %s" % ", ".join(os.path.basename(path) for path in arguments.liberty),
              "reset       %s, %s" % (reset, plural(result["asynchronous nets"], "asynchronous net")),
+             "masked      %s near the port that the assertion cannot move" % plural(result["masked"], "net"),
              "constants   %s; %s, %s on literals, %s in all"
              % (held or "no port", plural(result["ties"], "tie cell"), plural(design.literals, "pin"),
                 plural(result["constant nets"], "constant net")),
