@@ -252,18 +252,19 @@ signoff-run: final $(FLOW)/feeds.toml
 	$(SIGNOFF_RUN) signoff/$(SIGNOFF_CONFIG).toml -D flow=$(FLOW) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_CONFIG)
 
 signoff:
-	$(MAKE) -k regs-unit reg-port-unit reg-port-unit-fixed check-spare-access-negative \
+	$(MAKE) -k regs-unit reg-port-unit reg-port-unit-fixed reg-port-unit-resets reg-port-unit-a3 check-spare-access-negative \
 	    a3-all-signoff a3-reset-crossing reset-crossing-negative reset-crossing-test \
-	    t12-all-signoff f140-all-signoff m8-all-signoff m8-lockstep m8-queue-unit m8-queue-proof macro-use \
+	    t12-all-signoff t12-reset-crossing f140-all-signoff f140-reset-crossing m8-all-signoff m8-reset-crossing m8-lockstep m8-queue-unit m8-queue-proof macro-use \
 	    standalone-sessions views check-clocks check-standalone-sdc check-standalone-sdc-negative check-budget-pins
 
 ci: a3-signoff-ci regs-unit regs-unit-negative reg-port-unit reg-port-unit-fixed reg-port-unit-negative \
+    reg-port-unit-resets reg-port-unit-a3 reg-port-unit-resets-negative \
     flow a3-flow a3-equiv a3-early a3-scan-shift a3-xprop a3-reset-crossing scan-shift-negative xprop-negative \
     reset-crossing-negative reset-crossing-test check-floorplan-test check-supply-frozen-test check-revb-unchanged-test \
     check-clocks-test check-standalone-sdc-test check-same-place-test \
-    t12-signoff-ci t12-flow t12-equiv t12-early f140-signoff-ci f140-flow f140-equiv f140-early \
+    t12-signoff-ci t12-flow t12-equiv t12-early t12-reset-crossing f140-signoff-ci f140-flow f140-equiv f140-early f140-reset-crossing \
     m8-signoff-ci m8-lockstep m8-lockstep-negative m8-queue-unit m8-queue-unit-negative m8-queue-proof m8-queue-proof-negative \
-    m8-flow m8-equiv m8-early bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative
+    m8-flow m8-equiv m8-early m8-reset-crossing bench-trace-compare bench-trace-compare-negative macro-use macro-use-negative
 
 clean:
 	rm -rf $(foreach stage,synth synth_taps12 synth_taps16 floorplan scan pdn place stitch spares timing equiv equiv_synth equiv_routed early,$(FLOW)/$(stage)) \

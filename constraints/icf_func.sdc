@@ -108,10 +108,13 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[7] scan_out[6] scan
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# Both resets assert asynchronously and are released through a two-stage
-# synchronizer in their own domain, so only the assertion needs a bound. It
-# must reach the synchronizer within one period of the clock that it resets.
-# The core reset has no port budget and is timed from its pin.
+# Each reset pin is asynchronous, bounded to one period of the clock that
+# it resets, with no hold check. In the base's RTL a pin clears its domain as
+# it falls and is released through a two-stage synchronizer. Where both
+# resets are in step with their clocks, a pin reaches the synchronizer's
+# first stage, one register that samples it as it arrives and the gates of
+# its domain's handshake outputs. The core reset has no port budget and is
+# timed from its pin.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]

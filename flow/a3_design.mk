@@ -3,14 +3,13 @@
 # ===========================================================================
 
 # Included by the Makefile after flow/a2_design.mk. Revisions A3 and B3 are
-# the sources of revisions A2 and B2 with the core reset asserted in step
-# with clk, a patch on a copy of A2's sources. Their layout is built by the
-# same rules as the base's, in a make of its own with DERIVATIVE=a3, which
-# takes the settings of flow/a3.mk.
+# the sources of revisions A2 and B2 with both resets asserted in step with
+# their clocks, the patch of the resets on a copy of A2's sources. Their
+# layout is built by the same rules as the base's, in a make of its own with
+# DERIVATIVE=a3, which takes the settings of flow/a3.mk.
 
 A3       ?= build/a3
 A3_SRC    = $(A3)/src
-A3_PATCH  = a3/icf_a3.patch
 
 .PHONY: a3-src
 
@@ -21,13 +20,13 @@ a3-src: $(A3_SRC)/design.json
 # ---------------------------------------------------------------------------
 
 $(A3_SRC)/inputs.sha: FORCE | $(A2_SRC)/design.json
-	@$(STAMP) $@ $(A2_SRC)/design.json $(A2_SRC)/inputs.sha $(A3_PATCH) scripts/fix_design.py
+	@$(STAMP) $@ $(A2_SRC)/design.json $(A2_SRC)/inputs.sha $(RESETS_PATCH) scripts/fix_design.py
 
 $(A3_SRC)/design.json: $(A3_SRC)/inputs.sha
 	rm -rf $(A3_SRC)/tree
 	mkdir -p $(A3_SRC)/tree
 	cp -r $(A2_SRC)/tree/. $(A3_SRC)/tree/
-	patch -d $(A3_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(A3_PATCH)
+	patch -d $(A3_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(RESETS_PATCH)
 	python3 scripts/fix_design.py $(A3_SRC)/tree/design.json --prefix $(A3_SRC)/tree > $@
 
 # ---------------------------------------------------------------------------
@@ -38,16 +37,6 @@ ifeq ($(DERIVATIVE),a3)
 
 # The bench's checks read the copy of the sources.
 signoff-ci: a3-src
-
-# The record of a register access taken is the one register outside the
-# core reset's domain that sees rst_n as it arrives. It settles either way
-# where rst_n falls at the edge, and both outcomes are documented.
-RESET_CROSSING_LISTED = u_reg_port.taken
-
-# The clk domain is cleared at the second or third clk edge after rst_n
-# falls, so its outputs other than in_ready and out_valid are known from
-# three clk periods after the fall.
-XPROP_CORE_SETTLE_NS = 26.551
 
 # Revision B3, the rounds' database at 8.511 ns
 .PHONY: signoff-run-b check-same-place

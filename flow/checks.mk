@@ -80,16 +80,19 @@ scan-shift-negative:
 # Reset from an unknown state
 # ---------------------------------------------------------------------------
 
-# Time after the fall of rst_n from which the clk domain's outputs other
-# than in_ready and out_valid must be known
+# Times after the resets fall from which the outputs of the clk and reg_clk
+# domains that the pins do not gate must be known
 XPROP_CORE_SETTLE_NS ?= 0.001
+XPROP_PORT_SETTLE_NS ?= 0.001
+XPROP_SETTLE = 'localparam real CORE_SETTLE_NS = %s;\nlocalparam real PORT_SETTLE_NS = %s;\n' \
+               $(XPROP_CORE_SETTLE_NS) $(XPROP_PORT_SETTLE_NS)
 
 # $(call xprop,NETLIST,FOLDER)
 define xprop
 	$(call need_netlist,$(1))
 	rm -rf $(2)
 	mkdir -p $(2)
-	printf 'localparam real CORE_SETTLE_NS = %s;\n' $(XPROP_CORE_SETTLE_NS) > $(2)/xprop_settle.svh
+	printf $(XPROP_SETTLE) > $(2)/xprop_settle.svh
 	$(call simulate_netlist,$(2),xprop_tb,$(1),tests/xprop/xprop_tb.sv,$(2)/sim.log); \
 	    status=$$?; tail -16 $(2)/sim.log; cat $(2)/time.txt; \
 	    test $$status -eq 0 && grep -q '^xprop: PASS' $(2)/sim.log
@@ -110,7 +113,7 @@ xprop-negative:
 	$(call need_netlist,$(STITCHED_NETLIST))
 	rm -rf $(CHECKS)/xprop_negative
 	mkdir -p $(CHECKS)/xprop_negative
-	printf 'localparam real CORE_SETTLE_NS = %s;\n' $(XPROP_CORE_SETTLE_NS) > $(CHECKS)/xprop_negative/xprop_settle.svh
+	printf $(XPROP_SETTLE) > $(CHECKS)/xprop_negative/xprop_settle.svh
 	python3 scripts/sim_fault.py $(STITCHED_NETLIST) $(CHECKS)/xprop_negative/icf.v --fault reset-open \
 	    --instance '$(FAULT_RESET)'
 	$(call simulate_netlist,$(CHECKS)/xprop_negative,xprop_tb,$(CHECKS)/xprop_negative/icf.v,tests/xprop/xprop_tb.sv,$(CHECKS)/xprop_negative/sim.log) \
@@ -165,10 +168,15 @@ regs-unit-negative:
 REG_PORT_SEEDS      ?= 1 2 3
 REG_PORT_FIXED_TREE  = $(FIX_SRC)/tree
 REG_PORT_RTL         = icf_sync.v icf_reset_sync.v icf_reg_port.v icf_regs.v icf_clock_gate.v
+REG_PORT_STEP_RTL    = icf_sync.v icf_reset_step.v icf_reg_port.v icf_regs.v icf_clock_gate.v
 
-.PHONY: reg-port-unit reg-port-unit-fixed reg-port-unit-negative
+.PHONY: reg-port-unit reg-port-unit-fixed reg-port-unit-negative reg-port-unit-resets reg-port-unit-a3 \
+        reg-port-unit-resets-negative
 
-reg-port-unit reg-port-unit-fixed reg-port-unit-negative: SIM_SECONDS = 60
+reg-port-unit reg-port-unit-fixed reg-port-unit-negative reg-port-unit-resets reg-port-unit-a3 \
+reg-port-unit-resets-negative: SIM_SECONDS = 60
+
+reg-port-unit-resets reg-port-unit-a3 reg-port-unit-resets-negative: REG_PORT_RTL = $(REG_PORT_STEP_RTL)
 
 # One run a seed, in a folder of its own, and its verdict, exit status and
 # wall time are printed.
@@ -213,4 +221,45 @@ reg-port-unit-negative: fix-src
 	    else \
 	        echo "seed $$seed: the bench did not fail on the counters alone"; exit 1; \
 	    fi; \
+	done
+
+# The patch of the resets moves the bench's harness to resets in step. It
+# runs on the fixed sources with the patch, the port of the derivatives, and
+# on revision A3's, whose register block has the weight readback.
+reg-port-unit-resets: resets-src
+	$(call reg_port_unit,$(RESETS_SRC)/tree/rtl,$(RESETS_SRC)/tree/tests/reg_port,$(CHECKS)/reg_port_resets)
+	@$(call reg_port_passed,$(CHECKS)/reg_port_resets)
+
+reg-port-unit-a3: a3-src
+	$(call reg_port_unit,$(A3_SRC)/tree/rtl,$(A3_SRC)/tree/tests/reg_port,$(CHECKS)/reg_port_a3)
+	@$(call reg_port_passed,$(CHECKS)/reg_port_a3)
+
+# Two ports that break the resets' outcomes, each on a copy: a request
+# register that ignores reg_rst_n as it arrives, and a record of a take that
+# ignores rst_n. Every seed must fail on the check named beside each.
+REG_PORT_MUTANTS = "request_pin:request first sampled in port reset reached the core" \
+                   "take_pin:access taken after rst_n fell was acknowledged"
+REG_PORT_MUTANT_request_pin = s/(req_held | (start & port_pin_n))/(req_held | start)/
+REG_PORT_MUTANT_take_pin    = s/(taken | (core_rst_n & rst_pin_n))/(taken | core_rst_n)/
+
+reg-port-unit-resets-negative: resets-src
+	rm -rf $(CHECKS)/reg_port_mutants
+	mkdir -p $(CHECKS)/reg_port_mutants/request_pin/rtl $(CHECKS)/reg_port_mutants/take_pin/rtl
+	cp $(RESETS_SRC)/tree/rtl/*.v $(CHECKS)/reg_port_mutants/request_pin/rtl/
+	cp $(RESETS_SRC)/tree/rtl/*.v $(CHECKS)/reg_port_mutants/take_pin/rtl/
+	sed -i '$(REG_PORT_MUTANT_request_pin)' $(CHECKS)/reg_port_mutants/request_pin/rtl/icf_reg_port.v
+	sed -i '$(REG_PORT_MUTANT_take_pin)' $(CHECKS)/reg_port_mutants/take_pin/rtl/icf_reg_port.v
+	! cmp -s $(RESETS_SRC)/tree/rtl/icf_reg_port.v $(CHECKS)/reg_port_mutants/request_pin/rtl/icf_reg_port.v
+	! cmp -s $(RESETS_SRC)/tree/rtl/icf_reg_port.v $(CHECKS)/reg_port_mutants/take_pin/rtl/icf_reg_port.v
+	$(call reg_port_unit,$(CHECKS)/reg_port_mutants/request_pin/rtl,$(RESETS_SRC)/tree/tests/reg_port,$(CHECKS)/reg_port_mutants/request_pin/run)
+	$(call reg_port_unit,$(CHECKS)/reg_port_mutants/take_pin/rtl,$(RESETS_SRC)/tree/tests/reg_port,$(CHECKS)/reg_port_mutants/take_pin/run)
+	@for pair in $(REG_PORT_MUTANTS); do \
+	    mutant=$${pair%%:*}; check=$${pair#*:}; \
+	    for seed in $(REG_PORT_SEEDS); do \
+	        log=$(CHECKS)/reg_port_mutants/$$mutant/run/seed$$seed/sim.log; \
+	        if grep -q '^BENCH FAIL errors=' $$log && grep -q "^ERROR [0-9]*: $$check" $$log; then \
+	            echo "$$mutant seed $$seed: failed on '$$check' as it must"; \
+	        else \
+	            echo "$$mutant seed $$seed: the bench did not fail on '$$check'"; exit 1; fi; \
+	    done; \
 	done

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # Included by the Makefile after flow/fix.mk. The derivative is the fixed
-# RTL of revisions A1 and B1 at 12 taps. Its layout is built by the same
+# RTL of revisions A1 and B1 at 12 taps, with the patch of the resets. Its layout is built by the same
 # rules as the base's, in a make of its own with DERIVATIVE=t12, which
 # takes the settings of flow/t12.mk.
 
@@ -19,9 +19,9 @@ t12-src: $(T12_SRC)/design.json
 # ---------------------------------------------------------------------------
 
 # A copy of the fixed sources whose top defaults to 12 taps, since the
-# bench may not override a parameter. Only the default of icf.v changes.
+# bench may not override a parameter.
 $(T12_SRC)/inputs.sha: FORCE | $(FIX_SRC)/design.json
-	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha scripts/fix_design.py -- taps=12
+	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha $(RESETS_PATCH) scripts/fix_design.py -- taps=12
 
 $(T12_SRC)/design.json: $(T12_SRC)/inputs.sha
 	rm -rf $(T12_SRC)/tree
@@ -29,6 +29,7 @@ $(T12_SRC)/design.json: $(T12_SRC)/inputs.sha
 	cp -r $(FIX_SRC)/tree/. $(T12_SRC)/tree/
 	sed -i 's/^    parameter TAPS = 8$$/    parameter TAPS = 12/' $(T12_SRC)/tree/rtl/icf.v
 	grep -q '^    parameter TAPS = 12$$' $(T12_SRC)/tree/rtl/icf.v
+	patch -d $(T12_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(RESETS_PATCH)
 	python3 scripts/fix_design.py $(T12_SRC)/tree/design.json --prefix $(T12_SRC)/tree > $@
 
 # ---------------------------------------------------------------------------

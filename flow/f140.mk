@@ -56,8 +56,13 @@ export FIXED_DIE_HEIGHT = 1270.08
 # at the slow corner was 0.553 ns in the placed trial; lifted two levels
 # 0.752 ns with the capture registers 0.039 ns later than before, three
 # levels 0.752 ns with them 0.049 ns earlier.
-export SRAM_GATE_BRANCH = RM_IHPSG13_1P_512x32_c2_bm_bist
-export SRAM_GATE_LIFT   = 3
+# The delay buffers bring the gate's own tree back to 0.094 ns before its
+# old arrival in run R41, and one more would make it later, so the
+# tolerance is 0.10 ns, as in icf_m8. The registers behind the gate are
+# then clocked a little earlier, never later.
+export SRAM_GATE_BRANCH          = RM_IHPSG13_1P_512x32_c2_bm_bist
+export SRAM_GATE_LIFT            = 3
+export SRAM_GATE_LIFT_TOLERANCE  = 0.10
 
 # ---------------------------------------------------------------------------
 # Spare cells

@@ -14,9 +14,17 @@ FIX_SRC   = $(FIX)/src
 FIX_PATCH = eco/fix_counters.patch
 FIX_TREES = rtl tb model design.json tests/reg_port
 
-.PHONY: fix-src
+# Every design that main builds takes the patch of the resets on its own
+# copy of the sources, after its own changes: both resets are asserted in
+# step with their clocks. The fixed sources with the patch alone are the
+# 140 MHz grade's and the lockstep run's reference.
+RESETS_PATCH = resets/icf_resets.patch
+RESETS_SRC   = $(FIX)/resets
 
-fix-src: $(FIX_SRC)/design.json
+.PHONY: fix-src resets-src
+
+fix-src:    $(FIX_SRC)/design.json
+resets-src: $(RESETS_SRC)/design.json
 
 # The copy's design file names the copy's sources, so that sign-off and
 # the proofs read the fixed RTL and bench.
@@ -29,6 +37,16 @@ $(FIX_SRC)/design.json: $(FIX_SRC)/inputs.sha
 	cp -r --parents $(FIX_TREES) $(FIX_SRC)/tree/
 	patch -d $(FIX_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(FIX_PATCH)
 	python3 scripts/fix_design.py $(FIX_SRC)/tree/design.json --prefix $(FIX_SRC)/tree > $@
+
+$(RESETS_SRC)/inputs.sha: FORCE | $(FIX_SRC)/design.json
+	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha $(RESETS_PATCH) scripts/fix_design.py
+
+$(RESETS_SRC)/design.json: $(RESETS_SRC)/inputs.sha
+	rm -rf $(RESETS_SRC)/tree
+	mkdir -p $(RESETS_SRC)/tree
+	cp -r $(FIX_SRC)/tree/. $(RESETS_SRC)/tree/
+	patch -d $(RESETS_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(RESETS_PATCH)
+	python3 scripts/fix_design.py $(RESETS_SRC)/tree/design.json --prefix $(RESETS_SRC)/tree > $@
 
 # ---------------------------------------------------------------------------
 # Synthesis of the fixed RTL

@@ -3,8 +3,8 @@
 # ===========================================================================
 
 # Included by the Makefile after flow/derivative.mk. The grade is the fixed
-# RTL of revisions A1 and B1 at 8 taps, unchanged, laid out again for clk
-# at 7.142 ns in the base's outline. Its layout is built by the same rules
+# RTL of revisions A1 and B1 at 8 taps with the patch of the resets, laid
+# out again for clk at 7.142 ns in the base's outline. Its layout is built by the same rules
 # as the base's, in a make of its own with DERIVATIVE=f140, which takes the
 # settings of flow/f140.mk.
 
@@ -19,13 +19,14 @@ f140-src: $(F140_SRC)/design.json
 # Sources
 # ---------------------------------------------------------------------------
 
-# The design file of the fixed sources as make fix-src writes them, with
-# clk at 7.142 ns. The sources themselves are not copied.
-$(F140_SRC)/inputs.sha: FORCE | $(FIX_SRC)/design.json
-	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha scripts/fix_design.py -- clk=7.142
+# The design file of the fixed sources with the patch of the resets, as
+# make resets-src writes them, with clk at 7.142 ns. The sources themselves
+# are not copied.
+$(F140_SRC)/inputs.sha: FORCE | $(RESETS_SRC)/design.json
+	@$(STAMP) $@ $(RESETS_SRC)/design.json $(RESETS_SRC)/inputs.sha scripts/fix_design.py -- clk=7.142
 
 $(F140_SRC)/design.json: $(F140_SRC)/inputs.sha
-	python3 scripts/fix_design.py $(FIX_SRC)/tree/design.json --prefix $(FIX_SRC)/tree --clock clk=7.142 > $@
+	python3 scripts/fix_design.py $(RESETS_SRC)/tree/design.json --prefix $(RESETS_SRC)/tree --clock clk=7.142 > $@
 
 # ---------------------------------------------------------------------------
 # Targets

@@ -3,9 +3,9 @@
 # ===========================================================================
 
 # Included by the Makefile after flow/fix.mk. The derivative icf_m8 is the
-# fixed RTL of revisions A1 and B1 at 8 taps on eight macros. Its memories
-# are a patch on a copy of the fixed sources, so the released sources and
-# instance names stay as they are. Its layout is built by the same rules
+# fixed RTL of revisions A1 and B1 at 8 taps on eight macros, with the patch
+# of the resets. Its memories are a patch on a copy of the fixed sources, so
+# the released sources and instance names stay as they are. Its layout is built by the same rules
 # as the base's, in a make of its own with DERIVATIVE=m8, which takes the
 # settings of flow/m8.mk.
 
@@ -24,13 +24,14 @@ m8-src: $(M8_SRC)/design.json
 # ---------------------------------------------------------------------------
 
 $(M8_SRC)/inputs.sha: FORCE | $(FIX_SRC)/design.json
-	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha $(M8_PATCH) scripts/fix_design.py
+	@$(STAMP) $@ $(FIX_SRC)/design.json $(FIX_SRC)/inputs.sha $(M8_PATCH) $(RESETS_PATCH) scripts/fix_design.py
 
 $(M8_SRC)/design.json: $(M8_SRC)/inputs.sha
 	rm -rf $(M8_SRC)/tree
 	mkdir -p $(M8_SRC)/tree
 	cp -r $(FIX_SRC)/tree/. $(M8_SRC)/tree/
 	patch -d $(M8_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(M8_PATCH)
+	patch -d $(M8_SRC)/tree -p1 --quiet --no-backup-if-mismatch < $(RESETS_PATCH)
 	python3 scripts/fix_design.py $(M8_SRC)/tree/design.json --prefix $(M8_SRC)/tree > $@
 
 # ---------------------------------------------------------------------------

@@ -4,8 +4,8 @@
 
 # Included by the Makefile after flow/m8_design.mk. Every entry of the
 # locked testbench runs on a stand-in top that holds the fixed sources of
-# revisions A1 and B1 and the derivative side by side, and compares their
-# outputs at every edge of clk and reg_clk.
+# revisions A1 and B1 with the patch of the resets and the derivative side
+# by side, and compares their outputs at every edge of clk and reg_clk.
 
 include tools/lockstep_sim.mk
 
@@ -16,10 +16,10 @@ LOCKSTEP_TOP      = tests/m8_lockstep/icf_lockstep.sv
 LOCKSTEP_CASES    = tests/cases/m8_lockstep
 QUEUE_RULES       = tests/queue/queue_rules.sv
 
-# The derivative's copy. The fixed copy may stand in for it, which must
+# The derivative's copy. The reference copy may stand in for it, which must
 # then pass with an empty hold.
 LOCKSTEP_DERIVATIVE ?= $(M8_SRC)
-LOCKSTEP_NEEDS      = fix-src $(if $(filter $(M8_SRC),$(LOCKSTEP_DERIVATIVE)),m8-src)
+LOCKSTEP_NEEDS      = resets-src $(if $(filter $(M8_SRC),$(LOCKSTEP_DERIVATIVE)),m8-src)
 
 # Failing cases, each run on one entry and expected to fail on one check
 # of the stand-in top. The output comparison must catch a dropped held
@@ -54,9 +54,9 @@ $(LOCKSTEP)/%/status.txt $(LOCKSTEP_NEGATIVE)/%/run/status.txt: SIM_SECONDS = 18
 # entry. With a patch, the derivative's copy is a copy again with the patch.
 # $(call lockstep_sources,FOLDER[,PATCH])
 define lockstep_sources
-	@test -s $(FIX_SRC)/design.json || (echo "$@: no design file $(FIX_SRC)/design.json"; exit 1)
+	@test -s $(RESETS_SRC)/design.json || (echo "$@: no design file $(RESETS_SRC)/design.json"; exit 1)
 	@test -s $(LOCKSTEP_DERIVATIVE)/design.json || (echo "$@: no design file $(LOCKSTEP_DERIVATIVE)/design.json"; exit 1)
-	python3 $(LOCKSTEP_SCRIPT) --reference $(FIX_SRC)/design.json --derivative $(LOCKSTEP_DERIVATIVE)/design.json \
+	python3 $(LOCKSTEP_SCRIPT) --reference $(RESETS_SRC)/design.json --derivative $(LOCKSTEP_DERIVATIVE)/design.json \
 	    --out $(1) $(if $(2),--patch $(2))
 endef
 

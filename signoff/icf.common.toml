@@ -55,13 +55,6 @@ from   = ["u_reg_port.req_held", "u_reg_port.taken"]
 reason = "the request level into clk and the acknowledge level back into reg_clk, two stages each"
 
 [[crossing]]
-scheme = "reset"
-from   = ["reg_rst_n"]
-to     = ["u_port_reset.meta", "u_port_reset.stable"]
-modes  = ["func"]
-reason = "the register port reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.hold_wdata", "u_reg_port.hold_write", "u_reg_port.hold_addr"]
 reason = "held in reg_clk for the whole request and copied in clk only when the synchronized request is first seen"

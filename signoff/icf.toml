@@ -2,7 +2,7 @@
 # icf.toml  -  sign-off configuration of the icf block
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.async_resets.toml"]
 design  = "design.json"
 
 # The layout folder can be pointed at a trial build with -D flow=FOLDER.

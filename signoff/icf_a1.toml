@@ -2,7 +2,7 @@
 # icf_a1.toml  -  sign-off configuration of revision A1
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.async_resets.toml"]
 design  = "build/fix/src/design.json"
 
 # Revision A1 is the base's routed revision A with the error counter fix in

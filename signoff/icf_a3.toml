@@ -2,11 +2,11 @@
 # icf_a3.toml  -  sign-off configuration of revision A3
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf_a3.core_reset.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.step_resets.toml"]
 design  = "build/a3/src/design.json"
 
-# Revision A3 is the RTL of revision A2 with the core reset asserted in
-# step with clk, laid out again in the base's outline. make a3-src writes
+# Revision A3 is the RTL of revision A2 with both resets asserted in step
+# with their clocks, laid out again in the base's outline. make a3-src writes
 # the design file. The layout folder can be pointed at a trial build with
 # -D flow=FOLDER.
 [vars]

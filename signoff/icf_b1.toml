@@ -2,7 +2,7 @@
 # icf_b1.toml  -  sign-off configuration of revision B1 at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.async_resets.toml"]
 design  = "build/fix/src/design.json"
 
 # Revision B1 is the base's revision B with the error counter fix in metal

@@ -2,7 +2,7 @@
 # icf_b2.toml  -  sign-off configuration of revision B2 at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml",
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.async_resets.toml",
            "signoff/icf_b2.frozen.toml"]
 design  = "build/a2/src/design.json"
 

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml",
-           "signoff/icf_a3.core_reset.toml"]
+           "signoff/icf.step_resets.toml"]
 design  = "build/a3/src/design.json"
 
 # Revision B3 is revision A3's routed block after the timing ECO rounds, as
@@ -65,12 +65,12 @@ figure = "period_ns"
 max    = 8.511
 
 # Cells that the rounds add, remove, resize or move, at most 5% of revision
-# A3's 53,473 standard cells without fill and diodes (2,673). The 2% of a
+# A3's 53,124 standard cells without fill and diodes (2,656). The 2% of a
 # single round is held by the round itself.
 [[goal]]
 figure = "cells_touched"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2673
+max    = 2656
 
 # The power goal of revision B
 [[goal]]

@@ -6,11 +6,11 @@
 # and 0.2143 ns of setup uncertainty, the tap count, the update bound, the
 # power goal and the die area of icf. The grade has the base's grid, so
 # the base's feed points.
-include = ["signoff/icf_f140.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf_f140.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.step_resets.toml"]
 design  = "build/f140/src/design.json"
 
-# The design file names the fixed sources that make fix-src writes, with
-# clk at 7.142 ns; make f140-src writes it. The layout folder can be
+# The design file names the fixed sources with the patch of the resets that
+# make resets-src writes, with clk at 7.142 ns; make f140-src writes it. The layout folder can be
 # pointed at a trial build with -D flow=FOLDER.
 [vars]
 feeds = "signoff/icf.feeds.toml"

@@ -2,11 +2,11 @@
 # icf_m8.toml  -  sign-off configuration of the eight-macro derivative
 # ===========================================================================
 
-include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml", "signoff/icf.step_resets.toml"]
 design  = "build/m8/src/design.json"
 
 # The design file names the copy of the fixed sources with the eight-macro
-# patch that make m8-src writes. The layout folder can be pointed at a
+# patch and the patch of the resets that make m8-src writes. The layout folder can be pointed at a
 # trial build with -D flow=FOLDER.
 [vars]
 feeds = "signoff/icf_m8.feeds.toml"

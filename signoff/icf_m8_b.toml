@@ -2,7 +2,7 @@
 # icf_m8_b.toml  -  sign-off of the eight-macro derivative at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf_m8.limits.toml", "signoff/icf_m8.feeds.toml", "signoff/icf.common.toml", "signoff/icf.step_resets.toml"]
 design  = "build/m8/src/design.json"
 
 # The derivative's database of icf_m8.toml, timed at the later clock

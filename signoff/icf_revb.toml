@@ -2,7 +2,7 @@
 # icf_revb.toml  -  sign-off configuration of revision B at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf.limits.toml", "signoff/icf.feeds.toml", "signoff/icf.common.toml", "signoff/icf.async_resets.toml"]
 design  = "design.json"
 
 # Revision B is revision A's routed block after the ECO rounds. Both

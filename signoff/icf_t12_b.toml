@@ -2,7 +2,7 @@
 # icf_t12_b.toml  -  sign-off of the 12-tap derivative at 8.511 ns
 # ===========================================================================
 
-include = ["signoff/icf_t12.limits.toml", "signoff/icf_t12.feeds.toml", "signoff/icf.common.toml", "signoff/icf.core_reset.toml"]
+include = ["signoff/icf_t12.limits.toml", "signoff/icf_t12.feeds.toml", "signoff/icf.common.toml", "signoff/icf.step_resets.toml"]
 design  = "build/t12/src/design.json"
 
 # The derivative's database of icf_t12.toml, timed at the later clock

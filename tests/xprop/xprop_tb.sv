@@ -85,9 +85,10 @@ module xprop_tb;
     // Outputs come from registers on the rising edge, so each is read at the
     // falling edge of its clock. The checks start one picosecond after the
     // resets fall, because the interface gives their effect while they are
-    // low. Where the core reset clears the clk domain in step with clk, the
-    // other clk outputs are checked from CORE_SETTLE_NS after the fall, and
-    // in_ready and out_valid still from the fall.
+    // low. Where the resets clear their domains in step with the clocks,
+    // the other outputs of each domain are checked from CORE_SETTLE_NS or
+    // PORT_SETTLE_NS after the fall, and the handshake outputs and reg_rdata
+    // still from the fall.
     `include "xprop_settle.svh"
     localparam int OUTPUTS = 9;
 
@@ -98,6 +99,7 @@ module xprop_tb;
     real   first_unknown [OUTPUTS];
     real   check_from = RESET_AT + 0.001;
     real   core_check_from = RESET_AT + CORE_SETTLE_NS;
+    real   port_check_from = RESET_AT + PORT_SETTLE_NS;
     int    failures = 0;
     int    accepted = 0;
     int    delivered = 0;
@@ -129,8 +131,8 @@ module xprop_tb;
 
     always @(negedge reg_clk) begin
         note(5, $isunknown(reg_ack));
-        note(6, $isunknown(scan_out[0]));
-        if ($realtime >= check_from && $isunknown(scan_out[0]))
+        note(6, $isunknown(scan_out[0]), port_check_from);
+        if ($realtime >= port_check_from && $isunknown(scan_out[0]))
             scan_unknown[0] = 1'b1;
         note(8, reg_ack === 1'b1 && $isunknown(reg_rdata));
     end
