@@ -23,6 +23,11 @@ built with N = 12, so its ``INFO`` reads 12, and its error counters follow
 the rule of revisions A1 and B1 (section 5.5). Revisions A2 and B2 of
 release 1.7 are revisions A1 and B1 with a readback of the active weights
 (section 5.6), at N = 8, and ``INFO.WEIGHT_READ`` tells them apart.
+Revisions A3 and B3 are revisions A2 and B2 with both resets asserted in
+step with their clocks (section 7). The derivatives ``icf_t12``, ``icf_f140``
+and ``icf_m8`` built from the current sources take the same change, and
+differ from those of releases 1.3 to 1.6 only in their resets (sections 2.1
+and 7). These five designs are the designs with resets in step.
 Symbols below use N for ``TAPS`` and L for the sample latency.
 
 2 Ports
@@ -33,9 +38,10 @@ Symbols below use N for ``TAPS`` and L for the sample latency.
 
 The ports are listed in the following table. Every input is sampled on the
 rising edge of its clock, and every output comes from a register clocked by
-the rising edge of its clock. In revisions A3 and B3, ``in_ready`` and
-``out_valid`` also pass through a gate that holds them low while ``rst_n`` is
-low (section 7.1).
+the rising edge of its clock. In the designs with resets in step,
+``in_ready`` and ``out_valid`` also pass through a gate that holds them low
+while ``rst_n`` is low, and ``reg_ack`` and ``reg_rdata`` one that holds them
+at 0 while ``reg_rst_n`` is low (section 7).
 
 =================== ===== ======= ======== =============================================
 Port                Dir   Width   Clock    Function
@@ -172,9 +178,9 @@ and the test ports east of it.
 
 A sample is accepted at a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` comes from a register, gated by
-``rst_n`` in revisions A3 and B3. After an
-acceptance it stays low for at least three unstalled cycles, so that samples
-are accepted at most once every four unstalled cycles. ``in_ready`` is high at
+``rst_n`` in the designs with resets in step. After an acceptance it stays
+low for at least three unstalled cycles, so that samples are accepted at
+most once every four unstalled cycles. ``in_ready`` is high at
 an edge when at least three unstalled cycles closed after the last acceptance
 and before that edge, and the cycle that closed at the edge just before it was
 unstalled. With ``in_valid`` held high and no stall, samples are accepted at
@@ -393,20 +399,22 @@ Address Name               Type  Reset     Contents
 0x09    ``CNT_RESEED``     RO    0x0000    Reseeds of P
 0x0A    ``CNT_DROP_WIN``   RO    0x0000    Dropped prefix windows
 0x0B    ``CNT_DROP_PROBE`` RO    0x0000    Dropped probe captures
-0x0C    ``TAP_SEL``        RW    0x0000    A2 and B2 only: [3:0] index t of the tap read
-0x0D    ``WEIGHT_I``       RO    0x0000    A2 and B2 only: bits 17:2 of Re w_(t+1)
-0x0E    ``WEIGHT_Q``       RO    0x0000    A2 and B2 only: bits 17:2 of Im w_(t+1), snapshot
-0x0F    ``WEIGHT_LOW``     RO    0x0000    A2 and B2 only: [1:0] Re bits 1:0, [3:2] Im bits
-                                           1:0, [11:4] commit count, snapshot
+0x0C    ``TAP_SEL``        RW    0x0000    A2, B2, A3 and B3 only: [3:0] index t of the tap
+                                           read
+0x0D    ``WEIGHT_I``       RO    0x0000    A2, B2, A3 and B3 only: bits 17:2 of Re w_(t+1)
+0x0E    ``WEIGHT_Q``       RO    0x0000    A2, B2, A3 and B3 only: bits 17:2 of Im w_(t+1),
+                                           snapshot
+0x0F    ``WEIGHT_LOW``     RO    0x0000    A2, B2, A3 and B3 only: [1:0] Re bits 1:0, [3:2] Im
+                                           bits 1:0, [11:4] commit count, snapshot
 ======= ================== ===== ========= ==================================================
 
 Unused bits read 0. The counters are 16 bits wide and are cleared by
 ``rst_n``. Their counting rule depends on the revision (section 5.5).
 
-``INFO.WEIGHT_READ`` is 1 in revisions A2 and B2, whose ``INFO`` therefore
-reads N + 0x20, and 0 in every other design. Addresses 0x0C to 0x0F exist
-only where it is 1 (section 5.6). Elsewhere they read 0 and ignore writes, as
-addresses 0x10 to 0x1F do in every design.
+``INFO.WEIGHT_READ`` is 1 in revisions A2, B2, A3 and B3, whose ``INFO``
+therefore reads N + 0x20, and 0 in every other design. Addresses 0x0C to 0x0F
+exist only where it is 1 (section 5.6). Elsewhere they read 0 and ignore
+writes, as addresses 0x10 to 0x1F do in every design.
 
 5.3 Legal ranges
 ----------------
@@ -479,12 +487,12 @@ The saturation follows the carry of the 17-bit sum, so a drop counter at
 65,534 that adds 2 holds 65,535. Writes to a counter's address are ignored,
 as before.
 
-5.6 Weight readback (revisions A2 and B2)
------------------------------------------
+5.6 Weight readback (revisions A2, B2, A3 and B3)
+-------------------------------------------------
 
-Revisions A2 and B2 let a host read the active weights w_1 to w_N of section
-3.3, the set that the forecast uses, never the shadow set. Each weight is read
-whole, with the commit count that it belongs to.
+Revisions A2, B2, A3 and B3 let a host read the active weights w_1 to w_N of
+section 3.3, the set that the forecast uses, never the shadow set. Each weight
+is read whole, with the commit count that it belongs to.
 
 The commit count is an 8-bit count of the copies of the shadow set to the
 active set (section 3.4). It steps by one in the ``clk`` cycle of each copy,
@@ -612,17 +620,18 @@ A request that ``reg_clk`` first samples at the release edge of ``rst_n``,
 or later, is acknowledged within six ``reg_clk`` cycles of that edge. The
 first sample is accepted from the fourth ``clk`` edge after ``rst_n`` rises.
 
-In revisions A3 and B3 the synchronizer has no asynchronous clear, and
-``rst_n`` passes through its two stages as it falls as well as when it
-rises. The ``clk`` domain is therefore cleared just after the second ``clk``
-edge after ``rst_n`` falls, or the third where ``rst_n`` falls at an edge,
-and no register of the block changes inside a ``clk`` cycle. ``in_ready``
-and ``out_valid`` are held low by ``rst_n`` itself from the moment it falls,
-and the other outputs of the ``clk`` domain keep their values until the
-clear. The core's record that an access was taken sees ``rst_n`` as it
-arrives, so an access that the core takes after ``rst_n`` has fallen is not
-acknowledged. Its effect is cleared with the domain, and it is taken again
-after the release. Every outcome and time above holds as stated.
+In the designs with resets in step the synchronizer has no asynchronous
+clear, and ``rst_n`` passes through its two stages as it falls as well as
+when it rises. The ``clk`` domain is therefore cleared just after the second
+``clk`` edge after ``rst_n`` falls, or the third where ``rst_n`` falls at an
+edge, and no register of the block changes inside a ``clk`` cycle.
+``in_ready`` and ``out_valid`` are held low by ``rst_n`` itself from the
+moment it falls, and the other outputs of the ``clk`` domain can change at
+the ``clk`` edges before the clear. The core's record that an access was
+taken sees ``rst_n`` as it arrives, so an access that the core takes after
+``rst_n`` has fallen is not acknowledged. Its effect is cleared with the
+domain, and it is taken again after the release. Every outcome and time
+above holds as stated.
 
 In the other designs a read that the core takes at the ``clk`` edge at which
 ``rst_n`` falls, within the set-up and hold window of that edge, can be
@@ -645,6 +654,22 @@ The minimum length of ``reg_rst_n`` is 100 ns, four ``reg_clk`` periods, with
 both clocks running. That covers the core's view of the request falling and
 the return of its acknowledge, so that a request raised at once after the
 release is a new access.
+
+In the designs with resets in step the port's synchronizer has no
+asynchronous clear, and the port side is cleared just after the second
+``reg_clk`` edge after ``reg_rst_n`` falls, or the third where it falls at an
+edge. ``reg_ack`` and ``reg_rdata`` are held at 0 by ``reg_rst_n`` itself
+from the moment it falls. The request register sees ``reg_rst_n`` as it
+arrives, so a request that starts after the fall is never sent to the core.
+A request sent before the fall stays up until the clear, and the core takes
+it whole or not at all. Every outcome and time above holds as stated, and
+the minimum length covers the later clear.
+
+In the other designs the port side is cleared as ``reg_rst_n`` falls. Where
+it falls within the set-up and hold window of the ``reg_clk`` edge at which
+a request starts, each bit of the held address and data can keep the
+previous access's value or load the new one, and the core can take a write
+that mixes the two.
 
 7.3 Both resets
 ---------------
@@ -680,24 +705,30 @@ New window while a window waits                The waiting window is dropped at 
 Frame boundary while the shadow set is written The copy waits for the last tap.
 Register access in a cycle of ``rst_n``        Taken before the reset falls: completes whole.
                                                Otherwise waits for the release. In designs
-                                               other than A3 and B3, a read taken at the edge
-                                               at which ``rst_n`` falls can return a mix of
-                                               two values (section 7.1).
+                                               without resets in step, a read taken at the
+                                               edge at which ``rst_n`` falls can return a mix
+                                               of two values (section 7.1).
 Register access in a cycle of ``reg_rst_n``    Completes whole in the core or never reaches it.
+                                               In designs without resets in step, a write that
+                                               starts at the edge at which ``reg_rst_n`` falls
+                                               can reach the core mixed with the previous
+                                               access (section 7.2).
 Counter read while it increments               Returns the value before the increment. In
                                                revisions A1 and B1 an error counter then holds
                                                the increment alone (section 5.5).
-``WEIGHT_I`` read in the cycle of a copy       Revisions A2 and B2: returns the old set with
-                                               the count from before the copy (section 5.6).
-``TAP_SEL`` written between a tap's reads      Revisions A2 and B2: the snapshot is kept, and
-                                               the next ``WEIGHT_I`` read takes the new index.
-``WEIGHT_I`` read with t of N or more          Revisions A2 and B2: returns 0 and loads a zero
-                                               weight with the current count.
-``rst_n`` between or during weight reads       Revisions A2 and B2: ``TAP_SEL``, the snapshot
-                                               and the count are cleared, and the host reads
-                                               the tap again from ``WEIGHT_I``.
-``reg_rst_n`` between or during weight reads   Revisions A2 and B2: the snapshot is kept, or
-                                               loaded by a ``WEIGHT_I`` read that the core took.
+``WEIGHT_I`` read in the cycle of a copy       Revisions A2, B2, A3 and B3: returns the old set
+                                               with the count from before the copy (section 5.6).
+``TAP_SEL`` written between a tap's reads      Revisions A2, B2, A3 and B3: the snapshot is kept,
+                                               and the next ``WEIGHT_I`` read takes the new
+                                               index.
+``WEIGHT_I`` read with t of N or more          Revisions A2, B2, A3 and B3: returns 0 and loads a
+                                               zero weight with the current count.
+``rst_n`` between or during weight reads       Revisions A2, B2, A3 and B3: ``TAP_SEL``, the
+                                               snapshot and the count are cleared, and the host
+                                               reads the tap again from ``WEIGHT_I``.
+``reg_rst_n`` between or during weight reads   Revisions A2, B2, A3 and B3: the snapshot is kept,
+                                               or loaded by a ``WEIGHT_I`` read that the core
+                                               took.
 ``reg_rst_n`` during an error counter read     Revisions A1 and B1: a read that the core has
                                                taken clears the counter even when ``reg_rst_n``
                                                then stops its acknowledge. ``reg_ack`` does
