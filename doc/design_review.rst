@@ -876,14 +876,18 @@ corrected as listed in the following table.
        of the request register can reach the core's synchronizer, which
        then writes a mixed address and data.
      - Medium
-     - No fix in this change. Asserting the port reset in step with
-       ``reg_clk`` holds the request for two or three ``reg_clk`` edges
-       after the fall, so the acknowledge of the old transfer can return
-       after a reset of the minimum length of 100 ns and be taken for the
-       next access's. A mend needs a longer minimum length or another
-       handshake, and stays open.
-     - ``scripts/reset_crossing.py --reset reg_rst_n`` lists the 22 holding
-       registers and the request synchronizer's first stage (run R40)
+     - Mended in every design that main builds, after A3's first layout:
+       the port reset is asserted in step with ``reg_clk``, and the request
+       register sees ``reg_rst_n`` as it arrives, so that a request that
+       starts after the fall is not sent (specification, section 18.2). The
+       objection first raised against this mend, that the old transfer's
+       acknowledge could outlast a reset of 100 ns, does not hold: the
+       release passes through the same two stages, and the port's
+       acknowledge synchronizer first samples two ``reg_clk`` edges after
+       it, so the minimum covers the core's four ``clk`` periods to idle.
+     - ``make reset-crossing`` with ``--reset reg_rst_n`` on each design
+       (23 registers before, ``req_held`` alone and listed after), and
+       the register port unit bench with its failing mutants (run R41)
    * - DR-51
      - The plan signed off the 117.5 MHz revision from A3's database with
        no timing ECO round and no frozen table, as the requirements ask of

@@ -164,13 +164,16 @@ PAREDES-ICF Interface Datasheet (section 7). At power-up both resets must be
 asserted together with both clocks running. ``scan_mode`` and ``scan_en`` must
 be held at 0 in functional operation.
 
-In revisions A3 and B3 ``rst_n`` is also asserted through its synchronizer,
-so the ``clk`` domain clears at the second or third ``clk`` edge after the
-fall, and ``clk`` must run while ``rst_n`` falls. ``rst_n`` reaches
-``in_ready`` and ``out_valid`` through one AND gate each, so that both fall
-with it. The Liberty views carry these two arcs, and the SDC bounds them,
-with every other path from ``rst_n``, by a maximum delay of one ``clk``
-period. The top's path to ``rst_n`` should stay short against that bound.
+In revisions A3 and B3 and in the derivatives built from the current
+sources, each reset is also asserted through its synchronizer, so its domain
+clears at the second or third edge of its clock after the fall, and the
+clock must run while the reset falls. ``rst_n`` reaches ``in_ready`` and
+``out_valid``, and ``reg_rst_n`` reaches ``reg_ack`` and ``reg_rdata``,
+through one AND gate each, so that these outputs fall with their reset. The
+Liberty views carry these arcs, and the SDC bounds them, with every other
+path from each reset, by a maximum delay of one period of its clock. The
+top's paths to both resets should stay short against that bound. The
+minimum lengths are unchanged.
 
 Each instance has eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``).
 Chain 0 is clocked by ``reg_clk`` and chains 1 to 7 by ``clk``, so the top's
@@ -368,11 +371,12 @@ under each instance's path.
 Two clock revisions of the block ship. Revision B raises the core clock for
 the next stepping's clock plan, which awaits the customer's approval.
 Revisions A3 and B3 are the ones to integrate. They hold the error counter
-fix, the weight readback and the core reset asserted in step with ``clk``
+fix, the weight readback and both resets asserted in step with their clocks
 (PAREDES-ICF Block Specification, section 18), laid out in the base's
 outline, pins and grid, so the top's floorplan serves them as it served
-revisions A to B2. The earlier revisions carry the fault of a read taken
-as ``rst_n`` falls (PAREDES-ICF Interface Datasheet, section 7.1). Their
+revisions A to B2. The earlier revisions carry the faults of a read taken
+as ``rst_n`` falls and of a write started as ``reg_rst_n`` falls
+(PAREDES-ICF Interface Datasheet, sections 7.1 and 7.2). Their
 views are made at the commit that the README names, and are listed here
 for the tops that use them. The revisions and their views, with those of
 the derivatives ``icf_t12`` (section 8) and ``icf_m8`` (section 10), are
@@ -382,7 +386,7 @@ listed in the following table.
 Revision    ``clk``        Origin                           Views                       Made from
 =========== ============== ================================ =========================== ==========================
 A3          113 MHz        The routed database of A2's RTL  ``build/views/a3/``         ``build/a3/flow/final/``
-            (8.850 ns)     with the in-step core reset
+            (8.850 ns)     with the resets in step
 B3          117.5 MHz      Timing ECO rounds on the routed  ``build/views/b3/``         ``build/a3/revb/final/``
             (8.511 ns)     A3 database
 A           113 MHz        The signed-off routed database,  ``build/views/reva/``       ``build/flow/final/``
@@ -396,10 +400,12 @@ B1          117.5 MHz      Revision B with the counter fix  ``build/views/b1/`` 
             (8.511 ns)     in Metal1 to Metal5 and vias
 ``icf_t12`` 113 MHz or     Its own routed database at 12    ``build/views/t12/``        ``build/t12/flow/final/``
             117.5 MHz      taps, closed at 8.511 ns, with
-                           the counter fix in its RTL
+                           the counter fix and the resets
+                           in step in its RTL
 ``icf_m8``  113 MHz or     Its own routed database on eight ``build/views/m8/`` and     ``build/m8/flow/final/``
             117.5 MHz      macros, closed at 8.511 ns, with ``build/views/m8b/``
-                           the counter fix in its RTL
+                           the counter fix and the resets
+                           in step in its RTL
 =========== ============== ================================ =========================== ==========================
 
 The RTL, function, floorplan, macros, pins, power grid and clock tree
@@ -492,7 +498,9 @@ The derivative ``icf_t12`` is the block built with N = 12 taps, and its
 ``INFO`` reads 12. Its ports, pin order and sides, clocks, modes, resets,
 scan chains and port budgets are those of ``icf`` (sections 2 and 3), and
 its error counters follow the rule of revisions A1 and B1 (PAREDES-ICF
-Interface Datasheet, section 5.5). One routed database serves both clock
+Interface Datasheet, section 5.5). Built from the current sources, its
+resets are asserted in step with their clocks, as in revisions A3 and B3
+(section 3.4). One routed database serves both clock
 plans. It was closed at 8.511 ns and is signed off at 8.850 ns and at
 8.511 ns (PAREDES-ICF Block Specification, section 13).
 
@@ -557,7 +565,9 @@ a chip that wants the shorter re-convergence after a probe: 191 cycles take
 function, ``INFO``, ports, pin order and sides, modes, resets, scan chains,
 ``reg_clk`` and port budgets in ns are those of ``icf`` (sections 2 and 3),
 and its error counters follow the rule of revisions A1 and B1 (PAREDES-ICF
-Interface Datasheet, section 5.5). It was laid out again for 7.142 ns and is
+Interface Datasheet, section 5.5). Built from the current sources, its
+resets are asserted in step with their clocks, as in revisions A3 and B3
+(section 3.4). It was laid out again for 7.142 ns and is
 signed off at that period (PAREDES-ICF Block Specification, section 14).
 
 The grade takes the place of ``icf``. Its die (2,540.16 x 1,270.08 um),
@@ -616,9 +626,11 @@ at 8 taps with the same function at every port, cycle for cycle, so its
 ``INFO``, ports, pin order and sides, clocks, modes, resets, scan chains
 and port budgets are those of ``icf`` (sections 2 and 3), and its error
 counters follow the rule of revisions A1 and B1 (PAREDES-ICF Interface
-Datasheet, section 5.5). One routed database serves both clock plans. It
-was closed at 8.511 ns and is signed off at 8.850 ns and at 8.511 ns
-(PAREDES-ICF Block Specification, section 15).
+Datasheet, section 5.5). Built from the current sources, its resets are
+asserted in step with their clocks, as in revisions A3 and B3 (section
+3.4). One routed database serves both clock plans. It was closed at
+8.511 ns and is signed off at 8.850 ns and at 8.511 ns (PAREDES-ICF Block
+Specification, section 15).
 
 The derivative's views keep the cell name ``icf`` and the file names of
 section 5, so the views of ``icf``, ``icf_t12``, ``icf_f140`` and

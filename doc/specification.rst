@@ -368,9 +368,11 @@ Read data                clk to reg_clk  Held stable while the acknowledge is hi
                                          of one ``clk`` period (8.850 ns in revision A, 8.511 ns
                                          in revision B)
 ``rst_n``                into clk        Asserted asynchronously, released through a
-                                         two-stage reset synchronizer
+                                         two-stage reset synchronizer; asserted through
+                                         it too where the resets are in step (section 18)
 ``reg_rst_n``            into reg_clk    Asserted asynchronously, released through a
-                                         two-stage reset synchronizer
+                                         two-stage reset synchronizer; asserted through
+                                         it too where the resets are in step (section 18)
 ======================== =============== ==========================================================
 
 ===================
@@ -2264,148 +2266,213 @@ Cells added and removed          699 (goal 1,049)          the same database
 Routed standard-cell area        860,603 um2, 53.3%        the same database
 ================================ ========================= =========================
 
-*******************************************************
-18 Revisions A3 and B3, the Core Reset in Step with clk
-*******************************************************
+*********************************
+18 Resets in Step with the Clocks
+*********************************
 
-In every earlier design the core reset synchronizer clears the whole ``clk``
-domain as ``rst_n`` falls, in the middle of a cycle. The register port has
-two ``clk`` registers without reset, the record that an access was taken
-and the read data register, which must survive the reset so that a
-transfer taken before it completes whole. Where ``rst_n`` falls inside the
-set-up and hold window of the edge that closes a read's take cycle, the
-record can settle at 1 while each bit of the read data keeps the previous
-access's data, loads the register or loads its reset value, and the host
-is acknowledged with a value that no register held. Revisions A3 and B3
-remove the fault. Their sources are those of revisions A2 and B2 with the
-patch ``a3/icf_a3.patch`` (``make a3-src``), and they are laid out again in
-the base's outline. Every earlier design keeps its RTL and layout, and its
-fault, which the datasheet states (section 7.1).
+Revisions A3 and B3 and the derivatives ``icf_t12``, ``icf_f140`` and
+``icf_m8`` as main builds them assert both resets in step with their clocks.
+Where a reset synchronizer clears its domain as the pin falls, registers
+without that reset sample logic that the clear moves inside a cycle: the
+register port's record of a take and its read data for ``rst_n``, the
+holding registers and the core's request synchronizer for ``reg_rst_n``. A
+pin that falls inside the set-up and hold window of the edge that closes a
+read's take cycle, or of the edge at which a write starts, can then give the
+host a value that no register held, or the core a write that mixes two
+accesses (datasheet, sections 7.1 and 7.2).
 
-============================
-18.1 Core Reset Synchronizer
-============================
+The change is ``resets/icf_resets.patch``. Each design applies it to its own
+copy of the sources after its own changes: A2's sources for A3 and B3
+(``make a3-src``), the fixed sources for the grade and the lockstep run's
+reference (``make resets-src``), the 12-tap copy (``make t12-src``) and the
+eight-macro copy (``make m8-src``). The released designs keep their RTL,
+layout and faults.
 
-The core reset synchronizer of A3 (``icf_reset_step``) has the same two
-stages and scan bypass as the others, with no asynchronous clear. ``rst_n``
-is sampled by the first stage as it falls and as it rises, and the second
-stage drives the clear of every register of the ``clk`` domain. The domain
-is therefore cleared just after the second ``clk`` edge after ``rst_n``
-falls, or the third where the first stage settles at 1, and released at the
-second edge after it rises, as before. Every register of the domain, and all
-logic that they drive, changes only just after a ``clk`` edge. The first
-stage has a whole ``clk`` period to settle. The port reset ``reg_rst_n``
-keeps its synchronizer with an asynchronous clear.
+========================
+18.1 Reset Synchronizers
+========================
 
-The domain now needs ``clk`` running while ``rst_n`` falls, which the
-datasheet already requires. Because the domain clears two or three edges
-late, ``in_ready`` and ``out_valid`` are ANDed with ``rst_n`` at the ports,
-so that both are low from the moment it falls. Inside the block the signals
-before the gates are used. A sample that the ingress takes in those edges
-while the port shows ``in_ready`` low is cleared with the domain, and the
-source offers it again.
+``icf_reset_step`` has the two stages and the scan bypass of the base's
+synchronizer, with no asynchronous clear. A pin is sampled by the first
+stage as it falls and as it rises, and the second stage drives the clear of
+every register of its domain. The domain is cleared just after the second
+edge of its clock after the fall, or the third where the first stage settles
+at 1, and released at the second edge after the rise, as before. The first
+stage has a whole period to settle, and each clock must run while its reset
+falls, which the datasheet already requires.
+
+The scan bypass is the kit's multiplexer, instantiated as ``u_cell`` and kept
+by the synthesis script as the clock gates are. Synthesis otherwise built it
+as three NAND gates with a consensus term. That form never moves the clear
+while ``scan_mode`` is 0, but it puts the pin into the clear's cone, and the
+sign-off crossings check then found 5,148 unlisted crossings from ``rst_n``
+into ``clk`` registers on a trial netlist.
+
+Because the domains clear two or three edges late, ``in_ready`` and
+``out_valid`` are ANDed with ``rst_n`` at the ports, and ``reg_ack`` and
+``reg_rdata`` with ``reg_rst_n``, so that each is low from the moment its
+reset falls. Inside the block the signals before the gates are used.
 
 ==================
 18.2 Register Port
 ==================
 
-The take, its effects and the read data follow ``core_rst_n``, which now
-falls in step with ``clk``, so the data that a take loads is always whole.
-A take would then be possible up to the third edge after ``rst_n`` falls,
-and its acknowledge could reach the host after the release of a reset of
-the minimum length with the value written already cleared (review finding
-DR-49). The record of the take, ``u_reg_port.taken``, therefore also sees
-``rst_n`` as it arrives:
+The take, its effects and the read data follow the synchronized core reset,
+so the data that a take loads is always whole. Only the record of the take
+also sees ``rst_n`` as it arrives:
 
 ``taken <= req_sync & (taken | (core_rst_n & rst_n))``
 
 No access is acknowledged once ``rst_n`` has fallen. An access taken
 between the fall and the clear has its effect cleared with the domain and is
-taken again after the release, so every outcome and time of datasheet
-sections 5.1, 7 and 8 holds as stated. Where ``rst_n`` falls inside the
-window of the edge that closes a take cycle, ``taken`` settles at 0 or 1,
-and the read data, loaded at that edge from registers that have not moved,
-is whole in both cases. ``taken`` is the one register outside the domain
-that sees ``rst_n`` as it arrives, and the only effect of a late settling is
-on the read data's enable one period later, as for any synchronizer stage.
+taken again after the release.
+
+On the port side, start and the enable of the holding registers follow the
+synchronized port reset, which falls just after a ``reg_clk`` edge. Only the
+request register also sees ``reg_rst_n`` as it arrives:
+
+``req_held <= reg_req & (req_held | (start & reg_rst_n))``
+
+A request that starts after the fall is never sent to the core. A request
+sent before the fall stays up until the clear, and the core takes it whole
+or not at all. The holding registers load only at a start, with the port
+idle on both sides, so they never move under a take.
+
+Where a pin falls inside the window of an edge, ``taken`` or ``req_held``
+settles at 0 or 1, and the data behind it, loaded at that edge by logic
+that does not see the pin, is whole in both cases. Each is the one register
+outside its reset's domain that sees the pin, and a late settling reaches
+only logic one period later, as for any synchronizer stage.
+
+The documented minimum length of 100 ns covers the later clear. The port
+side clears at most two ``reg_clk`` periods after ``reg_rst_n`` falls, and
+the core side is idle four ``clk`` periods after that: two or three for the
+request synchronizer and one for the record of the take. The release passes
+through the same two stages, so the port's acknowledge synchronizer first
+samples, and a new access can first start, two ``reg_clk`` periods after the
+rise. A reset longer than four ``clk`` periods (35.4 ns at 8.850 ns) is
+therefore enough, and the 100 ns and four ``reg_clk`` periods of the
+datasheet hold.
 
 ==============================
 18.3 Constraints and Crossings
 ==============================
 
-``rst_n`` keeps its input delay of 0 to the core edge, a maximum delay of one
-``clk`` period and no hold check. Its paths now end at the first stage's D
-pin, at ``taken``'s D pin and, through one AND gate each, at ``in_ready`` and
-``out_valid``. The crossing entries of A3 and B3
-(``signoff/icf_a3.core_reset.toml``) name ``rst_n`` into a two-stage
-synchronizer, and ``rst_n`` into ``taken`` with its reason, which sign-off
-takes without verifying.
+Each reset pin keeps a maximum delay of one period of its clock and no hold
+check. Its paths end at the first stage's D pin, at the D pin of ``taken``
+or ``req_held`` and, through one AND gate each, at its domain's handshake
+outputs. The crossing entries of these designs
+(``signoff/icf.step_resets.toml``) name each reset into a two-stage
+synchronizer, and ``rst_n`` into ``taken`` and ``reg_rst_n`` into
+``req_held`` with their reasons, which sign-off takes without verifying.
 
 ``scripts/reset_crossing.py`` reads a synthesized netlist with ``scan_mode``
-and ``scan_en`` held at 0 and lists every register outside the domain of
-``rst_n`` whose data inputs depend on logic that the asynchronous assertion
-of ``rst_n`` changes. The first stage of a synchronizer whose D is the port
-is allowed, and a register named on the command line is listed apart. On
-the base's netlist it reports 1,102 registers: ``taken``, the 16 read data
-bits, 481 SRAM wrapper input registers and 603 clock gates (``make
-reset-crossing-negative``). On A3's it reports none, with ``taken`` listed
-(``make a3-reset-crossing``). With ``--reset reg_rst_n`` it lists the 22
-holding registers and the request synchronizer's first stage of every
-design, which stay open (review finding DR-50).
+and ``scan_en`` held at 0 and lists every register outside the domain of a
+reset whose data inputs depend on logic that the reset's asynchronous
+assertion changes. The first stage of a synchronizer whose D is the pin is
+allowed, and a register named on the command line is listed apart. A net in
+the pin's combinational fan-out is taken as still where a three-valued
+evaluation of its fan-in, four cells deep, never makes it unknown, so a
+masking consensus term passes and a clear that can glitch does not. The
+check runs for both resets on every design that main builds, in CI and in
+``make signoff``, and on the base's netlist, where it must fail. Its counts
+before and after the change are listed in the following table.
+
+============ ============================= ============================= =====================
+Design       ``rst_n`` before, after       ``reg_rst_n`` before, after   Listed after
+============ ============================= ============================= =====================
+A3, B3       0, 0                          23, 0                         ``taken``,
+                                                                         ``req_held``
+``icf_t12``  1,286, 0                      23, 0                         the same
+``icf_f140`` 1,100, 0                      23, 0                         the same
+``icf_m8``   1,015, 0                      23, 0                         the same
+Base         1,102                         23                            none, must fail
+============ ============================= ============================= =====================
+
+Before the change each design's ``rst_n`` count held ``taken``, the 16 read
+data bits, the SRAM wrappers' input registers and the clock gates (A3
+excepted), and each ``reg_rst_n`` count the 22 holding registers and
+``u_req_sync.meta``.
 
 ===========
 18.4 Layout
 ===========
 
-A3 is synthesized with the base's script and settings, so the readback's
-registers go behind inferred clock gates like any other enable register.
-The layout takes the base's flow and settings in the base's die of
-2,540.16 x 1,270.08 um (``FIXED_DIE_HEIGHT``), so the same scripts give the
-base's core, macro places, channels, pins, pin order and grid (``make
-a3-check-same-place``), with Metal2 kept clear over every open spare output
-as in the derivatives. It is closed at 8.850 ns with setup repair toward
-8.511 ns. Revision B3 is round 1 of the timing ECO rounds on A3's routed
-database, with the base's round script and caps of 2% and 5% of A3's
-53,473 standard cells without fill and diodes (1,069 and 2,673). Nothing
-fails at 8.511 ns, so the round changes no cell and B3's database equals
-A3's.
+Every design is synthesized and laid out again from its changed sources
+with its own flow and settings, in its own outline, pins and grid: A3 in
+the base's die (``make a3-final``, ``make a3-check-same-place``), the grade
+in the base's die, ``icf_t12`` and ``icf_m8`` in their own. Revision B3 is
+round 1 of the timing ECO rounds on A3's routed database, with the base's
+round script and caps of 2% and 5% of A3's 53,124 standard cells without
+fill and diodes (1,062 and 2,656). Nothing fails at 8.511 ns, so the round
+changes no cell and B3's database equals A3's. The grade's delay buffers
+leave the probe gate's tree 0.094 ns early after its lift, so its tolerance
+is 0.10 ns, as that of ``icf_m8``.
 
-The figures of run R40 are listed in the following table.
+The figures of run R41 are listed in the following table.
 
-================================ ===========================================
-Figure                           Run R40
-================================ ===========================================
-Synthesized cells                44,012 and 10 macros, of them 5,915
-                                 registers and 602 clock gates
-Routed cells                     53,545, 864,170 um2
-Setup WNS at the slow corner     +1.140 ns at 8.850 ns, +0.801 ns at
-                                 8.511 ns (placed and routed estimate)
-Hold WNS at the fast corner      +0.109 ns
-Round 1 at 8.511 ns, extracted   +0.678 ns setup, +0.068 ns hold, 0 cells
-================================ ===========================================
+============ ============ ================= ==================== ============ ==============
+Design       Synthesized  Routed cells,     Setup WNS, slow      Hold WNS,    ``clk`` of the
+             cells        area (um2)        corner               fast corner  flow
+============ ============ ================= ==================== ============ ==============
+A3           44,163       53,196, 862,388   +1.508 ns at         +0.109 ns    8.850 ns
+                                            8.850 ns, +1.169 ns
+                                            at 8.511 ns
+B3, round 1  the same     the same          +1.075 ns at         +0.092 ns    8.511 ns
+                                            8.511 ns, extracted
+``icf_t12``  54,291       64,471, 1,054,698 +1.090 ns at         +0.084 ns    8.511 ns
+                                            8.511 ns
+``icf_f140`` 45,013       54,420, 865,398   +0.575 ns at         +0.110 ns    7.142 ns
+                                            7.142 ns
+``icf_m8``   44,040       52,407, 845,694   +0.771 ns at         +0.108 ns    8.511 ns
+                                            8.511 ns
+============ ============ ================= ==================== ============ ==============
+
+The synthesized counts are the synthesis report's, macros included. The
+routed figures are the flow's, on its own extracted wires.
 
 ========================
 18.5 Sign-off and Checks
 ========================
 
-``signoff/icf_a3.toml`` signs off A3 at 8.850 ns, and
-``signoff/icf_b3.toml`` signs off B3 at 8.511 ns with the frozen table of a
-timing ECO round, whose start is A3's routed DEF. Both include the locked
-limits of ``icf`` and the power goals of revisions A and B. The command's
-frozen check cannot compare a layout with an equal copy of itself, so, as
-for revision B, that check and its goal stand as open rows, and the byte
-comparison of the DEFs (``make a3-check-revb-unchanged``) and the grid check
-(``make a3-check-supply-frozen``) stand in. Run R40c ends with SIGNOFF PASS
-for A3, with setup +1.121 ns, hold +0.079 ns and 28.77 mW, and run R40d
-with SIGNOFF OPEN for B3 on those two rows alone, with setup +0.782 ns at
-8.511 ns and 29.92 mW. DRC and LVS pass on the one GDS in both.
+Each design is signed off by its configuration, which includes its locked
+limits and its power goals. The command's frozen check cannot compare a
+layout with an equal copy of itself, so for B3, as for revision B, that
+check and its goal stand as open rows, and the byte comparison of the DEFs
+(``make a3-check-revb-unchanged``) and the grid check (``make
+a3-check-supply-frozen``) stand in. The results of run R41 are listed in the
+following table.
 
-The bench runs on A3's sources in CI with coverage and mutants. Its
-``core_reset`` run puts ``rst_n`` at each cycle of a transfer, and failed on
-a first version of the change whose record of a take followed only the
-synchronized reset (run R40). The four-state reset check of A3 takes the
-outputs of the ``clk`` domain other than ``in_ready`` and ``out_valid`` as
-known from three ``clk`` periods after ``rst_n`` falls, and the two
-handshake outputs from the fall. With the check from the fall it reports
-the output flags and the scan outputs unknown at one edge after power-up,
-as it must.
+===== ================ ====================== ============ ========= ========= ======= ====== ========
+Run   Configuration    Verdict                Setup WNS    Hold WNS  Power, mW IR, %   DRC    Minutes
+===== ================ ====================== ============ ========= ========= ======= ====== ========
+R41a  ``icf_a3``       PASS, 30 pass          +1.507 ns at +0.079    29.05     0.040   0      30.4
+                                              8.850
+R41b  ``icf_b3``       OPEN, 29 pass, open:   +1.168 ns at +0.079    30.21     0.041   0      29.6
+                       frozen and goals       8.511
+R41c  ``icf_f140``     PASS, 30 pass          +0.577 ns at +0.096    35.84     0.053   0      28.0
+                                              7.142
+R41d  ``icf_t12``      PASS, 30 pass          +1.425 ns at +0.080    33.27     0.048   0      37.8
+                                              8.850
+R41e  ``icf_m8``       PASS, 30 pass          +1.126 ns at +0.100    28.63     0.054   0      33.5
+                                              8.850
+R41f  ``icf_t12_b``    PASS, 30 pass          +1.086 ns at +0.080    34.63     0.050   0      40.3
+                                              8.511
+R41g  ``icf_m8_b``     PASS, 30 pass          +0.787 ns at +0.100    29.77     0.056   0      31.8
+                                              8.511
+===== ================ ====================== ============ ========= ========= ======= ====== ========
+
+Hold is the worst at the fast corner in either mode, and every run passes
+DRC with 0 markers and LVS. The power goals hold: 35.0 mW for A3, 36.4 mW
+for B3, 38.0 mW for the grade and 31.0 mW for ``icf_m8`` at both periods.
+
+The register port unit bench runs on the derivatives' port and on A3's with
+a harness for resets in step, which checks that no request first sampled
+while ``reg_rst_n`` is low reaches the core, that ``reg_ack`` and
+``reg_rdata`` are 0 at every ``reg_clk`` edge while it is low, that no access
+taken after ``rst_n`` fell is acknowledged, and that each synchronized reset
+moves only just after an edge of its clock. A request register that ignores
+``reg_rst_n`` and a record of a take that ignores ``rst_n`` each fail it in
+every seed (``make reg-port-unit-resets-negative``). The four-state reset
+check takes the outputs of each domain that the pins do not gate as known
+three periods of its clock after the fall.
