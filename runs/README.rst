@@ -84,6 +84,13 @@ R40a  (e8e8b25)    8    routed A3 v1 +1.409   0        +1.070, 0       +0.117   
 R40b  (e8e8b25)    8    routed A3    +1.140   0        +0.801, 0       +0.109   0        --    864,170    r40
 R40c  (e8e8b25)    8    sign-off A3  +1.121   0        --              +0.079   0        0     864,170    r40
 R40d  5a1cc06      8    sign-off B3  +0.782 B 0        +0.782, 0       +0.079   0        0     864,170    r40
+R41a  (a40c76e)    8    sign-off A3  +1.507   0        +1.169 f, 0     +0.079   0        0     862,388    r41
+R41b  a40c76e      8    sign-off B3  +1.168 B 0        +1.168, 0       +0.079   0        0     862,388    r41
+R41c  a40c76e      8    sign-off G   +0.577 G 0        --              +0.096   0        0     865,398    r41
+R41d  a40c76e      12   sign-off T   +1.425   0        +1.086, 0       +0.080   0        0     1,054,698  r41
+R41e  a40c76e      8    sign-off M   +1.126   0        +0.787, 0       +0.100   0        0     845,694    r41
+R41f  a40c76e      12   sign-off T   +1.425   0        +1.086 B, 0     +0.080   0        0     1,054,698  r41
+R41g  a40c76e      8    sign-off M   +1.126   0        +0.787 B, 0     +0.100   0        0     845,694    r41
 ===== ============ ==== ============ ======== ======== =============== ======== ======== ===== ========== ==========
 
 R02b's 8.511 ns figure is after repair in the stitch stage, and R05a's is its
@@ -131,7 +138,10 @@ R39a's run passes DRC, which R39b did not run on the same GDS. R40a is
 the first version of revision A3, whose take record followed the
 synchronized reset alone and failed the bench, and R40b the second; their
 figures are the flow's. R40d is B3, round 1 on R40b's database, at
-8.511 ns (marked B).
+8.511 ns (marked B). R41a to R41g are the sign-off runs of every design
+with both resets in step, each laid out again; an 8.511 ns figure marked f
+is the flow's. The runs after R41a had only documents of the working tree
+ahead of a40c76e.
 
 2 Records
 =========
@@ -185,15 +195,19 @@ Record                                   Subject
                                          placed trial, route, masks and the trials before it
 ``r39_a2_b2_signoff.rst``                Sign-off runs of revisions A2 and B2
 ``r40_a3_reset.rst``                     Revisions A3 and B3, the core reset in step
-``signoff.csv``                          Figures of R17a to R17d, R21a, R21b, R26, R32a and R32b,
-                                         written by
-                                         ``signoff run --record``
+``r41_resets_in_step.rst``               Both resets in step in every design on main, the
+                                         reset crossing check of both resets, and sign-off
+``signoff.csv``                          Figures of R17a to R17d, R39a, R39b and R41a to R41g,
+                                         written by ``signoff run --record``
 ``icf_layout.png``                       Revision A1 of R17 with its spares, drawn by
                                          ``make readme-picture``
-``icf_t12_layout.png``                   The derivative of R21 with its spares, drawn by
+``icf_a2_layout.png``                    Revision A2 of R38 with its spares
+``icf_a3_layout.png``                    Revision A3 of R41 with its spares, drawn by
+                                         ``make a3-picture``
+``icf_t12_layout.png``                   The derivative of R41 with its spares, drawn by
                                          ``make t12-picture``
-``icf_f140_layout.png``                  The 140 MHz grade of R26 with its spares, drawn by
+``icf_f140_layout.png``                  The 140 MHz grade of R41 with its spares, drawn by
                                          ``make f140-picture``
-``icf_m8_layout.png``                    The eight-macro derivative of R32 with its spares,
+``icf_m8_layout.png``                    The eight-macro derivative of R41 with its spares,
                                          drawn by ``make m8-picture``
 ======================================== ================================================
