@@ -190,8 +190,9 @@ equal DEF, and the reset crossing check of both resets. The views of A3,
 B3 and the derivatives pass the clock check, the standalone SDC agrees
 with the views' SDC at every port within 0.0010 ns, its failing case fails,
 and the Liberty views carry the arcs from ``reg_rst_n`` to ``reg_ack`` and
-``reg_rdata``. CI on a clean clone of 6454be0 with an empty home passed in
-19 minutes 34 seconds, beside B3's sign-off.
+``reg_rdata``. CI on a clean clone with an empty home passed in 19 minutes
+34 seconds on 6454be0, beside B3's sign-off, and in 14 minutes 36 seconds
+on 7cdd17f with nothing else running.
 
 6 Not Run or Open
 =================
