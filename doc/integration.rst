@@ -639,7 +639,7 @@ derivative places it for both channels, in R0 as in section 1.
 
 The die is smaller than that of ``icf``, and the chip top reserves
 3,060,000 um2 for each instance of the derivative. The die of
-2,962,925 um2 is 3.2% under that reserve. The figures that differ from
+2,962,957 um2 is 3.2% under that reserve. The figures that differ from
 those of ``icf`` are listed in the following table, with positions from
 the block's west edge as in sections 2 and 4.
 
@@ -647,7 +647,7 @@ the block's west edge as in sections 2 and 4.
 Item                             ``icf``, release 1.2         ``icf_m8``, release 1.5
 ================================ ============================ ============================
 Die outline                      2,540.16 um x 1,270.08 um    2,434.32 um x 1,217.16 um
-Die area                         3,226,206 um2                2,962,925 um2
+Die area                         3,226,206 um2                2,962,957 um2
 Core                             2,517.12 um x 1,247.40 um    2,411.04 um x 1,194.48 um
 North pins (sample and flags)    748.32 to 1,791.84 um        468.00 to 1,966.08 um
 ``reg_*`` and ``reg_clk``        452.64 to 629.28 um          451.20 to 577.44 um

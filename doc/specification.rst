@@ -1760,7 +1760,7 @@ whole rows and sites. The first trial took the base's growth of 12.5% from
 the scan-swapped area, 749,140 um2, to the routed cell area, and the
 routed layout came out at 842,854 um2, a growth of 12.51% (run R31), so
 the trial's outline is the derivative's: a die of 2,434.32 x 1,217.16 um
-(2,962,925 um2) and a core of 2,411.04 x 1,194.48 um. That is 8.2% less
+(2,962,957 um2) and a core of 2,411.04 x 1,194.48 um. That is 8.2% less
 than the die of ``icf`` and 3.2% under the chip top's reserve of
 3,060,000 um2, which would be missed above about 886,000 um2 of routed
 cells. Routed utilization is 52.9%.
@@ -1885,7 +1885,7 @@ Static IR drop, % of the supply  0.043                     0.045
 Workload power                   28.4 mW (goal 31.0 mW)    29.6 mW (goal 31.0 mW)
 Cells at synthesis (sign-off)    44,039                    44,039
 Routed standard-cell area        842,854 um2, 52.9%        the same database
-Die area                         2,962,925 um2 (goal       the same database
+Die area                         2,962,957 um2 (goal       the same database
                                  3,060,000 um2)
 Update interval at 8 taps        191 cycles, 429.75 scaled the same RTL
                                  to 12
